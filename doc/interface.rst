@@ -54,6 +54,12 @@ A reset of one domain alone leaves the other domains running:
   instruction and MBIST control registers. A running MBIST test finishes
   and its result stays in the core domain until the next start.
 
+A reset ends for its ports six cycles of its clock after the pin rises
+(synchronizer and pipeline). A ring packet whose first byte comes before
+that is ignored whole, up to the next cycle with ``ring_in_valid`` low, and a
+packet may start in the first cycle after that. The fabric and lane ports
+follow the resync that every core reset starts (see *Resync*).
+
 No port accepts a transfer while the logic behind it is in reset:
 ``fab_tx_ready`` and ``fab_rx_valid`` are low, the lane outputs carry
 ``lane_tx_valid`` = 0, ``ring_out_valid`` is low, and lane and ring inputs
@@ -131,7 +137,7 @@ flag           condition
 ``number``     a starting frame's ``number`` is not the expected one
                (0 after resync, then +1 modulo 256)
 ``framing``    a slot word outside a frame, a middle word not after slot
-               31, a 65th slot, a control word without ``end`` after slot
+               31, slot 32 without a middle word before it, a 65th slot, a control word without ``end`` after slot
                63, or the four lanes disagree on where a frame starts
 ``overrun``    an elastic buffer write with all 64 entries occupied
 ``skew``       one lane's frame start is more than 24 words ahead of
@@ -140,11 +146,21 @@ flag           condition
                more than two credits
 ============== ==========================================================
 
+Lanes are checked against each other. All four write the same slot
+sequence, so they share one read pointer, and a word is read once every lane
+holds it. The four frame-start flags must agree at the read. The frame number
+and CRC are checked against each lane's own copy, and all four must match.
+Far swaps and resync words are taken from lane 0. A start word while a frame
+is open, other than one combined with its end, is a framing error. Idle
+control words inside a frame are ignored, and gaps are never written.
+
 Credits
 ~~~~~~~
 
 After resync each chip holds two credits on each link, one per far bank. A
-frame may start only with a credit. The credits are
+frame may start only with a credit and with at least one fabric word in the
+TX skid. If the fabric falls behind inside a frame the link sends gaps, never
+idle words. Resync words carry ``swaps`` = 0. The credits are
 ``2 - (frames started - far swaps)`` modulo 256, where far swaps is the
 ``swaps`` field of the last good control word received on lane 0. Because
 every control word carries the running count, a lost or corrupted word costs
@@ -167,9 +183,11 @@ resync a link:
 4. leaves resync when it sends ``ready`` = 1 and receives either a resync
    word with ``ready`` = 1 or any good normal control word.
 
-In the running state a resync word with ``ready`` = 1 is ignored until the
-first good normal word has been received, since the far chip keeps sending
-them until it sees ours. The top holds ``sync_hold`` for 8 cycles after any
+A far resync word counts for step 2 only if it arrives after
+``sync_hold`` has dropped. In the running state a resync word with
+``ready`` = 1 is ignored, since the far chip keeps sending them until it sees
+ours, and so is a resync word with ``ready`` = 0 in step 3. The receive path
+is open again from step 3, so errors are judged from there. The top holds ``sync_hold`` for 8 cycles after any
 resync cause, so all eight links flush before any leaves. Swaps and
 ``fab_dclk_en`` stay low until all eight links have left resync, and
 ``fab_resync`` is high from the resync cause until then.
@@ -179,7 +197,9 @@ Errors
 
 A receive error stops the emulation without replay. The link clears its
 token and raises no further one, so swaps and ``fab_dclk_en`` stop, and a
-sticky flag is set in its STATUS register. The link keeps sending control
+sticky flag is set in its STATUS register. Only the causes of the first
+error cycle are flagged. The flags and the occupancy high-water mark stay
+until software clears them through CONTROL, also across a resync. The link keeps sending control
 words with its ``swaps`` count, and stops starting frames once the far
 chip's swaps stop. Only a resync clears the stop. ``check_error`` alone does
 not stop the link.
@@ -284,15 +304,18 @@ the fabric never steps on values that have not all arrived. The first pulse
 after resync is for frame 0.
 
 ``fab_resync`` is high from the start of a resync until all eight links
-have left it. While it is high ``fab_rx_valid`` and ``fab_tx_ready`` are
-low, and the fabric slices and TX skids are empty. When it falls, both
+have left it. In every cycle in which it is high, ``fab_rx_valid`` and
+``fab_tx_ready`` are low (they fall no later than the cycle in which it
+rises), and the fabric slices and TX skids are empty. When it falls, both
 directions restart at slot 0 of frame 0, so the fabric must drop any part of
 a frame that it had sent or taken.
 
-The fabric may hold ``fab_rx_ready`` low for up to 2 cycles in every frame
-on average (see *Duddon-LDU specification*, elastic occupancy bound) without
-loss of throughput. Longer stalls hold the swap and, past the bound, end in
-an ``overrun`` error.
+At full rate the fabric may hold ``fab_rx_ready`` low for one cycle in every
+frame without loss of throughput (see *Duddon-LDU specification*, fabric
+stall bound). Longer stalls delay the token, the swap and, through the
+credits, the far chip's next frame, so throughput drops but nothing is lost.
+A stall long enough to fill an elastic buffer (the specification gives the
+burst bound) ends in an ``overrun`` error.
 
 Synchronizer interface
 ----------------------
@@ -305,7 +328,11 @@ both ends:
   frame's last slot.
 * The top ANDs the eight tokens and registers the result. A one-cycle
   ``sync_swap`` then reaches every link, which clears one pending frame.
-  The top waits 4 cycles before it looks at the tokens again.
+  The top ignores the tokens in the swap cycle and the four cycles after
+  it, so swaps are at least six cycles apart.
+* A link drops ``sync_running`` within two cycles of ``sync_hold`` at its
+  input. ``sync_hold`` stays high for 8 cycles after the last cycle of any
+  resync cause, and throughout MBIST.
 * A swap that arrives while the previous frame is still streaming is queued
   and the stream of the new frame starts right after slot 63 of the old one.
 * The link's receive side returns one credit (its ``swaps`` count rises by
@@ -344,9 +371,18 @@ byte   content
 ``op`` is 0 for a read request, 1 for a write request, 2 for a read
 response and 3 for a write acknowledge. A node that receives a request with
 ``hop`` = 0 carries it out and passes on the response (read data in bytes 2
-to 5) with ``hop`` = 0. A request with ``hop`` > 0 leaves with ``hop`` - 1.
-Responses pass unchanged. Every node adds one ``clk_ring`` cycle. A request
-whose ``hop`` is beyond the last node returns as a request.
+to 5, the written data in a write acknowledge) with ``hop`` = 0. A request
+with ``hop`` > 0 leaves with ``hop`` - 1. Responses pass unchanged. Every
+node adds one ``clk_ring`` cycle, and the return path along the strip adds
+three, so a packet takes 12 ``clk_ring`` cycles from ``ring_in`` to
+``ring_out``. A request whose ``hop`` is beyond the last node returns as a
+request. A write takes effect on byte 5, so a packet cut short writes
+nothing. Packets may also follow each other with no idle cycle.
+
+A write of CONTROL reaches the core side as one pulse per bit set, about four
+``clk_ring`` cycles later. A second write that arrives while the first is
+still crossing updates CONTROL but sends no pulse. STATUS and COUNT are
+refreshed about every six ``clk_ring`` cycles.
 
 TAP
 ---
@@ -357,15 +393,18 @@ The TAP is an IEEE 1149.1 controller with a 4-bit instruction register.
 instruction code    data register
 =========== ======= ====================================================
 IDCODE      4'h1    32 bits, 32'h1DD0_1001 (reset instruction)
-MBIST_CTRL  4'h8    2 bits ``{clear, start}``: Update-DR with start = 1
-                    starts a test, with clear = 1 clears the result
+MBIST_CTRL  4'h8    2 bits ``{clear, start}``, captures 00: Update-DR with
+                    start = 1 starts a test, with clear = 1 clears done.
+                    Both are ignored while a test runs
 MBIST_STAT  4'h9    50 bits ``{busy, done, fail[47:0]}``, fail bit 6l+m
                     is link l's macro m
 BYPASS      4'hF    1 bit (all other codes too)
 =========== ======= ====================================================
 
 ``tdo`` and ``tdo_oe`` change on the falling edge of ``tck``. ``tdo_oe`` is
-high only in Shift-IR and Shift-DR.
+high only in Shift-IR and Shift-DR. The fail bits read 0 until ``done`` is
+set. A test takes about 690 ``clk_core`` cycles: the hold, 640 March C-
+commands (six elements over 64 words) and the drain of the last compares.
 
 Read and write meeting on one resource
 --------------------------------------

@@ -1,0 +1,283 @@
+#!/usr/bin/env python3
+"""Two chips joined by one or eight links, cycle by cycle, on the reference model."""
+
+import argparse
+import functools
+import multiprocessing
+from collections import deque
+
+import ldu_ref as ref
+
+SWAP_TO_LANE = 3
+START_LATENCY = 2
+TAKE_LATENCY = 3
+
+
+class Delay:
+    def __init__(self, cycles, initial=0):
+        self.line = deque([initial] * cycles)
+
+    def push(self, value):
+        if not self.line:
+            return value
+        self.line.append(value)
+        return self.line.popleft()
+
+
+@functools.lru_cache(maxsize=512)
+def _frame_crc(number):
+    return ref.frame_crc(_slots(number))
+
+
+@functools.lru_cache(maxsize=512)
+def _slots(number):
+    return tuple((number << 8) | slot for slot in range(ref.SLOTS))
+
+
+class Link:
+    def __init__(self, settings):
+        self.framer = ref.TxFramer(lambda index: _slots(index & 0xFF), lambda index: _frame_crc(index & 0xFF))
+        self.receiver = ref.LinkReceiver(token_delay=settings["token_delay"],
+                                         gate_at_read=settings["gate_at_read"], keep_data=settings["keep_data"])
+        self.resync = ref.Resync()
+        self.far_swaps_view = Delay(settings["start_latency"])
+        self.swaps_view = Delay(settings["swap_to_lane"] - 1)
+        self.swap_register = 0
+        self.taken = 0
+
+
+class Chip:
+    def __init__(self, name, settings, fabric_start, stall):
+        self.name = name
+        self.links = [Link(settings) for _ in range(settings["links"])]
+        self.sync = ref.CycleSync(settings["links"])
+        self.fabric_start = fabric_start
+        self.stall = stall
+        self.resync_fall = None
+        self.sync_out = {"swap": 0, "fab_dclk_en": 0, "sync_hold": 1, "fab_resync": 1}
+
+    def step(self, cycle, arrivals, send):
+        tokens = [link.receiver.token() for link in self.links]
+        running = [link.resync.running for link in self.links]
+        last_taken = []
+        for link in self.links:
+            output = link.receiver.output
+            taken = 0
+            while output and output[0][0] + TAKE_LATENCY <= cycle:
+                taken += output.popleft()[2] == ref.SLOTS - 1
+            last_taken.append(taken)
+        cause = cycle == 0
+        self.sync_out = self.sync.step(cycle, tokens, running, last_taken, cause)
+        if self.resync_fall is None and not self.sync_out["fab_resync"]:
+            self.resync_fall = cycle
+        fabric_has_frame = self.resync_fall is not None and cycle >= self.resync_fall + self.fabric_start
+
+        for index, link in enumerate(self.links):
+            receiver = link.receiver
+
+            # transmit
+            far_view = link.far_swaps_view.push(receiver.far_swaps)
+            swaps_view = link.swaps_view.push(receiver.swaps)
+            resync_word = link.resync.word(self.sync_out["sync_hold"])
+            lanes = link.framer.step(cycle, far_view, swaps_view, fabric_has_frame, resync_word)
+            link.framer.credits.update(receiver.far_swaps)
+            if link.framer.credits.error:
+                receiver.flags["credit"] = True
+            send(index, lanes)
+
+            # receive
+            fabric_ready = functools.partial(self.stall, index)
+            receiver.step(cycle, arrivals(index), link.swap_register, fabric_ready)
+            link.swap_register = self.sync_out["swap"]
+            for fields in receiver.lane0_control:
+                link.resync.receive(fields)
+            receiver.lane0_control.clear()
+
+
+class Channel:
+    def __init__(self, delays):
+        self.delays = delays
+        self.lines = [deque() for _ in delays]
+
+    def send(self, cycle, lanes):
+        for lane, word in enumerate(lanes):
+            self.lines[lane].append((cycle + self.delays[lane], word))
+
+    def arrive(self, cycle):
+        words = []
+        for line in self.lines:
+            if line and line[0][0] <= cycle:
+                words.append(line.popleft()[1])
+            else:
+                words.append(ref.GAP)
+        return words
+
+
+def no_stall(link, frame, slot, cycle):
+    return True
+
+
+class StallPattern:
+    """fab_rx_ready held low for some cycles before given slots of every frame, or once as a burst."""
+
+    def __init__(self, per_frame=0, burst=0, burst_frame=20, slot=16, split=1, links=None):
+        self.per_frame = per_frame
+        self.burst = burst
+        self.burst_frame = burst_frame
+        self.slot = slot
+        self.split = split
+        self.links = links
+        self.waited = {}
+
+    def __call__(self, link, frame, slot, cycle):
+        if self.links is not None and link not in self.links:
+            return True
+        wanted = 0
+        step = ref.SLOTS // self.split
+        if self.per_frame and frame >= 4 and slot % step == self.slot % step:
+            share, extra = divmod(self.per_frame, self.split)
+            wanted += share + (slot // step < extra)
+        if self.burst and frame == self.burst_frame and slot == self.slot:
+            wanted += self.burst
+        key = (link, frame, slot)
+        done = self.waited.get(key, 0)
+        if done < wanted:
+            self.waited[key] = done + 1
+            return False
+        return True
+
+
+def run(delay, phase, links=1, frames=120, token_delay=1, gate_at_read=False, keep_data=False,
+        skews=(0, 0, 0, 0), link_spread=0, stall=None, swap_to_lane=SWAP_TO_LANE, start_latency=START_LATENCY):
+    settings = {"links": links, "token_delay": token_delay, "gate_at_read": gate_at_read, "keep_data": keep_data,
+                "swap_to_lane": swap_to_lane, "start_latency": start_latency}
+    chip_a = Chip("A", settings, 0, StallPattern(**stall) if stall else no_stall)
+    chip_b = Chip("B", settings, phase, StallPattern(**stall) if stall else no_stall)
+    to_b = [Channel([delay + (link * link_spread) % 8 + skew for skew in skews]) for link in range(links)]
+    to_a = [Channel([delay + (link * link_spread) % 8 + skew for skew in skews]) for link in range(links)]
+    cycles = 200 + (frames + 4) * ref.FRAME_CYCLES
+    for cycle in range(cycles):
+        chip_a.step(cycle, lambda l: to_a[l].arrive(cycle), lambda l, lanes: to_b[l].send(cycle, lanes))
+        chip_b.step(cycle, lambda l: to_b[l].arrive(cycle), lambda l, lanes: to_a[l].send(cycle, lanes))
+    return summarize((chip_a, chip_b), frames)
+
+
+def summarize(chips, frames):
+    result = {"full_rate": True, "settle_frames": 0, "peak_occupancy": 0, "errors": [], "collisions": 0,
+              "late_occupancy": 0, "dclk_period": set(), "started": []}
+    window = frames // 2
+    for chip in chips:
+        for index, link in enumerate(chip.links):
+            starts = link.framer.starts
+            result["started"].append(len(starts))
+            result["last_starts"] = result.get("last_starts", ()) + (starts[-1] if starts else None,)
+            gaps = [later - earlier for earlier, later in zip(starts, starts[1:])]
+            if len(starts) < frames or any(gap != ref.FRAME_CYCLES for gap in gaps[-window:]):
+                result["full_rate"] = False
+            irregular = [number for number, gap in enumerate(gaps) if gap != ref.FRAME_CYCLES]
+            if irregular:
+                result["settle_frames"] = max(result["settle_frames"], irregular[-1] + 2)
+            receiver = link.receiver
+            result["peak_occupancy"] = max(result["peak_occupancy"], receiver.peak_occupancy)
+            result["collisions"] += receiver.bank_collisions
+            for name, value in receiver.flags.items():
+                if value:
+                    result["errors"].append(f"{chip.name}{index}:{name}")
+        dclk = chip.sync.dclk_cycles
+        result["dclk_period"] |= {later - earlier for earlier, later in zip(dclk[-window:], dclk[-window + 1:])}
+    result["dclk_period"] = sorted(result["dclk_period"])
+    return result
+
+
+def _sweep_point(arguments):
+    delay, phase, options = arguments
+    return delay, phase, run(delay, phase, **options)
+
+
+def sweep(delays, phases, processes=4, **options):
+    points = [(delay, phase, options) for delay in delays for phase in phases]
+    with multiprocessing.Pool(processes) as pool:
+        return pool.map(_sweep_point, points, chunksize=4)
+
+
+def by_delay(results):
+    table = {}
+    for delay, phase, result in results:
+        row = table.setdefault(delay, {"full": 0, "phases": 0, "settle": 0, "occupancy": 0, "errors": set()})
+        row["phases"] += 1
+        row["full"] += result["full_rate"]
+        if result["full_rate"]:
+            row["settle"] = max(row["settle"], result["settle_frames"])
+        row["occupancy"] = max(row["occupancy"], result["peak_occupancy"])
+        row["errors"] |= set(error.split(":")[1] for error in result["errors"])
+    return table
+
+
+def _burst_point(arguments):
+    delay, phase, options = arguments
+    baseline = run(delay, phase, **options)
+    lossless = clean = 0
+    for burst in range(1, 65):
+        result = run(delay, phase, stall={"burst": burst, "burst_frame": 30}, **options)
+        if result["errors"] or not result["full_rate"]:
+            break
+        clean = burst
+        if result["last_starts"] == baseline["last_starts"]:
+            lossless = burst
+    peak = run(delay, phase, stall={"burst": clean, "burst_frame": 30}, **options)["peak_occupancy"] if clean else 0
+    return phase, baseline["full_rate"], lossless, clean, peak
+
+
+def bursts(delay, phases, processes=4, **options):
+    """Longest single fab_rx_ready-low burst per start phase: without a late frame, and without an error."""
+    points = [(delay, phase, options) for phase in phases]
+    with multiprocessing.Pool(processes) as pool:
+        return pool.map(_burst_point, points)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--delays", default="0:40")
+    parser.add_argument("--phases", default="0:66")
+    parser.add_argument("--links", type=int, default=1)
+    parser.add_argument("--frames", type=int, default=120)
+    parser.add_argument("--token-delay", type=int, default=1)
+    parser.add_argument("--gate-at-read", action="store_true")
+    parser.add_argument("--link-spread", type=int, default=0)
+    parser.add_argument("--phase-step", type=int, default=1)
+    parser.add_argument("--skews", default="0,0,0,0")
+    parser.add_argument("--stall-per-frame", type=int, default=0)
+    parser.add_argument("--stall-split", type=int, default=1)
+    parser.add_argument("--stall-burst", type=int, default=0)
+    parser.add_argument("--swap-to-lane", type=int, default=SWAP_TO_LANE)
+    parser.add_argument("--start-latency", type=int, default=START_LATENCY)
+    parser.add_argument("--bursts", action="store_true")
+    parser.add_argument("--processes", type=int, default=4)
+    arguments = parser.parse_args()
+    first, last = (int(value) for value in arguments.delays.split(":"))
+    low, high = (int(value) for value in arguments.phases.split(":"))
+    if arguments.bursts:
+        print("delay  phase  full rate  burst without a late frame  burst without error  peak occupancy")
+        for delay in range(first, last):
+            for phase, full, lossless, clean, peak in bursts(
+                    delay, range(low, high, arguments.phase_step), arguments.processes, links=arguments.links,
+                    frames=arguments.frames, skews=tuple(int(value) for value in arguments.skews.split(","))):
+                print(f"{delay:5d}  {phase:5d}  {full!s:9}  {lossless:26d}  {clean:19d}  {peak:14d}")
+        return
+    stall = None
+    if arguments.stall_per_frame or arguments.stall_burst:
+        stall = {"per_frame": arguments.stall_per_frame, "split": arguments.stall_split,
+                 "burst": arguments.stall_burst}
+    results = sweep(range(first, last), range(low, high, arguments.phase_step), arguments.processes,
+                    links=arguments.links, frames=arguments.frames, token_delay=arguments.token_delay,
+                    gate_at_read=arguments.gate_at_read, link_spread=arguments.link_spread,
+                    skews=tuple(int(value) for value in arguments.skews.split(",")), stall=stall,
+                    swap_to_lane=arguments.swap_to_lane, start_latency=arguments.start_latency)
+    print("delay  full-rate phases  settle frames  peak occupancy  errors")
+    for delay, row in sorted(by_delay(results).items()):
+        print(f"{delay:5d}  {row['full']:3d} of {row['phases']:3d}      {row['settle']:5d}          "
+              f"{row['occupancy']:5d}        {','.join(sorted(row['errors'])) or '-'}")
+
+
+if __name__ == "__main__":
+    main()
