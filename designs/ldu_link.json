@@ -7,6 +7,8 @@
     "rtl/ldu_sram_64x64.sv",
     "rtl/ldu_sram_64x256.sv",
     "rtl/ldu_crc32.sv",
+    "rtl/ldu_resync.sv",
+    "rtl/ldu_crc8.sv",
     "rtl/ldu_lane_rx.sv",
     "rtl/ldu_deskew.sv",
     "rtl/ldu_slot_rx.sv",

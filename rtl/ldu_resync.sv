@@ -1,0 +1,63 @@
+// Link resync state machine. After a core reset, while the top holds sync_hold, or when the
+// running link sees a resync word with ready = 0, the link flushes and sends resync words with
+// ready = 0. Once the hold is gone and a resync word from the far chip has arrived it sends
+// ready = 1, and it runs as soon as the far chip answers with ready = 1 or normal traffic.
+module ldu_resync (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic hold,
+  input  logic control_normal,
+  input  logic control_resync,
+  input  logic control_ready,
+  output logic flush,
+  output logic send_ready,
+  output logic running,
+  output logic fab_resync,
+  output logic resync_request
+);
+
+  logic far_seen;
+  logic await_hold;
+  logic far_restart;
+  logic leave_flush;
+  logic leave_ready;
+
+  assign far_restart = running & control_resync & ~control_ready;
+  assign leave_flush = flush & (far_seen | control_resync) & ~await_hold;
+  assign leave_ready = send_ready & ((control_resync & control_ready) | control_normal);
+
+  // A far restart waits for the top's hold, so that all eight links flush before any leaves.
+  // Only resync words that arrive after the hold count, so nothing older is left on the lanes.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush <= 1'b1;
+      send_ready <= 1'b0;
+      running <= 1'b0;
+      fab_resync <= 1'b1;
+      far_seen <= 1'b0;
+      await_hold <= 1'b0;
+      resync_request <= 1'b0;
+    end else begin
+      resync_request <= far_restart;
+      if (hold || far_restart) begin
+        flush <= 1'b1;
+        send_ready <= 1'b0;
+        running <= 1'b0;
+        fab_resync <= 1'b1;
+        far_seen <= 1'b0;
+        await_hold <= far_restart;
+      end else if (leave_flush) begin
+        flush <= 1'b0;
+        send_ready <= 1'b1;
+        far_seen <= 1'b0;
+      end else if (flush) begin
+        far_seen <= far_seen | control_resync;
+      end else if (leave_ready) begin
+        send_ready <= 1'b0;
+        running <= 1'b1;
+        fab_resync <= 1'b0;
+      end
+    end
+  end
+
+endmodule
