@@ -49,10 +49,19 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 20,
+    "seconds": 5,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=errors",
+      "+test=reset_traffic",
+      "+test=stalls",
+      "+test=mbist",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=skew +seed=1",
+      "+test=skew +seed=2",
+      "+test=skew +seed=3"
     ]
   },
   "macros": [

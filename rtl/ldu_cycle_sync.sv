@@ -32,6 +32,7 @@ module ldu_cycle_sync (
   logic [3:0]    hold_count;
   logic [3:0]    hold_count_next;
   logic          resync_next;
+  logic          resync_active;
   logic          all_running;
   logic [2:0]    gap_count;
   logic [2:0]    gap_count_next;
@@ -71,17 +72,28 @@ module ldu_cycle_sync (
     end
   end
 
-  assign resync_next = cause || hold_count != 4'd0 || (fab_resync && !all_running);
+  assign resync_next = cause || hold_count != 4'd0 || (resync_active && !all_running);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hold_count <= HOLD_CYCLES;
       hold_active <= 1'b1;
-      fab_resync <= 1'b1;
+      resync_active <= 1'b1;
     end else begin
       hold_count <= hold_count_next;
       hold_active <= hold_count_next != 4'd0;
-      fab_resync <= resync_next;
+      resync_active <= resync_next;
+    end
+  end
+
+  // The slices flush on the edge that sets resync_active, so fab_resync follows one cycle later. That way
+  // fab_rx_valid and fab_tx_ready are already low in the cycle fab_resync rises, and the slices are released
+  // in the cycle it falls.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fab_resync <= 1'b1;
+    end else begin
+      fab_resync <= resync_active;
     end
   end
 
@@ -132,10 +144,10 @@ module ldu_cycle_sync (
     end
   end
 
-  assign dclk_next = frames_ready && !fab_resync;
+  assign dclk_next = frames_ready && !resync_active;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || fab_resync) begin
+    if (!rst_n || resync_active) begin
       for (int l = 0; l < 8; l++) begin
         frames[l] <= 2'd0;
       end
@@ -156,7 +168,7 @@ module ldu_cycle_sync (
 
   // Design cycles since resync
   always_ff @(posedge clk) begin
-    if (!rst_n || fab_resync) begin
+    if (!rst_n || resync_active) begin
       design_cycles <= 32'd0;
     end else if (fab_dclk_en) begin
       design_cycles <= design_cycles + 32'd1;

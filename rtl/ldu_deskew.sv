@@ -9,7 +9,8 @@ module ldu_deskew (
   input  logic        flush,
   input  logic        stall,
   input  logic [27:0] write_pointer,
-  input  logic [3:0]  write_enable,
+  input  logic [3:0]  write_request,
+  output logic [3:0]  full,
   input  logic [3:0]  read_start,
   output logic        read_enable,
   output logic [5:0]  read_address,
@@ -24,7 +25,6 @@ module ldu_deskew (
 
   logic [6:0] read_pointer;
   logic [3:0] holds_word;
-  logic [3:0] full;
 
   assign read_address = read_pointer[5:0];
   assign read_first = read_start[0];
@@ -58,12 +58,13 @@ module ldu_deskew (
     end
   end
 
-  // Overrun on a write into a full buffer
+  // Overrun on a write into a full buffer. The lane drops that word, so the occupancy never
+  // passes 64 and the read side keeps its order.
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       overrun_error <= 1'b0;
     end else begin
-      overrun_error <= |(write_enable & full);
+      overrun_error <= |(write_request & full);
     end
   end
 

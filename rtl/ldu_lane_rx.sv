@@ -2,14 +2,18 @@
 // and act one cycle later from a decode register, while slot words go straight into the lane's
 // elastic buffer with a frame-start flag in a flop column beside it. The lane's own frame state
 // judges framing, and the number and CRC of every frame wait in a two-entry queue until the
-// slot logic has checked that frame.
+// slot logic has checked that frame. After a restart the lane listens again only from its own
+// first resync word, so words that the far chip sent before its resync are dropped.
 module ldu_lane_rx (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        restart,
   input  logic        flush,
   input  logic [63:0] lane_data,
   input  logic        lane_ctrl,
   input  logic        lane_valid,
+  output logic        write_request,
+  input  logic        full,
   output logic        write_enable,
   output logic [5:0]  write_address,
   output logic [63:0] write_data,
@@ -98,6 +102,25 @@ module ldu_lane_rx (
     end
   end
 
+  // Listen from the lane's own first resync word after the hold. A lane that lags lane 0 can
+  // still carry the tail of the far chip's old frame when the receive path opens.
+  logic armed;
+  logic listening;
+  logic normal;
+  logic slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || restart) begin
+      armed <= 1'b0;
+    end else if (control_resync) begin
+      armed <= 1'b1;
+    end
+  end
+
+  assign listening = armed | control_resync;
+  assign normal = armed & control_normal;
+  assign slot = listening & is_slot;
+
   // Frame state after this cycle's control word
   logic       frame_open;
   logic [6:0] slot_count;
@@ -114,16 +137,17 @@ module ldu_lane_rx (
   logic [6:0] count_after;
   logic [6:0] count_next;
 
-  assign starts = control_normal & control_start;
-  assign ends = control_normal & control_end;
-  assign middles = control_normal & control_middle;
+  assign starts = normal & control_start;
+  assign ends = normal & control_end;
+  assign middles = normal & control_middle;
   assign end_due = frame_open & slot_count[6];
   assign open_after = starts | (frame_open & ~ends);
   assign middle_after = ~starts & (middle_seen | middles);
   assign count_after = starts ? 7'd0 : slot_count;
   assign slot_allowed = starts | (frame_open & ~ends & ~slot_count[6] & (~count_is_32 | middle_after));
-  assign write_enable = ~flush & is_slot & slot_allowed;
-  assign count_next = count_after + {6'd0, write_enable};
+  assign write_request = ~flush & slot & slot_allowed;
+  assign write_enable = write_request & ~full;
+  assign count_next = count_after + {6'd0, write_request};
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
@@ -151,10 +175,10 @@ module ldu_lane_rx (
   logic bad_start;
   logic bad_slot;
 
-  assign bad_end = control_normal & (control_end ^ end_due);
+  assign bad_end = normal & (control_end ^ end_due);
   assign bad_middle = middles & ~(frame_open & count_is_32 & ~middle_seen);
   assign bad_start = starts & frame_open & ~(ends & end_due);
-  assign bad_slot = is_slot & ~slot_allowed;
+  assign bad_slot = slot & ~slot_allowed;
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin

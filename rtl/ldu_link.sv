@@ -2,7 +2,7 @@
 // frame banks and out to the fabric, the transmit framer, credits, resync, the MBIST collar of
 // the six macros and the link's ring node. Receive errors stop the link until the next resync.
 module ldu_link #(
-  parameter int TX_SKID_DEPTH = 4
+  parameter int TX_SKID_DEPTH = 7
 ) (
   input  logic [255:0] lane_rx_data,
   input  logic [3:0]   lane_rx_ctrl,
@@ -56,7 +56,7 @@ module ldu_link #(
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
       swap <= 1'b0;
-      hold <= 1'b0;
+      hold <= 1'b1;
     end else begin
       swap <= sync_swap;
       hold <= sync_hold;
@@ -64,6 +64,7 @@ module ldu_link #(
   end
 
   // Resync
+  logic        restart;
   logic        flush;
   logic        send_ready;
   // Every lane decodes the same control words, and lane 0 serves resync and credits
@@ -81,6 +82,7 @@ module ldu_link #(
     .control_normal (control_normal[0]),
     .control_resync (control_resync[0]),
     .control_ready  (control_ready[0]),
+    .restart        (restart),
     .flush          (flush),
     .send_ready     (send_ready),
     .running        (sync_running),
@@ -102,15 +104,20 @@ module ldu_link #(
   logic [127:0] meta_crc;
   logic [3:0]   check_error;
   logic [3:0]   lane_framing_error;
+  logic [3:0]   write_request;
+  logic [3:0]   buffer_full;
 
   for (genvar l = 0; l < 4; l++) begin : g_lane
     ldu_lane_rx u_lane_rx (
       .clk            (clk_core),
       .rst_n          (rst_core_n),
+      .restart        (restart),
       .flush          (flush),
       .lane_data      (lane_rx_data[64*l+:64]),
       .lane_ctrl      (lane_rx_ctrl[l]),
       .lane_valid     (lane_rx_valid[l]),
+      .write_request  (write_request[l]),
+      .full           (buffer_full[l]),
       .write_enable   (elastic_write_enable[l]),
       .write_address  (elastic_write_address[6*l+:6]),
       .write_data     (elastic_write_data[64*l+:64]),
@@ -147,7 +154,8 @@ module ldu_link #(
     .flush            (flush),
     .stall            (stall),
     .write_pointer    (write_pointer),
-    .write_enable     (elastic_write_enable),
+    .write_request    (write_request),
+    .full             (buffer_full),
     .read_start       (read_start),
     .read_enable      (elastic_read_enable),
     .read_address     (elastic_read_address),
@@ -174,10 +182,11 @@ module ldu_link #(
   logic         crc_error;
   logic         number_error;
 
+  // The fabric side empties on the restart edge, so that fab_rx_valid is low while fab_resync is high
   ldu_slot_rx u_slot_rx (
     .clk                (clk_core),
     .rst_n              (rst_core_n),
-    .flush              (flush),
+    .flush              (flush | restart),
     .stopped            (stopped),
     .stopping           (stopping),
     .scan_enable        (scan_en),
@@ -235,6 +244,7 @@ module ldu_link #(
     .rst_n         (rst_core_n),
     .scan_enable   (scan_en),
     .running       (sync_running),
+    .restart       (restart),
     .send_ready    (send_ready),
     .fab_tx_data   (fab_tx_data),
     .fab_tx_valid  (fab_tx_valid),

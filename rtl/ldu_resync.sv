@@ -9,6 +9,7 @@ module ldu_resync (
   input  logic control_normal,
   input  logic control_resync,
   input  logic control_ready,
+  output logic restart,
   output logic flush,
   output logic send_ready,
   output logic running,
@@ -23,6 +24,7 @@ module ldu_resync (
   logic leave_ready;
 
   assign far_restart = running & control_resync & ~control_ready;
+  assign restart = hold | far_restart;
   assign leave_flush = flush & (far_seen | control_resync) & ~await_hold;
   assign leave_ready = send_ready & ((control_resync & control_ready) | control_normal);
 
@@ -39,7 +41,7 @@ module ldu_resync (
       resync_request <= 1'b0;
     end else begin
       resync_request <= far_restart;
-      if (hold || far_restart) begin
+      if (restart) begin
         flush <= 1'b1;
         send_ready <= 1'b0;
         running <= 1'b0;

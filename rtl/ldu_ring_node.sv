@@ -26,6 +26,8 @@ module ldu_ring_node #(
   localparam logic [7:0] ADDR_CONTROL = 8'd2;
   localparam logic [7:0] ADDR_COUNT = 8'd3;
 
+  logic        discard;
+  logic        byte_valid;
   logic [2:0]  position;
   logic        local_read;
   logic        local_write;
@@ -60,11 +62,24 @@ module ldu_ring_node #(
   logic        command_request_core;
   logic [7:0]  command_data;
 
+  // Packet cut by the reset. The reset loads ring_in_valid here, so the bytes of a packet that began during the
+  // reset are dropped up to the next idle cycle instead of being decoded from the middle, while a packet that
+  // starts in the first cycle after the reset is taken.
+  always_ff @(posedge clk_ring) begin
+    if (!rst_ring_n) begin
+      discard <= ring_in_valid;
+    end else if (!ring_in_valid) begin
+      discard <= 1'b0;
+    end
+  end
+
+  assign byte_valid = ring_in_valid && !discard;
+
   // Byte position in the packet
   always_ff @(posedge clk_ring) begin
     if (!rst_ring_n) begin
       position <= 3'd0;
-    end else if (!ring_in_valid || position == 3'd5) begin
+    end else if (!byte_valid || position == 3'd5) begin
       position <= 3'd0;
     end else begin
       position <= position + 3'd1;
@@ -80,7 +95,7 @@ module ldu_ring_node #(
       local_read <= 1'b0;
       local_write <= 1'b0;
       address <= 8'd0;
-    end else if (ring_in_valid) begin
+    end else if (byte_valid) begin
       if (position == 3'd0) begin
         local_read <= header_local && ring_in_data[7:6] == OP_READ;
         local_write <= header_local && ring_in_data[7:6] == OP_WRITE;
@@ -117,26 +132,26 @@ module ldu_ring_node #(
       ring_out_valid <= 1'b0;
       ring_out_data <= 8'd0;
     end else begin
-      ring_out_valid <= ring_in_valid;
+      ring_out_valid <= byte_valid;
       ring_out_data <= out_byte;
     end
   end
 
   // CONTROL write, committed on the last byte
-  assign control_commit = ring_in_valid && position == 3'd5 && local_write && address == ADDR_CONTROL;
+  assign control_commit = byte_valid && position == 3'd5 && local_write && address == ADDR_CONTROL;
 
   always_ff @(posedge clk_ring) begin
     if (!rst_ring_n) begin
       write_low <= 24'd0;
       control_q <= 32'd0;
     end else begin
-      if (ring_in_valid && position == 3'd2) begin
+      if (byte_valid && position == 3'd2) begin
         write_low[7:0] <= ring_in_data;
       end
-      if (ring_in_valid && position == 3'd3) begin
+      if (byte_valid && position == 3'd3) begin
         write_low[15:8] <= ring_in_data;
       end
-      if (ring_in_valid && position == 3'd4) begin
+      if (byte_valid && position == 3'd4) begin
         write_low[23:16] <= ring_in_data;
       end
       if (control_commit) begin

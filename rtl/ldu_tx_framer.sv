@@ -4,12 +4,13 @@
 // when a credit and a word are at hand. Control word fields and their CRC-8 parts are registered
 // one cycle ahead, so the check of the word sent is a short XOR of those parts.
 module ldu_tx_framer #(
-  parameter int TX_SKID_DEPTH = 4
+  parameter int TX_SKID_DEPTH = 7
 ) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_enable,
   input  logic         running,
+  input  logic         restart,
   input  logic         send_ready,
   input  logic [255:0] fab_tx_data,
   input  logic         fab_tx_valid,
@@ -61,7 +62,7 @@ module ldu_tx_framer #(
         read_index <= read_index == LAST_INDEX ? '0 : read_index + 1'b1;
       end
       count <= count_next;
-      fab_tx_ready <= count_next < DEPTH;
+      fab_tx_ready <= ~restart & (count_next < DEPTH);
     end
   end
 
