@@ -5,7 +5,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 JOBS ?= 8
 
-.PHONY: all ci test-model bench-link bench-top early-link early-top signoff help
+.PHONY: all ci ci-layout test-model bench-link bench-top early-link early-top
 
 all: place-link place-top
 
@@ -16,18 +16,24 @@ test-model:
 	$(PYTHON) model/test_ldu_ref.py
 
 # Specification checks of the sign-off tool on RTL and benches
+BENCH_JOBS ?= 4
+
 bench-link:
-	signoff run signoff/ldu_link.toml -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/ldu_link.bench
+	signoff run signoff/ldu_link.toml -j $(BENCH_JOBS) --only lock,design,bench,mutants --out build/signoff/ldu_link.bench
 
 bench-top:
-	signoff run signoff/duddon_ldu.toml -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/duddon_ldu.bench
+	signoff run signoff/duddon_ldu.toml -j $(BENCH_JOBS) --only lock,design,bench,mutants --out build/signoff/duddon_ldu.bench
 
-# Constraints and taps before routing
-early-link: build/ldu_link/out/placed.odb
-	signoff run signoff/ldu_link.toml -j $(JOBS) --early build/ldu_link/out/placed.odb
+# Constraints and taps before routing: the partition as CI places it, the top as synthesized
+early-link: ci-flow
+	signoff run signoff/ldu_link.toml -j $(JOBS) --early build/ldu_link/out/global_placed.odb
 
-early-top: build/duddon_ldu/out/synth.v
+early-top: synth-top
 	signoff run signoff/duddon_ldu.toml -j $(JOBS) --early build/duddon_ldu/out/synth.v
 
+# Layout part of CI, one step after the other
+ci-layout: ci-flow check-floorplan early-link early-top
+
 # The test command of the README, run by CI on every landing
-ci: test-model bench-link bench-top ci-flow check-floorplan early-link early-top
+ci: test-model
+	$(MAKE) -j 3 --output-sync=target bench-link bench-top ci-layout

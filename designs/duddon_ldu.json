@@ -79,7 +79,8 @@
   "flow": {
     "config": "flow/duddon_ldu/config.mk",
     "sdc": [
-      "constraints/duddon_ldu/func.sdc"
+      "constraints/duddon_ldu/func.sdc",
+      "constraints/duddon_ldu/flow.sdc"
     ]
   },
   "goal": {

@@ -71,7 +71,8 @@
   "flow": {
     "config": "flow/ldu_link/config.mk",
     "sdc": [
-      "constraints/ldu_link/func.sdc"
+      "constraints/ldu_link/func.sdc",
+      "constraints/ldu_link/flow.sdc"
     ]
   },
   "goal": {
