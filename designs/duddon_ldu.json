@@ -65,10 +65,17 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 30,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=errors",
+      "+test=core_reset",
+      "+test=stall",
+      "+test=mbist",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2",
+      "+test=reset_phases",
+      "+test=ring"
     ]
   },
   "macros": [

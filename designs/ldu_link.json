@@ -49,7 +49,6 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 5,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

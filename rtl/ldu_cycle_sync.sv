@@ -86,9 +86,8 @@ module ldu_cycle_sync (
     end
   end
 
-  // The slices flush on the edge that sets resync_active, so fab_resync follows one cycle later. That way
-  // fab_rx_valid and fab_tx_ready are already low in the cycle fab_resync rises, and the slices are released
-  // in the cycle it falls.
+  // fab_resync is registered once more because the slices flush on the edge that sets resync_active. It then
+  // rises with fab_rx_valid and fab_tx_ready already low, and falls in the cycle the slices reopen.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fab_resync <= 1'b1;

@@ -7,7 +7,7 @@
 module ldu_lane_rx (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        restart,
+  input  logic        listen,
   input  logic        flush,
   input  logic [63:0] lane_data,
   input  logic        lane_ctrl,
@@ -102,22 +102,22 @@ module ldu_lane_rx (
     end
   end
 
-  // Listen from the lane's own first resync word after the hold. A lane that lags lane 0 can
-  // still carry the tail of the far chip's old frame when the receive path opens.
+  // Listen from the lane's own first resync word after the quiet time. A lane that lags lane 0
+  // can still carry the tail of the far chip's old frame when the receive path opens.
   logic armed;
   logic listening;
   logic normal;
   logic slot;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || restart) begin
+    if (!rst_n || !listen) begin
       armed <= 1'b0;
     end else if (control_resync) begin
       armed <= 1'b1;
     end
   end
 
-  assign listening = armed | control_resync;
+  assign listening = armed | (listen & control_resync);
   assign normal = armed & control_normal;
   assign slot = listening & is_slot;
 

@@ -65,6 +65,7 @@ module ldu_link #(
 
   // Resync
   logic        restart;
+  logic        listen;
   logic        flush;
   logic        send_ready;
   // Every lane decodes the same control words, and lane 0 serves resync and credits
@@ -83,6 +84,7 @@ module ldu_link #(
     .control_resync (control_resync[0]),
     .control_ready  (control_ready[0]),
     .restart        (restart),
+    .listen         (listen),
     .flush          (flush),
     .send_ready     (send_ready),
     .running        (sync_running),
@@ -111,7 +113,7 @@ module ldu_link #(
     ldu_lane_rx u_lane_rx (
       .clk            (clk_core),
       .rst_n          (rst_core_n),
-      .restart        (restart),
+      .listen         (listen),
       .flush          (flush),
       .lane_data      (lane_rx_data[64*l+:64]),
       .lane_ctrl      (lane_rx_ctrl[l]),

@@ -1,8 +1,11 @@
 // Link resync state machine. After a core reset, while the top holds sync_hold, or when the
 // running link sees a resync word with ready = 0, the link flushes and sends resync words with
-// ready = 0. Once the hold is gone and a resync word from the far chip has arrived it sends
-// ready = 1, and it runs as soon as the far chip answers with ready = 1 or normal traffic.
-module ldu_resync (
+// ready = 0. Once the hold and a quiet time are over and a resync word from the far chip has
+// arrived it sends ready = 1, and it runs as soon as the far chip answers with ready = 1 or
+// normal traffic.
+module ldu_resync #(
+  parameter int QUIET_CYCLES = 64
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic hold,
@@ -10,6 +13,7 @@ module ldu_resync (
   input  logic control_resync,
   input  logic control_ready,
   output logic restart,
+  output logic listen,
   output logic flush,
   output logic send_ready,
   output logic running,
@@ -25,11 +29,26 @@ module ldu_resync (
 
   assign far_restart = running & control_resync & ~control_ready;
   assign restart = hold | far_restart;
-  assign leave_flush = flush & (far_seen | control_resync) & ~await_hold;
+  assign leave_flush = flush & (far_seen | control_resync) & ~await_hold & listen;
   assign leave_ready = send_ready & ((control_resync & control_ready) | control_normal);
 
+  // Far words count only after the hold and a quiet time that covers the round trip and the
+  // lane skew. Until the far chip has seen our first resync word it can still send the ready = 1
+  // words of an earlier resync, or the start of a frame it began on them. With the 8-cycle hold,
+  // 64 quiet cycles cover one-way delays up to 20 cycles with 24 words of lane skew.
+  logic [6:0] quiet;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || restart) begin
+      quiet <= 7'(QUIET_CYCLES);
+    end else if (quiet != 7'd0) begin
+      quiet <= quiet - 7'd1;
+    end
+  end
+
+  assign listen = ~hold & (quiet == 7'd0);
+
   // A far restart waits for the top's hold, so that all eight links flush before any leaves.
-  // Only resync words that arrive after the hold count, so nothing older is left on the lanes.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flush <= 1'b1;
@@ -53,7 +72,7 @@ module ldu_resync (
         send_ready <= 1'b1;
         far_seen <= 1'b0;
       end else if (flush) begin
-        far_seen <= far_seen | control_resync;
+        far_seen <= far_seen | (control_resync & listen);
       end else if (leave_ready) begin
         send_ready <= 1'b0;
         running <= 1'b1;
