@@ -139,7 +139,8 @@ flag           condition
 ``framing``    a slot word outside a frame, a middle word not after slot
                31, slot 32 without a middle word before it, a 65th slot, a control word without ``end`` after slot
                63, or the four lanes disagree on where a frame starts
-``overrun``    an elastic buffer write with all 64 entries occupied
+``overrun``    an elastic buffer write with all 64 entries occupied (the
+               word is dropped, so occupancy never exceeds 64)
 ``skew``       one lane's frame start is more than 24 words ahead of
                another's (lane skew limit)
 ``credit``     ``swaps`` from the far chip goes backwards, or would give
@@ -183,8 +184,11 @@ resync a link:
 4. leaves resync when it sends ``ready`` = 1 and receives either a resync
    word with ``ready`` = 1 or any good normal control word.
 
-A far resync word counts for step 2 only if it arrives after
-``sync_hold`` has dropped. In the running state a resync word with
+A far resync word counts for step 2 only if it arrives at least 64
+cycles after ``sync_hold`` has dropped, and each lane accepts words again only
+from its own first such resync word. The quiet time lets the words that the
+far chip sent before it saw our resync drain off the link, for one-way delays
+up to 20 cycles with 24 words of lane skew. In the running state a resync word with
 ``ready`` = 1 is ignored, since the far chip keeps sending them until it sees
 ours, and so is a resync word with ``ready`` = 0 in step 3. The receive path
 is open again from step 3, so errors are judged from there. The top holds ``sync_hold`` for 8 cycles after any
