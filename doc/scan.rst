@@ -1,0 +1,162 @@
+Scan chains
+===========
+
+Every functional flip-flop of both levels is a scan flop, apart from the
+TAP's. Synthesis maps the flops to DFFHQN cells, and the last step of the
+floorplan (``flow/scan_insert.tcl``) swaps each one for the SDFH cell of the
+same drive and threshold voltage, with SE on ``scan_en`` and SI tied low.
+Right after global placement, ``flow/scan_stitch.tcl`` replaces the ties with
+chains ordered by placement and adds the lockup latches. Clock gates are ICG
+cells with SE on ``scan_en``, so every gated register shifts.
+
+========== ====== ============================================ ==============
+level      chains chain                                        lockup latches
+========== ====== ============================================ ==============
+ldu_link   4      ``scan_in[c]`` to ``scan_out[c]``            8
+duddon_ldu 32     ``scan_in[4l+c]``, top flops above link l,   32 plus two
+                  link l's chain c, ``scan_out[4l+c]``         per crossing
+========== ====== ============================================ ==============
+
+The TAP (every instance under ``u_tap``) stays out of the chains, because it
+must keep working while the chains shift. Its flops with an asynchronous clear
+have no scan twin anyway.
+
+Chain order
+-----------
+
+At ``ldu_link`` the flops are cut in x order into four strips of equal count,
+and the strips go to the chains in the x order of their ``scan_in`` pins. At
+the top the flops are first cut in x order into one strip for each partition,
+holding the shares of that partition's four chains, and each strip is cut
+again in four for chains 4l to 4l+3. A share is chosen so that the top segment
+plus the partition's chain comes out equal on all 32 chains within one flop.
+
+Inside a strip the chain runs a serpentine over columns about two flop
+pitches wide, each holding the same number of flops, alternately north to
+south and back. The column count is even when the chain starts and ends on
+the same side (the partition's scan pins are all on its north edge) and odd
+otherwise (the top's ``scan_in`` ports are on the north edge and the
+partitions' pins below the band), so the last flop lies near the chain's end.
+
+Clock domains and lockup latches
+--------------------------------
+
+The scan ports are timed against ``clk_core``, so every chain begins and ends
+in that domain. The flops of another domain (``clk_ring`` in the ring node
+and the ring reset pipeline) go into the chain as one block, at the place
+where they first come up in the serpentine. A chain that holds ``clk_ring``
+flops therefore crosses domains twice.
+
+A lockup latch sits at each change of domain and where a chain leaves its
+level. At ``ldu_link`` the latch drives ``scan_out[c]``. At the top it drives
+the partition's ``scan_in[c]``, and the top's ``scan_out[4l+c]`` is the
+partition's own ``scan_out[c]``. The end latch is placed at the chain's end
+pin, so that any long hop comes before it and gets the latch's whole open
+phase.
+
+The latch is DLLx1_ASAP7_75t_R, open while its clock is low, on the clock net
+of the flop before it. In shift, both clocks are pulsed at 100 MHz, with an
+arbitrary skew between their trees. The launching flop changes just after its
+rising edge, while the latch is closed, and the latch passes the new bit at
+the falling edge. The next flop, in the other domain, can therefore be
+clocked up to half a period after the launching flop without taking the new
+bit early, and it still gets the bit half a period ahead of the next launch.
+A latch open while its clock is high (DHL) would pass the bit at once and
+give no margin.
+
+A segment never ends on the first stage of a synchronizer (``stage1_q`` in
+``ldu_sync2`` and ``ldu_reset_sync``). The lockup latch or port after it
+would be a second load on that stage, which the crossing check of sign-off
+refuses. The stitcher moves the nearest other flop of the segment to its
+end instead.
+
+SDFH has only a QN output, so each flop inverts. With the pattern s(n) at
+``scan_in``, ``scan_out`` gives s(n - L), inverted when the chain holds an
+odd number of flops and inverters. Buffers and inverters that the flow adds
+later on the scan nets are counted when the chains are traced.
+
+Running the stitcher
+--------------------
+
+In the flows the stitcher is the global placement hook, so that
+``repair_design`` buffers the new nets and detailed placement legalizes the
+latches:
+
+================================ ==========================================
+variable                         value
+================================ ==========================================
+``POST_GLOBAL_PLACE_TCL``        ``$(PROJECT_DIR)/flow/scan_stitch.tcl``
+``SCAN_CHAINS``                  4 at ``ldu_link``, 32 at ``duddon_ldu``
+``SCAN_PARTITION_LENGTHS``       top only, optional: the partition's chain
+                                 lengths in chain order (``1363 1363 1363
+                                 1363``); without it the top segments alone
+                                 are balanced
+``SCAN_EXCLUDE``                 optional regular expression of instance
+                                 names kept out, in addition to ``u_tap``
+================================ ==========================================
+
+On a placed database it also runs alone::
+
+    SCAN_CHAINS=4 SCAN_STITCH_INPUT=placed.odb SCAN_STITCH_OUTPUT=stitched.odb \
+      openroad -exit flow/scan_stitch.tcl
+
+A database whose chains are stitched already is copied unchanged. The
+targets of ``mk/scan.mk`` work that way on ``build/LEVEL/out/placed.odb`` and
+write ``build/scan/LEVEL/``.
+
+Checks
+------
+
+``make scan-stitch-check`` traces every chain of both levels from its
+``scan_in`` port through buffers, inverters and the partition (top chains
+continue through the partition's traced chain) and fails unless:
+
+- the level has the expected number of chains, each ending at its own
+  ``scan_out``;
+- every scan flop outside ``u_tap`` is on exactly one chain, with SE on
+  ``scan_en``;
+- the longest chain is at most 2% longer than the shortest;
+- every change of clock domain and every exit from the level passes a latch
+  that is open while its clock is low and is clocked from the launching
+  flop's domain;
+- each chain begins and ends in ``clk_core``;
+- no synchronizer first stage feeds a latch or a port.
+
+``make scan-sim`` writes each level's netlist without physical-only cells
+and simulates it in Icarus with the kit's cell models and our macro models
+(``sim/models``). The kit ships RVT models only, so the script renames them
+for the LVT and SLVT cells at run time, drops their specify blocks and ties
+the delayed inputs of their timing checks to the inputs, which Icarus leaves
+undriven. The top runs flat, with the partition's netlist for its eight
+instances.
+
+The testbench holds ``scan_en`` and ``test_mode`` high, the core and ring
+resets high and ``trst_n`` low, and drives ``clk_core`` at 100 MHz. The other
+clocks (``clk_ring``, and ``tck`` at the top) run at the same rate, 2 ns
+late in one run and 2 ns early in a second, so that a missing latch in
+either direction shows. Chain k gets 0011 repeated, shifted by k, for the
+length of the longest chain, then a single one at position k + 8, so that a
+short, long or swapped chain fails. Every ``scan_out`` bit from cycle L on
+is compared with the pattern delayed by L and inverted as the trace gives,
+and an unknown bit counts as wrong.
+
+Results
+-------
+
+``ldu_link``, stitched in the flow's global placement hook and simulated
+after detailed placement (placement of 5,452 scan flops):
+
+=================================== ===========================
+figure                              value
+=================================== ===========================
+chains                              4 of 1,363 flops
+length spread                       0%
+lockup latches                      8 (4 at ``scan_out``, 4 at
+                                    the two ``clk_ring`` blocks)
+hops between neighbours             1.7 um mean, 1.2 um median,
+                                    111 um longest
+scan-sim, skew +2 ns and -2 ns      every bit as expected
+=================================== ===========================
+
+What is not covered here: capture and pattern generation (ATPG), and timing
+of the shift paths, which sign-off checks in its shift mode.
