@@ -31,8 +31,13 @@ early-link: ci-flow
 early-top: synth-top
 	signoff run signoff/duddon_ldu.toml -j $(JOBS) --early build/duddon_ldu/out/synth.v
 
-# Layout part of CI, one step after the other
-ci-layout: ci-flow check-floorplan early-link early-top
+# Layout part of CI, one step after the other, since the steps share the
+# partition's build folder
+ci-layout:
+	$(MAKE) ci-flow
+	$(MAKE) check-floorplan
+	$(MAKE) early-link
+	$(MAKE) early-top
 
 # The test command of the README, run by CI on every landing
 ci: test-model

@@ -1,11 +1,11 @@
 Duddon-LDU design review
 ========================
 
-The plan was reviewed twice by engineers who had only the requirements and
-the plan. They worked concrete cases through it and reported only faults
-that they could show. Rows R1 to R8 are from the first review, S1 to S5 from
-the second, which checked the frame format and resync rules that came out
-of the first. The fixes are in *Duddon-LDU specification* and *Duddon-LDU
+The plan was reviewed twice, each time from the requirements and the plan
+alone. Concrete cases were worked through it, and only faults that could be
+shown were kept. Rows R1 to R8 are from the first review, S1 to S5 from the
+second, which checked the frame format and resync rules that came out of
+the first. The fixes are in *Duddon-LDU specification* and *Duddon-LDU
 interface*. Bench runs are named by their plusargs, link bench
 (``ldu_link_tb``) or top bench (``duddon_ldu_tb``).
 

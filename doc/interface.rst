@@ -91,6 +91,10 @@ has no credit or no fabric data it sends idle control words (no flag set)
 until it can start the next frame. A sender may leave gaps (``valid`` = 0)
 anywhere, also inside a frame.
 
+For 64 slot words per 66 cycles from every start phase, the one-way delay
+from a lane output to the far chip's lane input, lane skew included, must be
+at most 12 cycles (see *Duddon-LDU specification*, Link round trip).
+
 Control word
 ~~~~~~~~~~~~
 
@@ -305,7 +309,10 @@ on slot 63. Transmit words are taken in slot order, 64 to a frame.
 been taken (``fab_rx_valid`` and ``fab_rx_ready`` with ``fab_rx_last``) on
 all eight links. If the fabric is slow on one link the pulse waits for it, so
 the fabric never steps on values that have not all arrived. The first pulse
-after resync is for frame 0.
+after resync is for frame 0. While one link's fabric port is stalled, the
+others go on delivering, up to two frames beyond the one whose pulse is
+pending, so the fabric must hold two received frames per link beyond the
+one it evaluates.
 
 ``fab_resync`` is high from the start of a resync until all eight links
 have left it. In every cycle in which it is high, ``fab_rx_valid`` and
@@ -318,8 +325,8 @@ At full rate the fabric may hold ``fab_rx_ready`` low for one cycle in every
 frame without loss of throughput (see *Duddon-LDU specification*, fabric
 stall bound). Longer stalls delay the token, the swap and, through the
 credits, the far chip's next frame, so throughput drops but nothing is lost.
-A stall long enough to fill an elastic buffer (the specification gives the
-burst bound) ends in an ``overrun`` error.
+Bursts of up to 20 cycles on top of that lose no data. A stall long enough
+to fill an elastic buffer ends in an ``overrun`` error.
 
 Synchronizer interface
 ----------------------
@@ -423,6 +430,14 @@ swap that arrives while the previous frame   queued, the new stream starts
 is still streaming                           after slot 63 of the old one
 first slot of frame k+2 while bank k mod 2   the write side stalls, the words
 is still streaming frame k                   wait in the elastic buffers
+                                             (checked at the bank write stage
+                                             against the bank state at the
+                                             start of the cycle; the slot
+                                             pipeline holds)
+resync cause while a resync runs             all eight links start the resync
+                                             again, and ``sync_hold`` stays
+                                             high for 8 cycles after the last
+                                             cause
 MBIST request during traffic                 a resync starts, MBIST runs
                                              inside it, a resync handshake
                                              follows

@@ -109,21 +109,21 @@ the top node.
 Outcomes when requests meet
 ---------------------------
 
-====================================== =====================================
-case                                   outcome
-====================================== =====================================
-clear in the cycle a flag is set       the flag stays set (the core side
-                                       wins)
-clear in the cycle ``high_water``      the new occupancy is kept as the
-rises                                  high-water mark
-two packets to one node                carried out in ring order
-resync command while a resync runs     all eight links start it again, as
-                                       for any other cause
-resync command during MBIST            the test completes, then the resync
-``rst_core_n`` while a command         the command is carried out once
-crosses into ``clk_core``              after the reset or dropped, never
-                                       twice
-====================================== =====================================
+=========================================== ================================
+case                                        outcome
+=========================================== ================================
+clear in the cycle a flag is set            the flag stays set (the core
+                                            side wins)
+clear in the cycle ``high_water`` rises     the new occupancy is kept
+two packets to one node                     carried out in ring order
+resync command while a resync runs          all eight links start it again,
+                                            as for any other cause
+resync command during MBIST                 the test completes, then the
+                                            resync
+``rst_core_n`` during a command's crossing  the command is carried out once
+                                            after the reset or dropped,
+                                            never twice
+=========================================== ================================
 
 Examples
 --------

@@ -88,30 +88,30 @@ trst_n        1 ns      asynchronous clear, no clock needed. The clear pulse
 Link partition
 --------------
 
-============== ================================================================
-unit           function
-============== ================================================================
-ldu_lane_rx    lane input register. Control words are taken off at the write
-(x4)           side and only slot words enter the 64x64 elastic buffer, with
-               a frame-start flag in a 64 x 1 flop column beside it.
-ldu_deskew     starts the four read pointers together once every lane has
-               seen the frame start, flags skew beyond 24 words
-ldu_slot_rx    CRC-32 and frame number checks, bank writes, token, queued
-               swap and the stream to the fabric
-ldu_crc32      256 bits a cycle, used by receive and transmit
-ldu_tx_framer  TX skid buffer (``TX_SKID_DEPTH`` words), boundary, middle and
-               ending control words, striping over four lanes
-ldu_credit     swaps count sent, far swaps count received, credit check
-ldu_mbist_     muxes in front of the six macros, read compare, sticky fail
-collar         bit per macro
-ldu_ring_node  ring hop, the link's registers, handshakes into ``clk_core``
-============== ================================================================
+================ ==============================================================
+unit             function
+================ ==============================================================
+ldu_lane_rx (x4) lane input register. Control words are taken off at the write
+                 side and only slot words enter the 64x64 elastic buffer, with
+                 a frame-start flag in a 64 x 1 flop column beside it.
+ldu_deskew       starts the four read pointers together once every lane has
+                 seen the frame start, flags skew beyond 24 words
+ldu_slot_rx      CRC-32 and frame number checks, bank writes, token, queued
+                 swap and the stream to the fabric
+ldu_crc32        256 bits a cycle, used by receive and transmit
+ldu_tx_framer    TX skid buffer (``TX_SKID_DEPTH`` words), boundary, middle and
+                 ending control words, striping over four lanes
+ldu_credit       swaps count sent, far swaps count received, credit check
+ldu_mbist_collar muxes in front of the six macros, read compare, sticky fail
+                 bit per macro
+ldu_ring_node    ring hop, the link's registers, handshakes into ``clk_core``
+================ ==============================================================
 
 A frame is 66 lane cycles at full rate: a boundary control word, slots 0 to
 31, a middle control word and slots 32 to 63 (*Duddon-LDU interface*, Lane
 format). Every control word carries the running ``swaps`` count and a CRC-8
 ``check``. Because the buffers hold only slot words, 64 reads serve a
-66-cycle frame, and the two spare cycles are what drains a backlog.
+66-cycle frame, and the spare cycles are what drains a backlog.
 
 Receive path
 ~~~~~~~~~~~~
@@ -148,7 +148,7 @@ written before its bank has drained. The check is made at the bank write
 stage, in the cycle the write would happen, and while it fails the whole
 slot pipeline from the elastic read to the bank write holds. Making the
 check at the elastic read instead, six cycles early, stalls every frame at
-full rate (both protocol models and the reference model show this).
+full rate (the pipeline model and the reference model show this).
 
 Tokens, swaps and credits
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -226,7 +226,7 @@ included):
 =========================================================== =========
 step                                                        cycles
 =========================================================== =========
-frame k leaves the far chip to its slot 63 at our lane port 65 + d
+far start word of frame k to its slot 63 at our lane port   65 + d
 lane port to bank write of slot 63                          8
 token to swap, and ``swaps`` count on our lane port         3 + 3
 wait for our next control word                              w, 0 to 32
@@ -259,7 +259,9 @@ The supported one-way delay is therefore d = 12 cycles, a link round trip of
 Within it a link reaches 64 slot words per 66 cycles in both directions from
 every start phase, after at most one late frame start. Past it the chips can
 lock into a slow mode and never leave it. Every cycle taken out of the loop
-adds half a cycle to d.
+adds half a cycle to d. The sweep is repeated with::
+
+   python3 model/ldu_system.py --delays 1:41
 
 With a credit carried only in the boundary word (every 66 cycles), two chips
 that start together never reach full rate: the credit always misses the next
@@ -267,14 +269,16 @@ header, and since both chips slow down alike the phase never moves. The
 middle control word halves the wait, which is what makes the figures above
 possible.
 
-Fabric stall bound and elastic occupancy
-----------------------------------------
+Fabric stall bound and elastic occupancy bound
+----------------------------------------------
 
 At full rate the fabric may hold ``fab_rx_ready`` low for 1 cycle per frame,
 sustained, without loss of throughput. This is the spare cycle of the
 receive path: the middle control word gives the elastic buffer one spare
 read before slot 63, which drains one stall cycle per frame and keeps the
-token on time. At 2 cycles per frame the token is late by one cycle each
+token on time. This needs the planned 3-cycle swap. With the swap at its
+4-cycle limit (or the token one cycle late) the link still runs at full
+rate but has no stall margin left. At 2 cycles per frame the token is late by one cycle each
 time, the credits slow the far transmitter down and throughput drops (frame
 starts at 66, 67 and 73 cycles in the reference model), with the elastic
 occupancy settling at 27 to 37 words.
@@ -299,18 +303,31 @@ limit a burst can move a link into the slow mode, so the 20 cycles are the
 limit for no loss of data, not for no loss of throughput. Without skew no
 burst overruns, because the far chip runs out of credits first.
 
-The pipeline model checks the occupancy with the swap at its 4-cycle limit,
-the other links up to 2 cycles later, 1 stall cycle per frame with 4 saved
-up and a credit round trip of 26 to 30 cycles: the backlog never passes 36
-words, 60 with 24 words of skew. An ``overrun`` is judged on the accumulated
-occupancy, that is a write to a lane buffer whose 64 entries are all taken.
+The pipeline model gives the backlog, beyond the skew, for one link with
+the planned swap (first read 4 cycles after the last write):
+
+=========================================================== ==========
+case                                                        backlog
+=========================================================== ==========
+full rate, no stalls                                        1
+1 stall cycle per frame, sustained                          2
+1 stall cycle per frame, saved up to bursts of 20           36
+1 per frame, bursts of 4, links 2 late, credit in 26 to 30  34
+swap at its 4-cycle limit, no stalls                        2
+swap at its 4-cycle limit, 1 stall cycle per frame          18
+2 stall cycles per frame                                    19
+=========================================================== ==========
+
+With 24 words of skew the 36 give 60 of the 64 entries. An ``overrun`` is
+judged on the accumulated occupancy, that is a write to a lane buffer whose
+64 entries are all taken.
 
 Protocol models
 ---------------
 
 The token, swap, credit and resync protocol was model-checked in Murphi
 (rumur) before ``ldu_slot_rx``, ``ldu_credit`` and the synchronizer were
-written. ``make model`` runs both models.
+written.
 
 The message model has two chips with two links each, one FIFO per link and
 direction (two messages deep), and frames as single messages carrying their
@@ -345,45 +362,62 @@ swap is lost or taken out of order, and the occupancy against 40 words
 Results
 ~~~~~~~
 
-===================== =============================== ========= =======
-run                   faults                          states    time
-===================== =============================== ========= =======
-message, base         none                            176,772   8 s
-message, frame        one lost or corrupted frame     908,229   39 s
-message, word         one control word dropped        898,506   38 s
-message, command      one resync command at any time  2,503,412 114 s
-message, reset        one core reset of one chip      3,218,206 143 s
-pipeline              stalls, late links, credits     366,936   2 s
-===================== =============================== ========= =======
+``make model`` runs each model in the variants below, with 4 threads, and
+fails on any error and on a run past five minutes. Every run passes.
 
-Times are with 4 threads. Every run passes.
+================== ========================================= ========= ======
+run                what varies                               states    time
+================== ========================================= ========= ======
+message_base       no faults                                 176,772   7 s
+message_frame      one frame lost or failing its CRC         908,229   45 s
+message_word       one control word failing its check        898,506   40 s
+message_command    one resync command at any time            2,503,412 120 s
+message_reset      one core reset of one chip                3,218,206 160 s
+pipeline_bounds    stalls 1 per frame, bursts of 4, other    344,210   1 s
+                   links up to 2 late, credit back in 26-30,
+                   occupancy within 40
+pipeline_full_rate no stalls, occupancy within 2             214       0 s
+pipeline_stall     1 stall per frame, occupancy within 3     475       0 s
+pipeline_burst     1 stall per frame, bursts of 20,          4,202,448 19 s
+                   occupancy within 40
+================== ========================================= ========= ======
 
 Counterexamples and decisions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The models found four faults in the first drafts of the rules. Each is now a
-bench run.
+The models found these faults in the first drafts of the rules. Each
+becomes a bench run.
 
-1. A stale ``ready`` = 1 word completes a new handshake. Chip B finishes a
-   handshake and still has a second ``ready`` = 1 word on the link. Chip A
-   leaves resync on the first, then takes a core reset. After the reset A
-   counts B's leftover word as the far chip's answer, sends ``ready`` = 1 and
-   leaves on B's next word, while B still runs its old session. We decided on
-   the quiet time (the contract's 64 cycles), modelled as above.
-2. After the fix of 1, resync counts restarted by the core reset let a far
-   word echo a count from before the reset. We decided that nothing that
-   tells an old handshake from a new one may be cleared by the core reset.
-   The quiet time needs no such state, which is one more reason we kept it
-   rather than a count on the lanes.
-3. The fabric took frames n, n+1 and n+2 on one link before the pulse for n.
-   With the pulse taken as immediate after the last take (it follows within
-   a few cycles, while another stream takes 64), at most frame n+1 comes
-   early. The fabric must accept one frame ahead per link.
-4. With the bank-free check at the elastic read (six cycles before the
-   write) the write side stalls every frame at full rate, and a check that
-   reads the bank state of the same cycle lets a write hit the bank in the
-   cycle of its last read. We decided on the check at the bank write stage,
-   against the bank state registered at the start of the cycle.
+1. A stale ``ready`` = 1 word completed a new handshake. Chip B finished a
+   handshake with a second ``ready`` = 1 word still on link 1. Chip A left
+   resync on the first, sent a normal word (so B left too) and then took a
+   core reset. After the reset A counted B's leftover word as the answer to
+   its new resync, and as its own ``ready`` = 0 word was lost, B saw A's
+   ``ready`` = 1 while running. We decided on the quiet time of 64 cycles,
+   modelled as above.
+2. With that fix modelled by a resync count that the core reset cleared,
+   chip 0's reset came while chip 1's link 0 was still sending ``ready`` = 1
+   for the old handshake. After the reset the counts matched again, chip 0
+   took the word as its answer and left resync on chip 1's next control
+   word, whose ``swaps`` count belonged to chip 1's running session, so the
+   credit check fired. We decided that whatever tells an old handshake from
+   a new one must survive the core reset. The quiet time does, since it
+   needs no state at all.
+3. After resync one link's fabric took frames 0, 1 and 2 before the pulse
+   for frame 0. With the pulse following the last take within a few cycles,
+   only frame n+1 can come early, and the fabric must accept one frame ahead
+   per link.
+4. With the bank-free check at the elastic read, the write side held frame
+   2's first slot at full rate and the occupancy grew every frame. With the
+   check reading the bank state of its own cycle and the swap one cycle
+   late, frame 2's first slot was written in the cycle of frame 0's last
+   read. We decided on the check at the bank write stage, against the bank
+   state registered at the start of the cycle.
+5. With the token one cycle late a single stall cycle per frame, or 2 stall
+   cycles per frame with the token on time, raise the occupancy frame after
+   frame (3 words by cycle 275) until the credits throttle the far chip, at
+   18 and 19 words. This fixes the stall bound at 1 cycle per frame and
+   makes the token on the last write edge a rule.
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -392,8 +426,10 @@ The message model takes the fabric as offering frame n right after the pulse
 for n-1, as an emulator does when every net between chips leaves a register.
 A fabric that runs further ahead made the state space too large for five
 minutes. Faults are injected one kind per run (a lost or corrupted frame, a
-dropped control word, a core reset, a resync command), not in combination,
-and the resync that MBIST starts is the same as a command. A control word
+dropped control word, a core reset, a resync command), not in combination.
+A core reset together with a dropped control word explored 13 million
+states and did not finish its liveness check within five minutes. The
+resync that MBIST starts is the same as a command. A control word
 that stands behind a frame waiting for its bank waits in the model, while in
 the hardware it is taken off at the lane input. The pipeline model has one
 link, the other links only as a bounded delay of the swap, and a fixed
@@ -403,20 +439,20 @@ from the reference model.
 Top
 ---
 
-=============== ================================================================
-unit            function
-=============== ================================================================
-ldu_cycle_sync  AND of the eight tokens, enable register, ``sync_swap``,
-                ``fab_dclk_en`` after slot 63 of frame n on all links,
-                ``sync_hold``, ``fab_resync``
-ldu_fabric_     two-entry register slice per link and direction on the
-slice (x16)     4,096-bit fabric bus, registered ready both ways
-ldu_tap         IEEE 1149.1 controller, IDCODE, BYPASS, MBIST control and
-                status
-ldu_mbist_ctrl  March C- sequencer, command broadcast, 48 fail bits
-ldu_ring_node   the top's registers, hop 0 of the ring
-reset syncs     per domain, then the 3-stage reset pipeline to the links
-=============== ================================================================
+====================== =========================================================
+unit                   function
+====================== =========================================================
+ldu_cycle_sync         AND of the eight tokens, enable register, ``sync_swap``,
+                       ``fab_dclk_en`` after slot 63 of frame n on all links,
+                       ``sync_hold``, ``fab_resync``
+ldu_fabric_slice (x16) two-entry register slice per link and direction on the
+                       4,096-bit fabric bus, registered ready both ways
+ldu_tap                IEEE 1149.1 controller, IDCODE, BYPASS, MBIST control
+                       and status
+ldu_mbist_ctrl         March C- sequencer, command broadcast, 48 fail bits
+ldu_ring_node          the top's registers, hop 0 of the ring
+reset synchronizers    per domain, then the 3-stage reset pipeline to the links
+====================== =========================================================
 
 The block has no pads, so the boundary-scan instructions belong to the
 chip's pad ring. The TAP stays out of the scan chains so that it works while
@@ -547,27 +583,27 @@ cycles around capture, and get the same 4 ns against the shift clock.
 Every input is driven by an ASAP7 buffer of drive 4 (the clocks by drive 8),
 and every output sees the load below.
 
-=================================== ============= ================ =======
-top ports                           budget        driver           load
-=================================== ============= ================ =======
+=================================== ============= ================= =======
+top ports                           budget        driver            load
+=================================== ============= ================= =======
 ``lane_rx_*``                       350 ps in     BUFx4_ASAP7_75t_R
-``lane_tx_*``                       350 ps out                     4 fF
+``lane_tx_*``                       350 ps out                      4 fF
 ``fab_tx_*``, ``fab_rx_ready``      500 ps in     BUFx4_ASAP7_75t_R
-``fab_rx_*``, ``fab_tx_ready``,     500 ps out                     20 fF
-``fab_dclk_en``, ``fab_resync``
+``fab_rx_*``, ``fab_tx_ready``      500 ps out                      20 fF
+``fab_dclk_en``, ``fab_resync``     500 ps out                      20 fF
 ``ring_in_*``                       2.25 ns in    BUFx4_ASAP7_75t_R
-``ring_out_*``                      2.25 ns out                    20 fF
+``ring_out_*``                      2.25 ns out                     20 fF
 ``tms``, ``tdi``                    10 ns in      BUFx4_ASAP7_75t_R
-``tdo``, ``tdo_oe``                 10 ns out,                     30 fF
+``tdo``, ``tdo_oe``                 10 ns out,                      30 fF
                                     falling edge
 ``scan_in[31:0]``                   4 ns in       BUFx4_ASAP7_75t_R
-``scan_out[31:0]``                  4 ns out                       20 fF
+``scan_out[31:0]``                  4 ns out                        20 fF
 ``scan_en``, ``test_mode``          4 ns in       BUFx4_ASAP7_75t_R
 ``rst_core_n``, ``rst_ring_n``      asynchronous  BUFx4_ASAP7_75t_R
 ``trst_n``                          asynchronous  BUFx4_ASAP7_75t_R
 ``clk_core``, ``clk_ring``          clocks        BUFx8_ASAP7_75t_R
 ``tck``                             clock         BUFx4_ASAP7_75t_R
-=================================== ============= ================ =======
+=================================== ============= ================= =======
 
 The lane load is the PHY's input buffer and up to 15 um of abutment wire.
 North and west outputs see up to 110 um of chip wire (0.17 fF/um) before the

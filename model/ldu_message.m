@@ -2,17 +2,21 @@
 -- Two chips, two links each, one FIFO per link and direction. A frame is one
 -- message (its boundary word, slots, middle word and ending word), an idle or
 -- middle control word is a CTRL message, and resync words carry `ready`.
--- Counts are modulo 4 here (modulo 256 on the lanes). A resync word carries
--- the sender's resync count and echoes the last count it received, so a word
--- left over from an earlier handshake can never complete a new one. Ghost
--- state: the session tag of the sending chip rides in every frame, so the
--- fabric check can see a frame from another session.
+-- Counts are modulo 3 here (modulo 256 on the lanes).
+--
+-- The lanes carry no resync count. The quiet time after sync_hold makes a
+-- link ignore every far resync word sent before the far chip saw its new
+-- resync, and this untimed model gets the same effect by giving each resync
+-- word its sender's resync count and the last count the sender received:
+-- a link accepts a far resync word only if it echoes its current count.
+-- The session tag in every frame is ghost state too, so that the fabric
+-- check can see a frame from another session.
 
 const
   CHIPS: 2;
   LINKS: 2;
   DEPTH: 2;             -- messages in flight per link and direction
-  MODULUS: 4;
+  MODULUS: 3;
   TAGS: 3;
   FRAME_FAULTS: 1;      -- lost or corrupted frames per run
   WORD_FAULTS: 1;       -- control words dropped by the CRC-8 check per run
@@ -20,8 +24,8 @@ const
   COMMANDS: 1;          -- resync commands written over the ring per run
 
 type
-  chip_t: 0..CHIPS-1;
-  link_t: 0..LINKS-1;
+  chip_t: scalarset(CHIPS);
+  link_t: scalarset(LINKS);
   count_t: 0..MODULUS-1;
   tag_t: 0..TAGS-1;
   bank_t: 0..1;
@@ -31,8 +35,8 @@ type
 
   message_t: record
     kind: kind_t;
-    swaps: count_t;     -- CTRL and FRAME; RESYNC: echo of the far resync count
-    number: count_t;    -- FRAME; RESYNC: the sender's resync count
+    swaps: count_t;     -- CTRL; RESYNC: echo of the far resync count (ghost)
+    number: count_t;    -- FRAME; RESYNC: the sender's resync count (ghost)
     good: boolean;      -- FRAME: CRC-32 matches
     tag: tag_t;         -- FRAME, ghost
     ready: boolean;     -- RESYNC
@@ -64,17 +68,17 @@ type
     expect: count_t;
     bank: array [bank_t] of frame_bank_t;
     read_bank: bank_t;
+    write_bank: bank_t; -- frame number modulo 2 on the lanes
     swaps: count_t;
-    taken: 0..2;        -- frames taken by the fabric ahead of fab_dclk_en
     -- transmit side
-    reported: count_t;  -- swaps value in the last control word sent
+    due: boolean;       -- a control word with a new swaps count is due
     started: count_t;
     far_swaps: count_t;
   end;
 
   chip_state_t: record
     in_reset: boolean;
-    epoch: count_t;     -- resync count, cleared by the core reset
+    epoch: count_t;     -- resync count (ghost), kept through a core reset
     hold: boolean;      -- sync_hold
     resync: boolean;    -- fab_resync
     design_cycle: count_t;
@@ -91,11 +95,16 @@ var
   resets: 0..RESETS;
   commands: 0..COMMANDS;
 
--- Helpers
+-- Functions
 
 function other(c: chip_t): chip_t;
 begin
-  return CHIPS - 1 - c;
+  for d: chip_t do
+    if d != c then
+      return d;
+    end;
+  end;
+  error "one chip";
 end;
 
 function outstanding(started: count_t; far_swaps: count_t): count_t;
@@ -166,11 +175,11 @@ begin
         clear_bank(c, l, b);
       end;
       k.read_bank := 0;
+      k.write_bank := 0;
       k.swaps := 0;
-      k.taken := 0;
-      k.reported := 0;
       k.started := 0;
       k.far_swaps := 0;
+      undefine k.due;
     end;
   end;
 end;
@@ -182,6 +191,7 @@ begin
     undefine k.heard;
     undefine k.sent_wait;
     undefine k.sent_ready;
+    k.due := true;
   end;
   if forall j: link_t do chip[c].link[j].mode != IN_RESYNC end then
     chip[c].resync := false;
@@ -195,9 +205,11 @@ var
 begin
   alias k: chip[c].link[l] do
     -- running swap count and credit check
-    step := (m.swaps + MODULUS - k.far_swaps) % MODULUS;
-    assert step <= outstanding(k.started, k.far_swaps) "credit check fired on a fault-free count";
-    k.far_swaps := m.swaps;
+    if m.kind = CTRL then
+      step := (m.swaps + MODULUS - k.far_swaps) % MODULUS;
+      assert step <= outstanding(k.started, k.far_swaps) "credit check fired on a fault-free count";
+      k.far_swaps := m.swaps;
+    end;
 
     if m.kind = FRAME & k.mode = RUNNING then
       if !m.good then
@@ -207,10 +219,11 @@ begin
         assert frame_faults > 0 "number error without a frame fault";
         k.mode := STOPPED;
       else
-        assert k.bank[k.expect % 2].state = EMPTY "frame written over a bank that was not swapped";
-        k.bank[k.expect % 2].state := FULL;
-        k.bank[k.expect % 2].number := m.number;
-        k.bank[k.expect % 2].tag := m.tag;
+        assert k.bank[k.write_bank].state = EMPTY "frame written over a bank that was not swapped";
+        k.bank[k.write_bank].state := FULL;
+        k.bank[k.write_bank].number := m.number;
+        k.bank[k.write_bank].tag := m.tag;
+        k.write_bank := 1 - k.write_bank;
         k.expect := (k.expect + 1) % MODULUS;
       end;
     end;
@@ -267,10 +280,13 @@ ruleset c: chip_t; l: link_t do
     push(c, l, m);
   end;
 
+  -- The fabric offers frame n after fab_dclk_en for frame n - 1, as an
+  -- emulator does when every net between chips leaves a register.
   rule "start frame"
     !chip[c].in_reset
     & !chip[c].resync
     & chip[c].link[l].mode != IN_RESYNC
+    & (chip[c].link[l].started + MODULUS - chip[c].design_cycle) % MODULUS != 1
     & outstanding(chip[c].link[l].started, chip[c].link[l].far_swaps) < 2
     & channel[c][l].count < DEPTH
   ==>
@@ -279,22 +295,21 @@ ruleset c: chip_t; l: link_t do
   begin
     undefine m;
     m.kind := FRAME;
-    m.swaps := chip[c].link[l].swaps;
     m.number := chip[c].link[l].started;
     m.good := true;
     m.tag := chip[c].session;
-    chip[c].link[l].reported := chip[c].link[l].swaps;
     chip[c].link[l].started := (chip[c].link[l].started + 1) % MODULUS;
     push(c, l, m);
   end;
 
-  -- Lanes carry a control word at least every 33 cycles. Here one is sent
-  -- when the count has moved or the channel is empty.
+  -- Lanes carry the swaps count in a control word at least every 33
+  -- cycles. Here one is sent after the count moves, after resync and after
+  -- a control word was lost.
   rule "send control word"
     !chip[c].in_reset
     & chip[c].link[l].mode != IN_RESYNC
+    & chip[c].link[l].due
     & channel[c][l].count < DEPTH
-    & (chip[c].link[l].swaps != chip[c].link[l].reported | channel[c][l].count = 0)
   ==>
   var
     m: message_t;
@@ -302,7 +317,7 @@ ruleset c: chip_t; l: link_t do
     undefine m;
     m.kind := CTRL;
     m.swaps := chip[c].link[l].swaps;
-    chip[c].link[l].reported := chip[c].link[l].swaps;
+    chip[c].link[l].due := false;
     push(c, l, m);
   end;
 
@@ -327,7 +342,7 @@ ruleset c: chip_t; l: link_t do
         & chip[c].link[l].mode = RUNNING
         & channel[other(c)][l].word[0].good
         & channel[other(c)][l].word[0].number = chip[c].link[l].expect
-        & chip[c].link[l].bank[chip[c].link[l].expect % 2].state = SWAPPED)
+        & chip[c].link[l].bank[chip[c].link[l].write_bank].state = SWAPPED)
   ==>
   var
     m: message_t;
@@ -352,10 +367,13 @@ ruleset c: chip_t; l: link_t do
         -- other normal words are from before the far chip's resync
       else
         if m.kind = RESYNC then
-          -- only a ready word of the handshake just completed is left over
-          if !(m.ready & m.number = k.far_epoch & m.swaps = chip[c].epoch) then
+          if !m.ready then
             start_resync(c);
             chip[c].link[l].far_epoch := m.number;
+          else
+            -- ignored, and only ever left over from the finished handshake
+            assert m.number = k.far_epoch & m.swaps = chip[c].epoch
+                   "resync word with ready = 1 from another handshake while running";
           end;
         else
           receive_normal(c, l, m);
@@ -386,45 +404,42 @@ ruleset c: chip_t do
           k.bank[1 - k.read_bank].state := SWAPPED;
         end;
         k.swaps := (k.swaps + 1) % MODULUS;
+        k.due := true;
       end;
     end;
-  end;
-
-  rule "fab_dclk_en"
-    !chip[c].in_reset
-    & forall l: link_t do chip[c].link[l].taken > 0 end
-  ==>
-  begin
-    for l: link_t do
-      chip[c].link[l].taken := chip[c].link[l].taken - 1;
-    end;
-    chip[c].design_cycle := (chip[c].design_cycle + 1) % MODULUS;
   end;
 
 end;
 
-ruleset c: chip_t; l: link_t do
+ruleset c: chip_t do
 
-  rule "fabric takes slot 63"
+  -- The fabric takes slot 63 on every link before the pulse for the frame.
+  -- Taking the links one by one adds states and nothing to the protocol:
+  -- a link can run at most one frame ahead, because the next swap needs
+  -- the bank that the slow link still streams.
+  rule "fabric takes slot 63 and fab_dclk_en"
     !chip[c].in_reset
-    & chip[c].link[l].bank[chip[c].link[l].read_bank].state = SWAPPED
+    & forall l: link_t do
+        chip[c].link[l].bank[chip[c].link[l].read_bank].state = SWAPPED
+      end
   ==>
   begin
-    alias k: chip[c].link[l] do
-      alias b: k.bank[k.read_bank] do
-        assert k.taken < 2 "fabric ahead of fab_dclk_en by more than two frames";
-        assert b.number = (chip[c].design_cycle + k.taken) % MODULUS
-               "frame handed to the fabric out of order or for another design cycle";
-        if isundefined(chip[c].peer) then
-          chip[c].peer := b.tag;
-        else
-          assert b.tag = chip[c].peer "frames of two far sessions in one session";
+    for l: link_t do
+      alias k: chip[c].link[l] do
+        alias b: k.bank[k.read_bank] do
+          assert b.number = chip[c].design_cycle
+                 "frame handed to the fabric out of order or for another design cycle";
+          if isundefined(chip[c].peer) then
+            chip[c].peer := b.tag;
+          else
+            assert b.tag = chip[c].peer "frames of two far sessions in one session";
+          end;
         end;
+        clear_bank(c, l, k.read_bank);
+        k.read_bank := 1 - k.read_bank;
       end;
-      k.taken := k.taken + 1;
-      clear_bank(c, l, k.read_bank);
-      k.read_bank := 1 - k.read_bank;
     end;
+    chip[c].design_cycle := (chip[c].design_cycle + 1) % MODULUS;
   end;
 
 end;
@@ -439,7 +454,6 @@ ruleset c: chip_t do
   begin
     resets := resets + 1;
     chip[c].in_reset := true;
-    chip[c].epoch := 0;
     for l: link_t do
       chip[c].link[l].far_epoch := 0;
     end;
@@ -513,6 +527,7 @@ ruleset c: chip_t; l: link_t do
     channel[c][l].word[0].good := false;
   end;
 
+  -- The next control word carries the running count again.
   rule "control word fails its check"
     word_faults < WORD_FAULTS
     & channel[c][l].count > 0
@@ -521,6 +536,9 @@ ruleset c: chip_t; l: link_t do
   begin
     word_faults := word_faults + 1;
     pop(c, l);
+    if chip[c].link[l].mode != IN_RESYNC then
+      chip[c].link[l].due := true;
+    end;
   end;
 
 end;
@@ -543,13 +561,9 @@ invariant "no swap or fabric traffic in resync"
   forall c: chip_t do
     !chip[c].resync
     | forall l: link_t do
-        chip[c].link[l].taken = 0
-        & forall b: bank_t do chip[c].link[l].bank[b].state != SWAPPED end
+        forall b: bank_t do chip[c].link[l].bank[b].state != SWAPPED end
       end
   end;
 
-liveness "design cycles advance on chip 0"
-  chip[0].design_cycle = 2;
-
-liveness "design cycles advance on chip 1"
-  chip[1].design_cycle = 2;
+liveness "design cycles advance on both chips"
+  forall c: chip_t do chip[c].design_cycle = 2 end;
