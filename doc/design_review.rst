@@ -123,8 +123,8 @@ interface*. Bench runs are named by their plusargs, link bench
        comes while a slow link's fabric still takes frame n-1's slots.
      - serious
      - The pulse for frame n only after slot 63 of frame n was taken on all
-       eight links. The fabric may receive frame n+1 on a fast link before
-       it, never n+2.
+       eight links. On a fast link the fabric may receive up to two
+       frames beyond n before it.
      - top ``+test=stall`` (one link's fabric slow), message model
    * - S5
      - A bit error in a one-time token loses that credit for good, and the

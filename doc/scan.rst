@@ -9,13 +9,13 @@ Right after global placement, ``flow/scan_stitch.tcl`` replaces the ties with
 chains ordered by placement and adds the lockup latches. Clock gates are ICG
 cells with SE on ``scan_en``, so every gated register shifts.
 
-========== ====== ============================================ ==============
-level      chains chain                                        lockup latches
-========== ====== ============================================ ==============
-ldu_link   4      ``scan_in[c]`` to ``scan_out[c]``            8
-duddon_ldu 32     ``scan_in[4l+c]``, top flops above link l,   32 plus two
-                  link l's chain c, ``scan_out[4l+c]``         per crossing
-========== ====== ============================================ ==============
+========== ====== ================================================
+level      chains chain
+========== ====== ================================================
+ldu_link   4      ``scan_in[c]``, partition flops, ``scan_out[c]``
+duddon_ldu 32     ``scan_in[4l+c]``, top flops above link l, link
+                  l's chain c, ``scan_out[4l+c]``
+========== ====== ================================================
 
 The TAP (every instance under ``u_tap``) stays out of the chains, because it
 must keep working while the chains shift. Its flops with an asynchronous clear
@@ -26,10 +26,13 @@ Chain order
 
 At ``ldu_link`` the flops are cut in x order into four strips of equal count,
 and the strips go to the chains in the x order of their ``scan_in`` pins. At
-the top the flops are first cut in x order into one strip for each partition,
-holding the shares of that partition's four chains, and each strip is cut
-again in four for chains 4l to 4l+3. A share is chosen so that the top segment
-plus the partition's chain comes out equal on all 32 chains within one flop.
+the top each partition's four chains take the flops above it, up to the
+middle of the channels on either side, and that strip is cut again in four.
+The flops are not spread evenly along the top (the west column alone holds
+about 360), so a strip gives flops to its neighbour only as far as the
+balance needs. We let the full chains (top segment plus partition chain)
+differ by up to 1.5%, inside the specification's 2%, which keeps most top
+flops above their own partition.
 
 Inside a strip the chain runs a serpentine over columns about two flop
 pitches wide, each holding the same number of flops, alternately north to
@@ -42,10 +45,10 @@ Clock domains and lockup latches
 --------------------------------
 
 The scan ports are timed against ``clk_core``, so every chain begins and ends
-in that domain. The flops of another domain (``clk_ring`` in the ring node
-and the ring reset pipeline) go into the chain as one block, at the place
-where they first come up in the serpentine. A chain that holds ``clk_ring``
-flops therefore crosses domains twice.
+in that domain. The flops of another domain in a strip (``clk_ring`` in the
+ring nodes and the ring reset pipeline) all go to one of its chains, and into
+that chain as one block, at the place where they first come up in the
+serpentine. Such a chain crosses domains twice.
 
 A lockup latch sits at each change of domain and where a chain leaves its
 level. At ``ldu_link`` the latch drives ``scan_out[c]``. At the top it drives
@@ -93,6 +96,8 @@ variable                         value
                                  are balanced
 ``SCAN_EXCLUDE``                 optional regular expression of instance
                                  names kept out, in addition to ``u_tap``
+``SCAN_BALANCE``                 optional, allowed difference of the full
+                                 chains (default 0.015)
 ================================ ==========================================
 
 On a placed database it also runs alone::

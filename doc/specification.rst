@@ -180,10 +180,13 @@ Each link streams its swapped frames to the fabric in order over
 valid/ready, with ``fab_rx_last`` on slot 63. ``fab_dclk_en`` pulses for
 frame n only after slot 63 of frame n has been taken on all eight links.
 Note that a fast link can stream the whole of frame n+1 before that pulse
-(its swap needs only the other links' tokens for n+1), so the fabric must
-accept one frame ahead per link. It never receives frame n+2 before the
-pulse for n, because that swap needs the bank that a slow link is still
-streaming. The message model checks both limits.
+(its swap needs only the other links' tokens for n+1). A slow link's bank
+is free once its last words have left for the output queue and the fabric
+slice, up to four words, so with a long stall at the slow link's fabric port
+a fast link can even deliver frame n+2 before the pulse for n. The fabric
+must therefore accept two frames ahead per link, and the synchronizer counts
+up to three delivered frames per link. The message model, which holds the
+last words in the bank, checks the one-frame case only.
 
 Resync
 ~~~~~~
