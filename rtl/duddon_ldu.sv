@@ -145,6 +145,7 @@ module duddon_ldu (
     logic [255:0] tx_data;
     logic         tx_valid;
     logic         tx_ready;
+    logic         slice_last;
 
     (* keep *)
     always_ff @(posedge clk_core) begin
@@ -217,10 +218,13 @@ module duddon_ldu (
       .in_data   ({rx_last, rx_data}),
       .in_valid  (rx_valid),
       .in_ready  (rx_ready),
-      .out_data  ({fab_rx_last[l], fab_rx_data[256*l+:256]}),
+      .out_data  ({slice_last, fab_rx_data[256*l+:256]}),
       .out_valid (fab_rx_valid[l]),
       .out_ready (fab_rx_ready[l])
     );
+
+    // The slice entries have no reset, so last is masked with valid to keep it known after reset
+    assign fab_rx_last[l] = slice_last && fab_rx_valid[l];
 
     ldu_fabric_slice #(
       .WIDTH (256)
