@@ -120,6 +120,12 @@ set_input_delay {*}$core -max [expr {0.52 * $core_period}] [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
 set_output_delay {*}$core -max [expr {0.42 * $core_period}] [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
+# Outside shift mode scan_out is sampled by nobody: the tester strobes it only while shifting, and
+# the chain ends on a lockup latch that passes its bit at the falling edge. So the path is cut in the
+# other modes, and shift mode times it at the 100 MHz shift rate.
+if {$sdc_mode ne "shift"} {
+  set_false_path -to [get_ports scan_out*]
+}
 set_input_delay {*}$core -max [expr {0.46 * $shift_period}] [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
 
