@@ -54,10 +54,12 @@ A reset of one domain alone leaves the other domains running:
   instruction and MBIST control registers. A running MBIST test finishes
   and its result stays in the core domain until the next start.
 
-A reset ends for its ports six cycles of its clock after the pin rises
-(synchronizer and pipeline). A ring packet whose first byte comes before
-that is ignored whole, up to the next cycle with ``ring_in_valid`` low, and a
-packet may start in the first cycle after that. The fabric and lane ports
+A reset ends for its ports on the sixth rising edge of its clock after the
+pin rises (synchronizer and pipeline). A ring packet whose first byte comes
+on an earlier edge is ignored whole, up to the next cycle with
+``ring_in_valid`` low, and a packet whose first byte comes on the sixth edge
+is carried out (one edge later if the synchronizer resolves late). Data
+outputs are 0 while their valid is low in reset. The fabric and lane ports
 follow the resync that every core reset starts (see *Resync*).
 
 No port accepts a transfer while the logic behind it is in reset:

@@ -19,7 +19,10 @@ duddon_ldu 32     ``scan_in[4l+c]``, top flops above link l, link
 
 The TAP (every instance under ``u_tap``) stays out of the chains, because it
 must keep working while the chains shift. Its flops with an asynchronous clear
-have no scan twin anyway.
+have no scan twin anyway. The others must not be swapped to scan flops either
+(``SCAN_EXCLUDE`` of ``^u_tap\.`` in the top's floorplan step), or they load
+their tied SI whenever ``scan_en`` is high. The stitcher leaves any scan flop
+under ``u_tap`` as it is.
 
 Chain order
 -----------
@@ -55,7 +58,8 @@ level. At ``ldu_link`` the latch drives ``scan_out[c]``. At the top it drives
 the partition's ``scan_in[c]``, and the top's ``scan_out[4l+c]`` is the
 partition's own ``scan_out[c]``. The end latch is placed at the chain's end
 pin, so that any long hop comes before it and gets the latch's whole open
-phase.
+phase. Note that ``scan_out`` of ``ldu_link`` therefore changes just after the
+falling edge of ``clk_core``, and its output budget counts from there.
 
 The latch is DLLx1_ASAP7_75t_R, open while its clock is low, on the clock net
 of the flop before it. In shift, both clocks are pulsed at 100 MHz, with an
@@ -148,20 +152,40 @@ and an unknown bit counts as wrong.
 Results
 -------
 
-``ldu_link``, stitched in the flow's global placement hook and simulated
-after detailed placement (placement of 5,452 scan flops):
+Both levels were stitched from the databases that their flows had placed:
+``ldu_link`` in the global placement hook and then taken through resizing and
+detailed placement, ``duddon_ldu`` after detailed placement by the script
+alone.
 
-=================================== ===========================
-figure                              value
-=================================== ===========================
-chains                              4 of 1,363 flops
-length spread                       0%
-lockup latches                      8 (4 at ``scan_out``, 4 at
-                                    the two ``clk_ring`` blocks)
-hops between neighbours             1.7 um mean, 1.2 um median,
-                                    111 um longest
-scan-sim, skew +2 ns and -2 ns      every bit as expected
-=================================== ===========================
+======================== ======================= ==========================
+figure                   ldu_link                duddon_ldu
+======================== ======================= ==========================
+scan flops on chains     5,452                   8,926 (8 more under
+                                                 ``u_tap`` left out)
+chains                   4 of 1,363 flops        32 of 1,630 to 1,653 flops
+                                                 (267 to 290 top flops and
+                                                 a partition chain)
+length spread            0%                      1.41%
+lockup latches           6 (4 at ``scan_out``,   48 (32 at the partitions'
+                         2 at ``clk_ring``)      inputs, 16 at ``clk_ring``)
+hops between neighbours  1.8 um mean, 1.2 um     1.6 um mean, 1.2 um median,
+                         median, 110 um longest  118 um longest
+scan-sim, skew +2 ns     every bit as expected   RESULT_TOP_PLUS
+scan-sim, skew -2 ns     every bit as expected   RESULT_TOP_MINUS
+======================== ======================= ==========================
+
+The simulation fails as it should on broken netlists of ``ldu_link``:
+
+============================================ ============== ==============
+netlist                                      skew +2 ns     skew -2 ns
+============================================ ============== ==============
+one SI of chain 2 tied low                   chain 2 wrong  not run
+``clk_core`` to ``clk_ring`` latch bypassed  chain 0 wrong  passes
+both crossing latches open while clock high  chain 0 wrong  chain 0 wrong
+============================================ ============== ==============
+
+The second row shows why the runs are skewed both ways. Without its latch,
+the crossing into ``clk_ring`` only fails when ``clk_ring`` is late.
 
 What is not covered here: capture and pattern generation (ATPG), and timing
 of the shift paths, which sign-off checks in its shift mode.
