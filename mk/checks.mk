@@ -1,0 +1,27 @@
+# Project checks beside sign-off: four-state reset simulation, flat timing across the levels, SLVT share
+
+CHECK_JOBS ?= 4
+FOURSTATE_TOP ?= build/duddon_ldu/out/synth.v
+FOURSTATE_LINK ?= build/ldu_link/out/synth.v
+FLAT_ARGS ?=
+SLVT_INPUTS ?= build/duddon_ldu/out/final.odb build/ldu_link/out/final.odb
+
+.PHONY: checks fourstate-sim flat-timing slvt-share
+
+fourstate-sim:
+	$(PYTHON) scripts/fourstate_sim.py
+	$(PYTHON) scripts/fourstate_sim.py --netlist --top-netlist $(FOURSTATE_TOP) --link-netlist $(FOURSTATE_LINK)
+
+flat-timing:
+	$(PYTHON) scripts/flat_timing.py --jobs $(CHECK_JOBS) $(FLAT_ARGS)
+
+slvt-share:
+	$(PYTHON) scripts/slvt_share.py $(SLVT_INPUTS)
+
+# Every check runs even when an earlier one fails
+checks:
+	@status=0; \
+	for target in fourstate-sim flat-timing slvt-share; do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status

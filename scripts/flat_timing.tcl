@@ -1,0 +1,176 @@
+# Flat timing of duddon_ldu with every ldu_link copy, one mode at one corner (run by flat_timing.py)
+
+# Liberty of the corner, as the platform lists it, and the macros' single typical view
+set platform $::env(PLATFORM_DIR)
+set corner $::env(CORNER)
+foreach vt {LVT RVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2\[12\]*] {
+      read_liberty $lib
+    }
+  }
+}
+read_liberty $platform/lib/NLDM/fakeram7_64x256.lib
+read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
+
+# Netlists, top last
+read_verilog $::env(LINK_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design duddon_ldu
+set partitions [get_cells -hierarchical -filter "ref_name == ldu_link"]
+puts "flat: partitions [llength $partitions]"
+
+# Parasitics of each level, the partition's once per copy
+if { $::env(TOP_SPEF) ne "" } {
+  read_spef $::env(TOP_SPEF)
+  foreach partition $partitions {
+    read_spef -path [get_full_name $partition] $::env(LINK_SPEF)
+  }
+  with_output_to_variable annotation { report_parasitic_annotation }
+  if { ![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] } {
+    error "unreadable annotation report: $annotation"
+  }
+  puts "flat: unannotated $unannotated"
+}
+
+# Constraints of the mode, with the variables that sign-off sets, and clocks through the built tree
+if { $::env(PROPAGATE) } {
+  set ::clock_tree_built 1
+}
+foreach {name value} $::env(SDC_VARS) {
+  set $name $value
+}
+foreach sdc $::env(SDC_FILES) {
+  read_sdc $sdc
+}
+
+# OpenSTA passes no clock edge through an ICG whose SE or ENA is held at 1 (scan_en in shift), which would leave
+# the registers behind it untimed. As in the flow, such an enable is held at 0 on the cell's own pin instead, but
+# all pins are collected first because every set_case_analysis costs a full logic update on the flat design.
+set held {}
+foreach icg [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+  foreach enable {SE ENA} {
+    set pin [get_pins -of_objects $icg -filter "lib_pin_name == $enable"]
+    if { [sta::pin_sim_logic_value $pin] == 1 } {
+      lappend held $pin
+    }
+  }
+}
+if { $held ne "" } {
+  set_case_analysis 0 $held
+}
+if { $::env(PROPAGATE) } {
+  set_propagated_clock [all_clocks]
+}
+
+# The macros sit inside the partitions, so the top's SDC does not carry their 10% derate for a typical-only view
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram7_64x256 */fakeregfile_64x64}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_64x256 */fakeregfile_64x64}]
+
+# Slack
+report_checks -path_delay max -group_path_count 10 -digits 1 > $::env(REPORT)
+report_checks -path_delay min -group_path_count 10 -digits 1 >> $::env(REPORT)
+puts [format "flat: setup wns %.1f tns %.1f" [worst_slack -max] [total_negative_slack -max]]
+puts [format "flat: hold wns %.1f tns %.1f" [worst_slack -min] [total_negative_slack -min]]
+
+# Skew across levels: on the worst setup and hold path into every endpoint behind a partition's edge, between
+# registers of different levels on one clock, the capture register's clock arrival less the launch register's.
+# Each arrival is the mean of the early and late rising arrival at the clock pin, which takes out most of the derate.
+set partition_names {}
+foreach partition $partitions {
+  lappend partition_names [get_full_name $partition]
+}
+
+proc level_of {name} {
+  foreach partition $::partition_names {
+    if { [string first "$partition/" $name] == 0 } {
+      return $partition
+    }
+  }
+  return top
+}
+
+proc clock_pin {pin} {
+  foreach other [get_pins -of_objects [$pin instance]] {
+    if { [get_property $other direction] eq "input" && [sta::is_clock $other] } {
+      return $other
+    }
+  }
+  error "no clock pin on [get_full_name [$pin instance]]"
+}
+
+proc mean_arrival {pin clock} {
+  set times {}
+  set vertex [lindex [$pin vertices] 0]
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while { [$paths has_next] } {
+      set path [$paths next]
+      if { [regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [$path tag] -> name] && $name eq $clock } {
+        lappend times [$path arrival]
+      }
+    }
+    $paths finish
+  }
+  if { $times eq "" } {
+    error "no propagated rising $clock arrival at [get_full_name $pin]"
+  }
+  return [expr { ([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2 }]
+}
+
+# Ideal clocks have no skew to measure, and OpenSTA's arrivals on their pins are not the ones it times with
+if { !$::env(PROPAGATE) } {
+  puts "flat: skew not measured with ideal clocks"
+} else {
+  set boundary [get_pins -of_objects $partitions]
+  set worst 0.0
+  set worst_path ""
+  set count 0
+  foreach side {max min} {
+    foreach path_end [find_timing_paths -through $boundary -path_delay $side -group_path_count 1000000 \
+                        -endpoint_path_count 1] {
+      set start_path [[$path_end path] start_path]
+      set start [get_full_name [$start_path pin]]
+      set end [get_full_name [$path_end pin]]
+      if { [string first / $start] < 0 || [string first / $end] < 0 || [level_of $start] eq [level_of $end] } {
+        continue
+      }
+      set target [$path_end target_clk]
+      if { $target eq "NULL" || ![regexp {^\S+ \S+ \S+ (\S+) } [$start_path tag] -> clock]
+           || $clock ne [get_name $target] } {
+        continue
+      }
+      if { ![info exists launch($start)] } {
+        set launch($start) [clock_pin [$start_path pin]]
+      }
+      set capture [[$path_end target_clk_path] pin]
+      foreach pin [list $launch($start) $capture] {
+        if { ![info exists arrival($pin)] } {
+          set arrival($pin) [mean_arrival $pin $clock]
+        }
+      }
+      set skew [expr { 1e12 * ($arrival($capture) - $arrival($launch($start))) }]
+      incr count
+      if { abs($skew) >= abs($worst) } {
+        set worst $skew
+        set worst_path "[get_full_name $launch($start)] -> [get_full_name $capture]"
+      }
+    }
+  }
+  puts [format "flat: skew paths %d worst %.1f %s" $count $worst $worst_path]
+}
+
+# Slew at register clock pins against the SDC's clock-path limit
+if { $::env(CLOCK_SLEW_LIMIT) ne "" } {
+  set worst_slew 0.0
+  set worst_pin ""
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if { $slew > $worst_slew } {
+      set worst_slew $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  puts [format "flat: clock_slew worst %.1f limit %s %s" $worst_slew $::env(CLOCK_SLEW_LIMIT) $worst_pin]
+}
+puts "flat: end"
