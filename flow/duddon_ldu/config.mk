@@ -48,5 +48,4 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.60
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/repair_setup.tcl
-export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/release_keepouts.tcl
 export TNS_END_PERCENT = 100

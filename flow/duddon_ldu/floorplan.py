@@ -1,9 +1,8 @@
-"""duddon_ldu floorplan from the synthesized netlist: outline, partitions, keep-out and pins.
+"""duddon_ldu floorplan from the synthesized netlist: outline, partitions, keep-out, fences and pins.
 
 Usage: openroad -python floorplan.py 1_synth.odb OUT_DIR
 Writes OUT_DIR/outline.mk (die and core), pins.tcl (FOOTPRINT_TCL) and macros.tcl (MACRO_PLACEMENT_TCL).
 """
-import math
 import os
 import re
 import sys
@@ -11,6 +10,7 @@ import sys
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
 import floorplan_common as fp  # noqa: E402
 
+# Outline
 LINKS = 8
 KEEPOUT = 60.0
 CHANNEL = 4.32
@@ -20,18 +20,24 @@ ROW_HALO = 1.08
 PIN_ACCESS = 0.5
 PIN_DEPTH = 0.192
 PORT_BUFFER = "BUFx2_ASAP7_75t_L"
+ASPECT = 11 / 4
+
+# Fences
 FENCE_GAP = 2.16
-PORT_STRIP = 4.32
 WEST_STRIP = 4.32
-ROW = 0.27
+WEST_CORRIDOR = 21.6
+MIDDLE_HEIGHT = 43.2
 FENCE_UTILIZATION = 0.60
 SCAN_GROWTH = 1.25
 SHARED_NET = 64
 GATE_DEPTH = 6
 
-# The south band holds only the lane port buffers
+# Utilization of the rows in each band: the south band holds only the lane port buffers, and the north band
+# may not exceed its limit at the fixed aspect
+NORTH_UTILIZATION = 0.50
 SOUTH_UTILIZATION = 0.25
 
+sys.stdout.reconfigure(line_buffering=True)
 odb_path, out_dir = sys.argv[1], sys.argv[2]
 os.makedirs(out_dir, exist_ok=True)
 design, block = fp.load(odb_path)
@@ -65,25 +71,21 @@ buffer_area = fp.microns(block, buffer_master.getWidth()) * fp.microns(block, bu
 south_rows = len(lane_ports) * buffer_area / SOUTH_UTILIZATION / (die_width - first_x)
 link_y = fp.snap_up(fp.MARGIN + south_rows + ROW_HALO, fp.MACRO_Y_GRID)
 
-# Fences for the top's own groups: each link's fabric slices and reset pipeline over its partition, the
-# synchronizer and MBIST controller at the middle, the TAP, ring node and reset synchronizers in the west
-# column. Registers are matched by name. Flat synthesis leaves the logic between them unnamed, so a gate
-# joins the group of the registers around it when they all belong to one group.
-patterns = [("fabric_%d" % index,
-             r"g_link\[%d\]\.(u_rx_slice|u_tx_slice|fabric_reset_q|core_reset_q|ring_reset_q)|frame_taken\[%d\]"
-             % (index, index)) for index in range(LINKS)]
-patterns.append(("middle", r"u_cycle_sync\.|u_mbist_ctrl\.|core_reset_middle_q|top_status"))
-patterns.append(("west", r"u_tap\.|u_ring_node\.|u_core_reset_sync\.|u_ring_reset_sync\.|core_reset_node_q"
-                 r"|ring_reset_node_q"))
+# Fences: the TAP, the top ring node and the reset synchronizers in the column above the keep-out, beside
+# their ports, and the cycle synchronizer and MBIST controller at the middle of the strip. Registers are
+# matched by name. Flat synthesis leaves the logic between them unnamed, so a gate joins a fence when all the
+# registers around it belong to it. The fabric slices need no fence, since their pins hold them over their
+# partitions.
+FENCE_PATTERNS = {
+    "west": r"u_tap\.|u_ring_node\.|u_core_reset_sync\.|u_ring_reset_sync\.|core_reset_node_q|ring_reset_node_q",
+    "middle": r"u_cycle_sync\.|u_mbist_ctrl\.|core_reset_middle_q|top_status",
+}
 
 cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()]
-unnamed = [inst for inst in cells if re.fullmatch(r"_\d+_", inst.getName())]
-group_of = {}
-for inst in cells:
-    if inst in unnamed:
-        continue
-    name = inst.getName().replace("\\", "")
-    group_of[inst.getName()] = next((group for group, pattern in patterns if re.match(pattern, name)), None)
+gate_names = {inst.getName() for inst in cells if re.fullmatch(r"_\d+_", inst.getName())}
+fence_of = {inst.getName(): next((fence for fence, pattern in FENCE_PATTERNS.items()
+                                  if re.match(pattern, inst.getName().replace("\\", ""))), None)
+            for inst in cells if inst.getName() not in gate_names}
 
 
 def neighbours(inst):
@@ -98,70 +100,72 @@ def neighbours(inst):
 
 for _ in range(GATE_DEPTH):
     joined = {}
-    for inst in unnamed:
-        if inst.getName() in group_of:
+    for inst in cells:
+        if inst.getName() not in gate_names or inst.getName() in fence_of:
             continue
-        labels = {group_of[name] for name in neighbours(inst) if name in group_of}
+        labels = {fence_of[name] for name in neighbours(inst) if name in fence_of}
         if len(labels) == 1 and None not in labels:
             joined[inst.getName()] = labels.pop()
     if not joined:
         break
-    group_of.update(joined)
+    fence_of.update(joined)
 
-areas = {group: 0.0 for group, _ in patterns}
-gates = {group: [] for group, _ in patterns}
+fence_gates = {fence: [] for fence in FENCE_PATTERNS}
+fence_cells = {fence: 0 for fence in FENCE_PATTERNS}
+fence_area = {fence: 0.0 for fence in FENCE_PATTERNS}
 for inst in cells:
-    group = group_of.get(inst.getName())
-    if group is None:
+    fence = fence_of.get(inst.getName())
+    if fence is None:
         continue
-    master_area = fp.microns(block, inst.getMaster().getWidth()) * fp.microns(block, inst.getMaster().getHeight())
-    areas[group] += master_area * (SCAN_GROWTH if inst not in unnamed else 1.0)
-    if inst in unnamed:
-        gates[group].append(inst.getName())
+    gate = inst.getName() in gate_names
+    fence_cells[fence] += 1
+    fence_area[fence] += (fp.microns(block, inst.getMaster().getWidth()) * fp.microns(block, inst.getMaster().getHeight())
+                          * (1.0 if gate else SCAN_GROWTH))
+    if gate:
+        fence_gates[fence].append(inst.getName())
 
-# North band: the fences on the partitions' north edges, with gaps between them for clock and repair
-# buffers, which join no group, then a strip for the port buffers along the north edge. All fences are
-# equally tall, and the middle one narrows the fabric fences of links 3 and 4.
+# North band: the rest of the outline at the specification's 11:4. It must hold every cell outside the west
+# fence, flops at the size of their scan twin, and the port buffers of the north and west edges.
 band_bottom = link_y + link_height
-fence_bottom = band_bottom + ROW_HALO + FENCE_GAP
+die_height = round(die_width / ASPECT / fp.MACRO_Y_GRID) * fp.MACRO_Y_GRID
+cell_area, _ = fp.cell_areas(block, db)
+north_area = cell_area - fence_area["west"] + (len(signal_ports) - len(lane_ports)) * buffer_area
+north_utilization = north_area / core_width / (die_height - fp.MARGIN - ROW_HALO - band_bottom)
+if north_utilization > NORTH_UTILIZATION:
+    sys.exit("the band above the partitions would be %.0f%% full" % (100 * north_utilization))
+
+
+# Fence boxes, with edges on sites and rows, or the detailed placer leaves cells across them. The global
+# placer charges the keep-out's missing rows to every fence as fixed area, so a fence is that much larger
+# than its cells need, or placement diverges (GPL-0305). Buffers that repair drops into a fence must reach
+# free rows within the detailed placer's 27 um: the west fence leaves a corridor beside link 0, and the
+# middle fence is at most two such reaches tall.
+def fence_box(left, bottom, right, top):
+    return (fp.MARGIN + fp.snap_up(left - fp.MARGIN, fp.SITE_WIDTH),
+            fp.MARGIN + fp.snap_up(bottom - fp.MARGIN, fp.ROW_HEIGHT),
+            fp.MARGIN + fp.snap_down(right - fp.MARGIN, fp.SITE_WIDTH),
+            fp.MARGIN + fp.snap_down(top - fp.MARGIN, fp.ROW_HEIGHT))
+
+
+keepout_charge = (KEEPOUT - fp.MARGIN) * fp.snap_up(KEEPOUT - fp.MARGIN, fp.ROW_HEIGHT)
 middle_x = (link_x[3] + link_width + link_x[4]) / 2
-middle_width = 0.0
-
-
-def fabric_spans():
-    spans = {}
-    for index in range(LINKS):
-        left = link_x[index] + FENCE_GAP
-        right = link_x[index] + link_width - FENCE_GAP
-        if index == 3:
-            right = middle_x - middle_width / 2 - FENCE_GAP
-        if index == 4:
-            left = middle_x + middle_width / 2 + FENCE_GAP
-        spans["fabric_%d" % index] = (left, right)
-    return spans
-
-
-for _ in range(3):
-    fence_height = max(fp.snap_up(areas[group] / FENCE_UTILIZATION / (right - left), ROW)
-                       for group, (left, right) in fabric_spans().items())
-    middle_width = fp.snap_up(areas["middle"] / FENCE_UTILIZATION / fence_height, PARTITION_GRID)
-fence_height = max(fp.snap_up(areas[group] / FENCE_UTILIZATION / (right - left), ROW)
-                   for group, (left, right) in fabric_spans().items())
-fence_top = fence_bottom + fence_height
-boxes = {group: (left, fence_bottom, right, fence_top) for group, (left, right) in fabric_spans().items()}
-boxes["middle"] = (middle_x - middle_width / 2, fence_bottom, middle_x + middle_width / 2, fence_top)
-die_height = fp.snap_up(fence_top + PORT_STRIP + fp.MARGIN, fp.MACRO_Y_GRID)
-boxes["west"] = (WEST_STRIP, KEEPOUT + FENCE_GAP, KEEPOUT, die_height - fp.MARGIN - PORT_STRIP)
+middle_bottom = band_bottom + ROW_HALO + FENCE_GAP
+middle_width = (keepout_charge + fence_area["middle"] / FENCE_UTILIZATION) / MIDDLE_HEIGHT
+fences = {
+    "west": fence_box(WEST_STRIP, KEEPOUT + FENCE_GAP, KEEPOUT - WEST_CORRIDOR,
+                      die_height - fp.MARGIN - FENCE_GAP),
+    "middle": fence_box(middle_x - middle_width / 2, middle_bottom, middle_x + middle_width / 2,
+                        middle_bottom + MIDDLE_HEIGHT),
+}
 die = (0.0, 0.0, die_width, die_height)
 core = (fp.MARGIN, fp.MARGIN, die_width - fp.MARGIN, die_height - fp.MARGIN)
-cell_area, _ = fp.cell_areas(block, db)
 print("cells %.0f um2 and %d port buffers; die %.3f x %.3f um (%.2f:1), partitions %.3f x %.3f um at pitch %.3f"
       % (cell_area, len(signal_ports), die_width, die_height, die_width / die_height, link_width, link_height,
          pitch))
 print("channels %.3f um between partitions, %.3f um to the keep-out, %.3f um east, %.3f um south; "
-      "north band %.3f um"
+      "north band %.3f um, %.0f%% full"
       % (pitch - link_width, first_x - KEEPOUT, die_width - link_x[-1] - link_width, link_y,
-         die_height - band_bottom))
+         die_height - band_bottom, 100 * north_utilization))
 with open(os.path.join(out_dir, "outline.mk"), "w") as out:
     out.write("# Written by flow/duddon_ldu/floorplan.py; do not edit\n")
     out.write("export DIE_AREA = %.3f %.3f %.3f %.3f\n" % die)
@@ -205,25 +209,22 @@ foreach row [$block getRows] {
 }""" % KEEPOUT)
 
 # Fences
-unit = block.getDbUnitsPerMicron()
-for group, pattern in patterns:
-    box = boxes[group]
-    fill = areas[group] / ((box[2] - box[0]) * (box[3] - box[1]))
-    members = sum(1 for name in group_of.values() if name == group)
-    if members == 0:
-        sys.exit("fence %s: no instance matches %s" % (group, pattern))
+for fence, pattern in FENCE_PATTERNS.items():
+    box = fences[fence]
     print("fence %s: %d cells (%d gates), %.1f x %.1f um, %.0f%% full"
-          % (group, members, len(gates[group]), box[2] - box[0], box[3] - box[1], 100 * fill))
-    script.add("set region [odb::dbRegion_create $block %s]" % group)
-    script.add("odb::dbBox_create $region %d %d %d %d" % tuple(round(value * unit) for value in box))
+          % (fence, fence_cells[fence], len(fence_gates[fence]), box[2] - box[0], box[3] - box[1],
+             100 * fence_area[fence] / ((box[2] - box[0]) * (box[3] - box[1]))))
+    script.add("set region [odb::dbRegion_create $block %s]" % fence)
+    script.add("odb::dbBox_create $region %d %d %d %d" % tuple(round(value * block.getDbUnitsPerMicron())
+                                                               for value in box))
     script.add("$region setRegionType EXCLUSIVE")
-    script.add("set group [odb::dbGroup_create $region %s]" % group)
+    script.add("set group [odb::dbGroup_create $region %s]" % fence)
     script.add("foreach inst [$block getInsts] {")
-    script.add("  if { [regexp {^(%s)} [string map {\\ {}} [$inst getName]]] } {" % pattern)
+    script.add("  if { [regexp {^(%s)} [string map {\\\\ {}} [$inst getName]]] } {" % pattern)
     script.add("    $group addInst $inst")
     script.add("  }")
     script.add("}")
-    script.add("foreach name {%s} {" % " ".join(gates[group]))
+    script.add("foreach name {%s} {" % " ".join(fence_gates[fence]))
     script.add("  set inst [$block findInst $name]")
     script.add("  if { $inst != \"NULL\" } {")
     script.add("    $group addInst $inst")
@@ -271,7 +272,6 @@ for index in range(LINKS):
                 link_x[index] + link_pin_x("%s[%d]" % (port, chain))
 
 # Design-clock enable and resync at the middle of the north edge, above the synchronizer
-middle_x = (link_x[3] + link_width + link_x[4]) / 2
 for offset, port in enumerate(("fab_dclk_en", "fab_resync")):
     north[take(port)] = middle_x + (offset - 0.5) * 4 * fp.TRACK_PITCH
 

@@ -1,5 +1,4 @@
-# Top power grid up to M7: rails and M5/M6 stripes where the top has rows, M7 straps over the whole strip
-# that land on the partitions' M6 supply pins. The M8-M9 mesh and the bumps come with the final grid.
+# Top power grid up to M7, until the M8-M9 mesh is added
 
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
@@ -8,6 +7,8 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
+# pdngen cuts the rails and the M5 and M6 stripes at the partitions, whose abstracts block M1-M6, so only
+# the M7 straps cross them.
 define_pdn_grid -name top -voltage_domains CORE -pins M7
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
