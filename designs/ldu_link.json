@@ -52,6 +52,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
+      "+test=workload +delay=12",
       "+test=errors",
       "+test=reset_traffic",
       "+test=stalls",
