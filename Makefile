@@ -5,7 +5,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 JOBS ?= 8
 
-.PHONY: all ci ci-layout test-model bench-link bench-top early-link early-top
+.PHONY: all picture ci ci-layout test-model bench-link bench-top early-link early-top
 
 all: place-link place-top
 
@@ -38,6 +38,15 @@ ci-layout:
 	$(MAKE) check-floorplan
 	$(MAKE) early-link
 	$(MAKE) early-top
+
+# Layout picture of the README, from the top's latest database
+PICTURE_DB ?= $(firstword $(wildcard build/duddon_ldu/out/final.odb) build/duddon_ldu/out/placed.odb)
+
+picture:
+	printf 'read_db %s\nwrite_def %s\n' $(PICTURE_DB) build/duddon_ldu/picture.def > build/duddon_ldu/picture.tcl
+	openroad -exit -no_splash build/duddon_ldu/picture.tcl
+	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/layout_picture.py -rd def=build/duddon_ldu/picture.def \
+	  -rd lefs_extra=build/ldu_link/out/ldu_link.lef -rd png=doc/img/duddon_ldu.png -rd width=720
 
 # The test command of the README, run by CI on every landing
 ci: test-model

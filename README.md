@@ -9,14 +9,34 @@ swaps the banks and enables the design clock of the fabric. It is built in
 ASAP7 at 1.0 GHz in two levels: the link partition `ldu_link`, hardened once
 and placed eight times, and the top `duddon_ldu`.
 
-![ldu_link placed](doc/img/ldu_link_placed.png)
+![duddon_ldu placed](doc/img/duddon_ldu.png)
 
-*ldu_link after placement (run P1, see below): frame banks in the north-east,
-lane elastic buffers at the south.*
+*duddon_ldu after placement (run P2): the eight partitions along the south
+edge, the PLL keep-out at the south-west corner, the fabric slices above
+each partition and the cycle synchronizer between links 3 and 4. Written by
+`make picture` (`scripts/layout_picture.py`).*
 
 ## Targets and results
 
-STATUS_TABLE
+Figures below are from the runs named in `runs/table.rst`; commit hashes
+name the sources each run used.
+
+| target (the specification's) | ldu_link | duddon_ldu | run, commit |
+|---|---|---|---|
+| throughput, slot words per 66 cycles each way, at least 64 | 64.00 / 64.00 | 64.00 / 64.00 (minimum over 8 links) | bench `+test=workload`, 32248b7 |
+| supported one-way link delay | 12 cycles (64.00 at 12, 63.52 at 14) | same | bench `+test=workload +delay=12`, reference model sweep |
+| mutants caught, all / control (bars 26 of 30, 14 of 20) | 28 / 17 | 27 / 19 | `signoff --only mutants`, 32248b7 |
+| coverage, lines / branches (bar 90%) | 99.65% / 99.61% | 99.77% / 99.53% | `signoff --only coverage`, 32248b7 |
+| cells (planned 24,000 / 16,000 of own logic) | 23,928 at synthesis, `TX_SKID_DEPTH` 7 | 24,472 at synthesis | S1 1aa0c87, P2 31a4fdd |
+| SLVT at most 32% of cells | 14.1% synthesized | 4.2% synthesized; 8.3% assembled as placed | S1, P2 |
+| outline about 1:2.5 at 53% / about 11:4 | core 78.2 x 194.4 um, 52.9% | die 741.7 x 270.0 um (2.75:1) | P1, P2 |
+| channels at most 12 um, 60 x 60 um keep-out | | 4.32 um channels, keep-out at the south-west | P2 |
+| placed WNS at SS in every mode, no worse than -50 ps | +185.5 ps (func, capture, mbist), +767.8 ps (shift) | +33.6 ps (func, capture, mbist), +227.6 ps (shift) | P1, P2 |
+| setup and hold at SS and FF after routing, flat skew at most 100 ps | BACKEND_LINK | BACKEND_TOP | |
+| static IR, 0.8% partition / 1.6% top | open | open | |
+| scan chains balanced within 2%, lockups | SCAN_LINK | SCAN_TOP | |
+| MBIST March C- through the TAP on the routed netlist | MBIST_SIM | | |
+| sign-off (`signoff run`, whole) | SIGNOFF_LINK | SIGNOFF_TOP | |
 
 ## Status
 
