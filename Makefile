@@ -5,9 +5,9 @@ SHELL := /bin/bash
 PYTHON ?= python3
 JOBS ?= 8
 
-.PHONY: all picture ci ci-layout test-model bench-link bench-top early-link early-top
+.PHONY: all signoff picture ci ci-layout test-model bench-link bench-top early-link early-top
 
-all: place-link place-top
+all: final-link final-top
 
 -include mk/*.mk
 
@@ -38,6 +38,18 @@ ci-layout:
 	$(MAKE) check-floorplan
 	$(MAKE) early-link
 	$(MAKE) early-top
+
+# Every level from the sources to GDS, then the sign-off command on each and
+# the project's own checks. The partition runs whole before the top, whose
+# check of levels reads the partition's run. Takes hours: outside CI.
+signoff:
+	status=0; \
+	$(MAKE) final-link views-link || status=1; \
+	signoff run signoff/ldu_link.toml -j $(JOBS) --out build/signoff/ldu_link || status=1; \
+	$(MAKE) final-top || status=1; \
+	signoff run signoff/duddon_ldu.toml -j $(JOBS) --out build/signoff/duddon_ldu || status=1; \
+	$(MAKE) -k checks scan-stitch-check scan-sim mbist-sim MBIST_VIEW=final || status=1; \
+	exit $$status
 
 # Layout picture of the README, from the top's latest database
 PICTURE_DB ?= $(firstword $(wildcard build/duddon_ldu/out/final.odb) build/duddon_ldu/out/placed.odb)
