@@ -19,10 +19,10 @@ test-model:
 BENCH_JOBS ?= 4
 
 bench-link:
-	signoff run signoff/ldu_link.toml -j $(BENCH_JOBS) --only lock,design,bench,mutants --out build/signoff/ldu_link.bench
+	signoff run signoff/ldu_link.toml -j $(BENCH_JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/ldu_link.bench
 
 bench-top:
-	signoff run signoff/duddon_ldu.toml -j $(BENCH_JOBS) --only lock,design,bench,mutants --out build/signoff/duddon_ldu.bench
+	signoff run signoff/duddon_ldu.toml -j $(BENCH_JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/duddon_ldu.bench
 
 # Constraints and taps before routing: the partition as CI places it, the top as synthesized
 early-link: ci-flow
