@@ -262,6 +262,13 @@ port                           dir   edge    meaning
 ``mbist_fail`` bits are, in order, elastic buffers of lanes 0 to 3, then
 banks 0 and 1.
 
+The partition has four scan chains of equal length. Each ends on a lockup
+latch, so ``scan_out`` changes just after the falling edge of ``clk_core``,
+and it is meaningful only while shifting. At the top, chain 4l+c runs from
+``scan_in[4l+c]`` through the top flops above link l and a lockup latch into
+link l's chain c, whose ``scan_out[c]`` is the top's ``scan_out[4l+c]``. The
+chains are described in *Duddon-LDU scan chains*.
+
 Top ports
 ---------
 

@@ -152,10 +152,13 @@ and an unknown bit counts as wrong.
 Results
 -------
 
-Both levels were stitched from the databases that their flows had placed:
-``ldu_link`` in the global placement hook and then taken through resizing and
-detailed placement, ``duddon_ldu`` after detailed placement by the script
-alone.
+Both levels were stitched in the global placement hook, the top in a run of
+its flow with ``POST_GLOBAL_PLACE_TCL`` set on the command line. The
+``ldu_link`` figures come from its database after clock tree synthesis, and
+the top's from its database after detailed placement, simulated flat with
+the partition's. An earlier top placement, stitched by the script alone after
+detailed placement (the same lengths and 48 latches), passed the same
+simulation.
 
 ======================== ======================= ==========================
 figure                   ldu_link                duddon_ldu
@@ -166,13 +169,16 @@ chains                   4 of 1,363 flops        32 of 1,630 to 1,653 flops
                                                  (267 to 290 top flops and
                                                  a partition chain)
 length spread            0%                      1.41%
-lockup latches           6 (4 at ``scan_out``,   48 (32 at the partitions'
-                         2 at ``clk_ring``)      inputs, 16 at ``clk_ring``)
-hops between neighbours  1.8 um mean, 1.2 um     1.6 um mean, 1.2 um median,
-                         median, 110 um longest  118 um longest
-scan-sim, skew +2 ns     every bit as expected   RESULT_TOP_PLUS
-scan-sim, skew -2 ns     every bit as expected   RESULT_TOP_MINUS
+lockup latches           6 (4 at ``scan_out``,   46 (32 at the partitions'
+                         2 at ``clk_ring``)      inputs, 14 at ``clk_ring``)
+hops between neighbours  1.6 um mean, 1.2 um     2.0 um mean, 1.4 um median,
+                         median, 144 um longest  85 um longest
+scan-sim, skew +2 ns     every bit as expected   every bit as expected
+scan-sim, skew -2 ns     every bit as expected   every bit as expected
 ======================== ======================= ==========================
+
+A flat shift of the top takes about 35 minutes in Icarus (3,354 cycles,
+both skews side by side), and one of ``ldu_link`` about 3 minutes.
 
 The simulation fails as it should on broken netlists of ``ldu_link``:
 

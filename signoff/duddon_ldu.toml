@@ -137,3 +137,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*", "scan_en", "test_mode"]
 stage = "layout"
 reason = "the top's scan flops and chain segments are inserted and stitched after synthesis"
+
+# Scan lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, open while clk_core is low, at each change of clock domain and each level crossing"
