@@ -1,4 +1,4 @@
-"""Helpers shared by the floorplan scripts of both levels (run in openroad -python)."""
+"""Floorplan functions common to both levels (run in openroad -python)."""
 import math
 import os
 import re

@@ -1,9 +1,4 @@
-# Scan flop insertion after floorplan, so that placement and its timing see the scan cells.
-# Every DFFHQN/DFFLQN becomes the SDFH/SDFL of the same drive and Vt, under the same name. Flops with an
-# asynchronous set or clear (the TAP's DFFASRHQN) have no scan twin and stay as they are.
-# Scan inputs are tied low here and taken over by stitching after global placement.
-# SCAN_EXCLUDE (a regular expression on instance names) keeps a block out of scan, such as the TAP,
-# which must run while the chains shift.
+# Scan flops in place of plain flops, before placement so that its timing sees them
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -14,14 +9,17 @@ if { $scan_enable_port == "NULL" || [$scan_enable_port getNet] == "NULL" } {
 }
 set scan_enable_net [$scan_enable_port getNet]
 
-# Tie net for the scan inputs, split per load by repair_tie_fanout below
+# Scan inputs stay tied low until stitching after global placement connects them in placement order.
+# One tie net is split per load by repair_tie_fanout below.
 lassign $::env(TIELO_CELL_AND_PORT) tie_cell tie_pin
 set tie_master [$db findMaster $tie_cell]
 set tie_inst [odb::dbInst_create $block $tie_master scan_tie_lo]
 set tie_net [odb::dbNet_create $block scan_si_tie]
 [$tie_inst findITerm $tie_pin] connect $tie_net
 
-# Swap
+# Swap to the SDFH or SDFL of the same drive and Vt, under the same name. The TAP's flops have an
+# asynchronous clear and no scan twin; SCAN_EXCLUDE (a pattern on instance names) keeps the rest of such a
+# block out of scan too, because the TAP must run while the chains shift.
 set exclude [expr { [info exists ::env(SCAN_EXCLUDE)] ? $::env(SCAN_EXCLUDE) : "" }]
 set swapped 0
 set kept 0

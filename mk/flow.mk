@@ -46,7 +46,20 @@ placed_timing = modes="$(call modes_of,$(2))"; \
     for mode in $$modes; do cat $(3)/timing/$$mode.txt; done; cat $(3)/timing/cells.txt; } \
   | tee $(3)/placed_timing.txt
 
-.PHONY: synth-link floorplan-link place-link abstract-link synth-top floorplan-top place-top ci-flow check-floorplan
+# Timing after the tree in each mode at SS and FF, one session a corner, with the extracted parasitics once
+# routed. $(1) environment with DATABASE and TREE_BUILT or SPEF, $(2) constraints folder, $(3) output
+# folder, $(4) tag
+tree_timing = modes="$(call modes_of,$(2))"; \
+  for corner in SS FF; do for mode in $$modes; do \
+    $(1) MODE=$$mode LIB_CORNER=$$corner TIMING_TAG=$(4)_$$corner $(OPENROAD) -exit -no_splash \
+      -threads $(FLOW_CORES) flow/placed_timing.tcl > $(3)/timing_$(4)_$${corner}_$$mode.log 2>&1 \
+      || { tail $(3)/timing_$(4)_$${corner}_$$mode.log; exit 1; }; \
+  done; done; \
+  { echo "mode     setup WNS   setup TNS  failing  hold WNS   (ps, $(4), propagated clocks)"; \
+    for corner in SS FF; do echo "$$corner"; for mode in $$modes; do cat $(3)/timing/$${mode}_$(4)_$$corner.txt; done; done; \
+    cat $(3)/timing/cells_$(4)_SS.txt; } | tee $(3)/timing_$(4).txt
+
+.PHONY: synth-link floorplan-link place-link abstract-link global-place-link ci-flow check-floorplan
 
 # ldu_link
 LINK_BUILD := $(CURDIR)/build/ldu_link
@@ -59,7 +72,8 @@ LINK_CONFIG := flow/ldu_link/config.mk
 LINK_MACRO_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib \
                    $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib
 ORFS_LINK = $(ORFS) DESIGN_CONFIG=$(CURDIR)/$(LINK_CONFIG) WORK_HOME=$(LINK_BUILD) \
-            VERILOG_FILES='$(call synth_files,$(LINK_RTL))' SDC_FILE=$(abspath $(LINK_SDC))
+            VERILOG_FILES='$(call synth_files,$(LINK_RTL))' SDC_FILE=$(abspath $(LINK_SDC)) \
+            LDU_FLOW_SDC=$(abspath $(LINK_SDC))
 
 LINK_SYNTH_INPUTS = $(LINK_RTL) flow/ldu_clock_gate_icg.v $(LINK_CONFIG) $(LINK_SDC)
 LINK_SYNTH = $(ORFS_LINK) clean_synth && $(ORFS_LINK) synth && mkdir -p $(LINK_OUT) && \
@@ -71,7 +85,7 @@ synth-link:
 	$(call keyed,$(LINK_STAMPS)/synth,$(LINK_SYNTH_INPUTS),$(LINK_SYNTH))
 
 LINK_FLOORPLAN_INPUTS = $(LINK_STAMPS)/synth flow/ldu_link/floorplan.py flow/floorplan_common.py \
-                        flow/scan_insert.tcl $(LINK_CONFIG)
+                        flow/scan_insert.tcl flow/ldu_link/pdn.tcl $(LINK_CONFIG)
 LINK_FLOORPLAN = $(OPENROAD) -exit -no_splash -python flow/ldu_link/floorplan.py \
                    $(LINK_RESULTS)/1_synth.odb $(LINK_BUILD)/floorplan && \
                  $(ORFS_LINK) do-floorplan && cp $(LINK_RESULTS)/2_floorplan.odb $(LINK_OUT)/floorplan.odb
@@ -79,31 +93,42 @@ LINK_FLOORPLAN = $(OPENROAD) -exit -no_splash -python flow/ldu_link/floorplan.py
 floorplan-link: synth-link
 	$(call keyed,$(LINK_STAMPS)/floorplan,$(LINK_FLOORPLAN_INPUTS),$(LINK_FLOORPLAN))
 
+# Global placement, for CI and for the rest of placement. The scan chains are stitched at its end.
+scan_check = { $(OPENROAD) -exit -no_splash -python scripts/scan_check.py $(1) --chains 4 --json $(2) \
+               > $(basename $(2)).log 2>&1 || { cat $(basename $(2)).log; exit 1; }; tail -3 $(basename $(2)).log; }
+LINK_GLOBAL_PLACE = $(ORFS_LINK) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp && \
+                    cp $(LINK_RESULTS)/3_3_place_gp.odb $(LINK_OUT)/global_placed.odb && \
+                    $(call scan_check,$(LINK_OUT)/global_placed.odb,$(LINK_OUT)/chains_global_placed.json)
+
+global-place-link: floorplan-link
+	$(call keyed,$(LINK_STAMPS)/global_place,$(LINK_STAMPS)/floorplan $(LINK_CONFIG) flow/scan_stitch.tcl,$(LINK_GLOBAL_PLACE))
+
 FLOW_ENV_LINK = env FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 LEVEL=ldu_link \
                 DATABASE=$(LINK_OUT)/placed.odb OUT_DIR=$(LINK_OUT) CONSTRAINTS=constraints/ldu_link \
                 FLOW_SDC=$(abspath $(LINK_SDC)) MACRO_LIBS="$(LINK_MACRO_LIBS)"
 
-LINK_PLACE_INPUTS = $(LINK_STAMPS)/floorplan flow/repair_setup.tcl flow/release_keepouts.tcl $(LINK_CONFIG)
-LINK_PLACE = $(ORFS_LINK) do-place && cp $(LINK_RESULTS)/3_place.odb $(LINK_OUT)/placed.odb
+LINK_PLACE_INPUTS = $(LINK_STAMPS)/global_place flow/repair_setup.tcl flow/release_keepouts.tcl $(LINK_CONFIG)
+LINK_PLACE = $(ORFS_LINK) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc && \
+             cp $(LINK_RESULTS)/3_place.odb $(LINK_OUT)/placed.odb
 LINK_TIMING_INPUTS = $(LINK_STAMPS)/place flow/placed_timing.tcl flow/open_clock_gates.tcl flow/read_libs.tcl $(wildcard constraints/ldu_link/*.sdc)
 LINK_TIMING = $(call placed_timing,$(FLOW_ENV_LINK),constraints/ldu_link,$(LINK_OUT))
 
-place-link: floorplan-link
+place-link: global-place-link
 	$(call keyed,$(LINK_STAMPS)/place,$(LINK_PLACE_INPUTS),$(LINK_PLACE))
 	$(call keyed,$(LINK_STAMPS)/placed_timing,$(LINK_TIMING_INPUTS),$(LINK_TIMING))
 
-# Timing view and abstract of the placed partition, for the top until the routed one exists
-LINK_ABSTRACT = $(FLOW_ENV_LINK) LDU_TIMING_VIEW=1 $(OPENROAD) -exit -no_splash flow/write_views.tcl
+# Abstract and timing views (SS, TT, FF) of the placed partition, for the top until the routed one exists
+LINK_ABSTRACT_INPUTS = $(LINK_STAMPS)/place flow/write_views.tcl flow/read_libs.tcl $(LINK_SDC)
+LINK_ABSTRACT = for corner in SS TT FF; do \
+                  $(FLOW_ENV_LINK) LDU_TIMING_VIEW=1 LIB_CORNER=$$corner $(OPENROAD) -exit -no_splash \
+                    flow/write_views.tcl || exit 1; \
+                done
 
 abstract-link: place-link
-	$(call keyed,$(LINK_STAMPS)/abstract,$(LINK_STAMPS)/place flow/write_views.tcl $(LINK_SDC),$(LINK_ABSTRACT))
+	$(call keyed,$(LINK_STAMPS)/abstract,$(LINK_ABSTRACT_INPUTS),$(LINK_ABSTRACT))
 
 # CI: the partition through global placement, then the checks that a landing must pass
-LINK_GLOBAL_PLACE = $(ORFS_LINK) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp && \
-                    cp $(LINK_RESULTS)/3_3_place_gp.odb $(LINK_OUT)/global_placed.odb
-
-ci-flow: floorplan-link
-	$(call keyed,$(LINK_STAMPS)/global_place,$(LINK_STAMPS)/floorplan $(LINK_CONFIG),$(LINK_GLOBAL_PLACE))
+ci-flow: global-place-link
 	@for mode in $(call modes_of,constraints/ldu_link); do \
 	  $(FLOW_ENV_LINK) DATABASE=$(LINK_OUT)/global_placed.odb MODE=$$mode $(OPENROAD) -exit -no_splash \
 	    -threads $(FLOW_CORES) scripts/flow_checks.tcl > $(LINK_OUT)/checks_$$mode.log 2>&1; \
@@ -111,11 +136,81 @@ ci-flow: floorplan-link
 	  [ $$status = 0 ] || { echo "ci-flow: ldu_link fails its landing checks in mode $$mode"; exit 1; }; \
 	done
 
-check-floorplan: ci-flow
+# The partition after global placement, as CI has it, and each level's detailed placement where it exists
+check-floorplan: global-place-link
 	$(OPENROAD) -exit -no_splash -python scripts/check_floorplan.py ldu_link $(LINK_OUT)/global_placed.odb
-	@if [ -f build/duddon_ldu/out/placed.odb ]; then \
-	  $(OPENROAD) -exit -no_splash -python scripts/check_floorplan.py duddon_ldu build/duddon_ldu/out/placed.odb; \
-	else echo "check-floorplan: duddon_ldu has no placed database yet, not checked"; fi
+	@for level in ldu_link duddon_ldu; do \
+	  if [ -f build/$$level/out/placed.odb ]; then \
+	    $(OPENROAD) -exit -no_splash -python scripts/check_floorplan.py $$level build/$$level/out/placed.odb \
+	      || exit 1; \
+	  else echo "check-floorplan: $$level has no placed database, not checked"; fi; \
+	done
 
 $(LINK_OUT)/placed.odb: place-link ;
 $(LINK_OUT)/synth.v: synth-link ;
+
+# Clock tree, routing, GDS, ECO and final database of ldu_link, each stage keyed on the one before
+.PHONY: cts-link route-link gds-link eco-link final-link views-link
+
+LINK_ECO_RESULTS := $(LINK_BUILD)/results/asap7/ldu_link/eco
+FLOW_ENV_LINK_CTS = $(FLOW_ENV_LINK) DATABASE=$(LINK_OUT)/cts.odb
+LINK_LATE_INPUTS = $(LINK_CONFIG) flow/ldu_link/layout.mk
+
+LINK_CTS_INPUTS = $(LINK_STAMPS)/place $(LINK_LATE_INPUTS) flow/ldu_link/cts_pre.tcl flow/ldu_link/cts_post.tcl \
+                  flow/ldu_link/clock_report.tcl $(LINK_SDC)
+LINK_CTS = $(ORFS_LINK) do-cts && cp $(LINK_RESULTS)/4_cts.odb $(LINK_OUT)/cts.odb && \
+           $(FLOW_ENV_LINK_CTS) LIB_CORNER=TT $(OPENROAD) -exit -no_splash flow/ldu_link/clock_report.tcl \
+             > $(LINK_OUT)/clock_cts.log 2>&1 && cat $(LINK_OUT)/clock_cts.txt
+
+LINK_CTS_TIMING = $(call tree_timing,$(FLOW_ENV_LINK_CTS) TREE_BUILT=1,constraints/ldu_link,$(LINK_OUT),cts)
+
+cts-link: place-link
+	$(call keyed,$(LINK_STAMPS)/cts,$(LINK_CTS_INPUTS),$(LINK_CTS))
+	$(call keyed,$(LINK_STAMPS)/cts_timing,$(LINK_STAMPS)/cts flow/placed_timing.tcl $(wildcard constraints/ldu_link/*.sdc),$(LINK_CTS_TIMING))
+
+LINK_ROUTE = $(ORFS_LINK) do-route && cp $(LINK_RESULTS)/5_route.odb $(LINK_OUT)/routed.odb
+
+route-link: cts-link
+	$(call keyed,$(LINK_STAMPS)/route,$(LINK_STAMPS)/cts $(LINK_LATE_INPUTS),$(LINK_ROUTE))
+
+# Final report (extraction, one SPEF, IR drop) and GDS of the routed database, before the ECO
+LINK_GDS = $(ORFS_LINK) do-finish do-gds && \
+           for kind in odb gds v spef; do cp $(LINK_RESULTS)/6_final.$$kind $(LINK_OUT)/routed.$$kind || exit 1; done
+
+gds-link: route-link
+	$(call keyed,$(LINK_STAMPS)/gds,$(LINK_STAMPS)/route $(LINK_LATE_INPUTS),$(LINK_GDS))
+
+# ECO on the routed database with its extracted parasitics at both corners; it writes the fill stage of the
+# flow variant eco, from which final-link runs the final report and the GDS
+LINK_ECO = mkdir -p $(LINK_ECO_RESULTS) && \
+           $(FLOW_ENV_LINK) DATABASE=$(LINK_OUT)/routed.odb SPEF=$(LINK_OUT)/routed.spef \
+             ECO_OUTPUT=$(LINK_ECO_RESULTS)/6_1_fill ECO_REPORT=$(LINK_OUT)/eco.txt \
+             $(OPENROAD) -exit -no_splash -threads $(FLOW_CORES) flow/ldu_link/eco.tcl \
+             > $(LINK_OUT)/eco.log 2>&1 || { tail -30 $(LINK_OUT)/eco.log; exit 1; }; cat $(LINK_OUT)/eco.txt
+
+eco-link: gds-link
+	$(call keyed,$(LINK_STAMPS)/eco,$(LINK_STAMPS)/gds flow/ldu_link/eco.tcl flow/read_libs.tcl $(LINK_SDC),$(LINK_ECO))
+
+LINK_FINAL = cp $(LINK_ECO_RESULTS)/6_1_fill.sdc $(LINK_ECO_RESULTS)/6_final.sdc && \
+             $(ORFS_LINK) FLOW_VARIANT=eco do-6_report do-gds && \
+             for kind in odb gds v spef; do cp $(LINK_ECO_RESULTS)/6_final.$$kind $(LINK_OUT)/final.$$kind || exit 1; done && \
+             $(call scan_check,$(LINK_OUT)/final.odb,$(LINK_OUT)/chains_final.json) && \
+             $(FLOW_ENV_LINK) DATABASE=$(LINK_OUT)/final.odb SPEF=$(LINK_OUT)/final.spef LIB_CORNER=TT \
+               $(OPENROAD) -exit -no_splash flow/ldu_link/clock_report.tcl > $(LINK_OUT)/clock_final.log 2>&1 && \
+             cat $(LINK_OUT)/clock_final.txt && \
+             $(call tree_timing,$(FLOW_ENV_LINK) DATABASE=$(LINK_OUT)/final.odb SPEF=$(LINK_OUT)/final.spef,constraints/ldu_link,$(LINK_OUT),final)
+
+final-link: eco-link
+	$(call keyed,$(LINK_STAMPS)/final,$(LINK_STAMPS)/eco flow/ldu_link/clock_report.tcl flow/placed_timing.tcl $(wildcard constraints/ldu_link/*.sdc),$(LINK_FINAL))
+
+# Abstract and timing views of the final database, one session a corner
+LINK_VIEWS = for corner in SS TT FF; do \
+               $(FLOW_ENV_LINK) DATABASE=$(LINK_OUT)/final.odb SPEF=$(LINK_OUT)/final.spef LDU_TIMING_VIEW=1 \
+                 LIB_CORNER=$$corner $(OPENROAD) -exit -no_splash flow/write_views.tcl \
+                 > $(LINK_OUT)/views_$$corner.log 2>&1 || { tail $(LINK_OUT)/views_$$corner.log; exit 1; }; \
+             done
+
+views-link: final-link
+	$(call keyed,$(LINK_STAMPS)/views,$(LINK_STAMPS)/final flow/write_views.tcl flow/read_libs.tcl $(LINK_SDC),$(LINK_VIEWS))
+
+$(LINK_OUT)/final.odb $(LINK_OUT)/final.gds: final-link ;

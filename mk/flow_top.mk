@@ -15,9 +15,18 @@ TOP_CONFIG := flow/duddon_ldu/config.mk
 TOP_LINK_LEF := $(LINK_OUT)/ldu_link.lef
 TOP_LINK_LIB := $(wildcard $(LINK_OUT)/ldu_link_ss.lib)
 
+# Lengths of the partition's four scan chains, from its own chain check after global placement
+TOP_LINK_CHAINS := $(LINK_OUT)/chains_global_placed.json
+TOP_LINK_SCAN_DB := $(firstword $(wildcard $(LINK_OUT)/final.odb) $(LINK_OUT)/placed.odb)
+
+# The partition's GDS is merged once its final database has one
+TOP_LINK_GDS := $(wildcard $(LINK_OUT)/final.gds)
+TOP_SCAN_LENGTHS = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(str(c["flops"]) for c in json.load(open(sys.argv[1]))["chains"]))' $(TOP_LINK_CHAINS) 2>/dev/null)
+
 ORFS_TOP = $(ORFS) DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) WORK_HOME=$(TOP_BUILD) \
            VERILOG_FILES='$(call synth_files,$(TOP_RTL))' SDC_FILE=$(abspath $(TOP_SDC)) \
-           LINK_LEF=$(abspath $(TOP_LINK_LEF))
+           LINK_LEF=$(abspath $(TOP_LINK_LEF)) LDU_FLOW_SDC=$(abspath $(TOP_SDC)) \
+           SCAN_PARTITION_LENGTHS='$(TOP_SCAN_LENGTHS)' LINK_GDS='$(TOP_LINK_GDS)'
 
 # Synthesis
 # Only the netlist: the partition's views are not needed until the floorplan, so that CI can take synth.v
@@ -51,9 +60,17 @@ FLOW_ENV_TOP = env FLOW_HOME=$(FLOW_HOME) PLATFORM_DIR=$(FLOW_HOME)/platforms/as
                DATABASE=$(TOP_OUT)/placed.odb OUT_DIR=$(TOP_OUT) CONSTRAINTS=constraints/duddon_ldu \
                FLOW_SDC=$(abspath $(TOP_SDC)) MACRO_LIBS="$(abspath $(TOP_LINK_LIB))"
 
-TOP_PLACE_INPUTS = $(TOP_STAMPS)/floorplan flow/repair_setup.tcl $(TOP_CONFIG) $(TOP_LINK_LIB)
-TOP_PLACE = $(ORFS_TOP) LINK_LIB='$(abspath $(TOP_LINK_LIB))' do-place && \
-            cp $(TOP_RESULTS)/3_place.odb $(TOP_OUT)/placed.odb
+# The chains are stitched at the end of global placement and checked on the placed database with the
+# partition's chains behind them.
+TOP_PLACE_INPUTS = $(TOP_STAMPS)/floorplan flow/repair_setup.tcl flow/scan_stitch.tcl $(TOP_CONFIG) \
+                   $(TOP_LINK_LIB) $(TOP_LINK_CHAINS)
+TOP_PLACE = test -n '$(TOP_SCAN_LENGTHS)' && \
+            $(ORFS_TOP) LINK_LIB='$(abspath $(TOP_LINK_LIB))' do-place && \
+            cp $(TOP_RESULTS)/3_place.odb $(TOP_OUT)/placed.odb && \
+            $(OPENROAD) -exit -no_splash -python scripts/scan_check.py $(TOP_OUT)/placed.odb --chains 32 \
+              --partition $(TOP_LINK_SCAN_DB) --json $(TOP_OUT)/chains_placed.json \
+              > $(TOP_OUT)/chains_placed.log 2>&1 || { tail -20 $(TOP_OUT)/chains_placed.log; exit 1; }; \
+            tail -3 $(TOP_OUT)/chains_placed.log
 TOP_TIMING_INPUTS = $(TOP_STAMPS)/place flow/placed_timing.tcl flow/open_clock_gates.tcl flow/read_libs.tcl \
                     $(wildcard constraints/duddon_ldu/*.sdc) $(TOP_LINK_LIB)
 TOP_TIMING = $(call placed_timing,$(FLOW_ENV_TOP),constraints/duddon_ldu,$(TOP_OUT))
@@ -63,3 +80,86 @@ place-top: floorplan-top
 	$(call keyed,$(TOP_STAMPS)/placed_timing,$(TOP_TIMING_INPUTS),$(TOP_TIMING))
 
 $(LINK_OUT)/ldu_link.lef: abstract-link ;
+
+# Clock tree, routing, GDS, ECO and final database of duddon_ldu, each stage keyed on the one before
+.PHONY: cts-top route-top gds-top eco-top final-top
+
+TOP_ECO_RESULTS := $(TOP_BUILD)/results/asap7/duddon_ldu/eco
+TOP_LINK_LIB_FF := $(wildcard $(LINK_OUT)/ldu_link_ff.lib)
+TOP_LATE_INPUTS = $(TOP_CONFIG) flow/duddon_ldu/layout.mk $(TOP_LINK_LIB) $(TOP_LINK_LIB_FF)
+ORFS_TOP_LATE = $(ORFS_TOP) LINK_LIB='$(abspath $(TOP_LINK_LIB))'
+
+# Timing after the tree at SS and FF, one session a corner, with the partition's view of that corner
+# $(1) database, $(2) SPEF or empty, $(3) tag
+top_tree_timing = modes="$(call modes_of,constraints/duddon_ldu)"; \
+  for corner in SS FF; do \
+    if [ $$corner = SS ]; then macro=$(abspath $(TOP_LINK_LIB)); else macro=$(abspath $(TOP_LINK_LIB_FF)); fi; \
+    for mode in $$modes; do \
+      $(FLOW_ENV_TOP) MACRO_LIBS=$$macro DATABASE=$(1) TREE_BUILT=1 $(if $(2),SPEF=$(2)) MODE=$$mode \
+        LIB_CORNER=$$corner TIMING_TAG=$(3)_$$corner $(OPENROAD) -exit -no_splash -threads $(FLOW_CORES) \
+        flow/placed_timing.tcl > $(TOP_OUT)/timing_$(3)_$${corner}_$$mode.log 2>&1 \
+        || { tail $(TOP_OUT)/timing_$(3)_$${corner}_$$mode.log; exit 1; }; \
+    done; \
+    $(FLOW_ENV_TOP) MACRO_LIBS=$$macro DATABASE=$(1) $(if $(2),SPEF=$(2)) LIB_CORNER=$$corner \
+      $(OPENROAD) -exit -no_splash flow/duddon_ldu/clock_report.tcl > $(TOP_OUT)/clock_$(3)_$$corner.log 2>&1 \
+      || { tail $(TOP_OUT)/clock_$(3)_$$corner.log; exit 1; }; \
+  done; \
+  { echo "mode     setup WNS   setup TNS  failing  hold WNS   (ps, $(3), propagated clocks)"; \
+    for corner in SS FF; do echo "$$corner"; for mode in $$modes; do cat $(TOP_OUT)/timing/$${mode}_$(3)_$$corner.txt; done; done; \
+    cat $(TOP_OUT)/timing/cells_$(3)_SS.txt; cat $(TOP_OUT)/clock_$(3)_SS.txt $(TOP_OUT)/clock_$(3)_FF.txt; } \
+  | tee $(TOP_OUT)/timing_$(3).txt
+
+TOP_CTS_INPUTS = $(TOP_STAMPS)/place $(TOP_LATE_INPUTS) flow/duddon_ldu/cts_pre.tcl flow/duddon_ldu/cts_post.tcl \
+                 $(TOP_SDC)
+TOP_CTS = $(ORFS_TOP_LATE) do-cts && cp $(TOP_RESULTS)/4_cts.odb $(TOP_OUT)/cts.odb
+TOP_CTS_TIMING_INPUTS = $(TOP_STAMPS)/cts flow/placed_timing.tcl flow/duddon_ldu/clock_report.tcl \
+                        $(wildcard constraints/duddon_ldu/*.sdc)
+
+cts-top: place-top
+	$(call keyed,$(TOP_STAMPS)/cts,$(TOP_CTS_INPUTS),$(TOP_CTS))
+	$(call keyed,$(TOP_STAMPS)/cts_timing,$(TOP_CTS_TIMING_INPUTS),$(call top_tree_timing,$(TOP_OUT)/cts.odb,,cts))
+
+# Global route (with antenna repair), detailed route and fill
+TOP_ROUTE = $(ORFS_TOP_LATE) do-route && cp $(TOP_RESULTS)/5_route.odb $(TOP_OUT)/routed.odb
+
+route-top: cts-top
+	$(call keyed,$(TOP_STAMPS)/route,$(TOP_STAMPS)/cts $(TOP_LATE_INPUTS),$(TOP_ROUTE))
+
+# Final report (extraction, one SPEF, IR drop) and GDS of the routed database, before the ECO. The
+# partition's GDS is merged once it exists (ADDITIONAL_GDS in layout.mk).
+TOP_GDS = $(ORFS_TOP_LATE) do-finish do-gds && \
+          for kind in odb gds v spef; do cp $(TOP_RESULTS)/6_final.$$kind $(TOP_OUT)/routed.$$kind || exit 1; done
+
+gds-top: route-top
+	$(call keyed,$(TOP_STAMPS)/gds,$(TOP_STAMPS)/route $(TOP_LATE_INPUTS) $(TOP_LINK_GDS) flow/duddon_ldu/mesh_rc.tcl,$(TOP_GDS))
+
+# ECO on the routed database with its extracted parasitics at both corners. It writes the fill stage of
+# the flow variant eco, even when it changes nothing, and final-top runs the final report and GDS from it.
+TOP_ECO = mkdir -p $(TOP_ECO_RESULTS) && \
+          $(FLOW_ENV_TOP) DATABASE=$(TOP_OUT)/routed.odb SPEF=$(TOP_OUT)/routed.spef \
+            MACRO_LIBS_SLOW=$(abspath $(TOP_LINK_LIB)) MACRO_LIBS_FAST=$(abspath $(TOP_LINK_LIB_FF)) \
+            ECO_OUTPUT=$(TOP_ECO_RESULTS)/6_1_fill ECO_REPORT=$(TOP_OUT)/eco.txt \
+            $(OPENROAD) -exit -no_splash -threads $(FLOW_CORES) flow/duddon_ldu/eco.tcl \
+            > $(TOP_OUT)/eco.log 2>&1 || { tail -30 $(TOP_OUT)/eco.log; exit 1; }; cat $(TOP_OUT)/eco.txt
+
+eco-top: gds-top
+	$(call keyed,$(TOP_STAMPS)/eco,$(TOP_STAMPS)/gds flow/duddon_ldu/eco.tcl flow/read_libs.tcl $(TOP_SDC),$(TOP_ECO))
+
+TOP_FINAL = cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc && \
+            $(ORFS_TOP_LATE) FLOW_VARIANT=eco do-6_report do-gds && \
+            for kind in odb gds v spef; do cp $(TOP_ECO_RESULTS)/6_final.$$kind $(TOP_OUT)/final.$$kind || exit 1; done && \
+            $(OPENROAD) -exit -no_splash -python scripts/scan_check.py $(TOP_OUT)/final.odb --chains 32 \
+              --partition $(TOP_LINK_SCAN_DB) --json $(TOP_OUT)/chains_final.json \
+              > $(TOP_OUT)/chains_final.log 2>&1 || { tail -20 $(TOP_OUT)/chains_final.log; exit 1; }; \
+            tail -3 $(TOP_OUT)/chains_final.log && \
+            $(call top_tree_timing,$(TOP_OUT)/final.odb,$(TOP_OUT)/final.spef,final)
+
+final-top: eco-top
+	$(call keyed,$(TOP_STAMPS)/final,$(TOP_STAMPS)/eco flow/duddon_ldu/clock_report.tcl flow/placed_timing.tcl $(wildcard constraints/duddon_ldu/*.sdc),$(TOP_FINAL))
+
+$(TOP_OUT)/final.odb $(TOP_OUT)/final.gds: final-top ;
+
+# Feed points of the supply bumps on the M9 mesh, for the [power] table of signoff/duddon_ldu.toml
+.PHONY: bumps-top
+bumps-top: $(TOP_OUT)/final.odb
+	$(OPENROAD) -exit -no_splash -python flow/duddon_ldu/bumps.py $(TOP_OUT)/final.odb $(TOP_BUILD)/power_sources.toml

@@ -1,14 +1,12 @@
-"""Holds a placed level and its flow settings to the floorplan targets of the specification.
-
-Usage: openroad -python check_floorplan.py LEVEL DATABASE [CONFIG]
-Exit status 1 lists every miss; a database that can't be read fails too.
-"""
-import math
+"""Floorplan targets of a placed level: openroad -python check_floorplan.py LEVEL DATABASE [CONFIG]"""
 import os
 import re
 import sys
 
 from openroad import Design, Tech
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import scan_chains  # noqa: E402
 
 level, database = sys.argv[1], sys.argv[2]
 config_path = sys.argv[3] if len(sys.argv) > 3 else os.path.join("flow", level, "config.mk")
@@ -140,7 +138,8 @@ for bterm in block.getBTerms():
     if name == target.get("middle") and abs(x - (die.xMin() + die.xMax()) / 2) > unit:
         miss("%s %.1f um from the middle of its edge" % (name, um(abs(x - (die.xMin() + die.xMax()) / 2))))
 
-# Macros: inside the core, on grid, no overlap, rows beside them at least 14 um or none
+# Macros: inside the core, on grid, no overlap. In the partition the rows beside a macro are at least 14 um
+# tall or absent; at the top the specification's 12 um channels take precedence.
 boxes = {}
 for inst in macros:
     box = inst.getBBox()
@@ -159,7 +158,7 @@ for index, first in enumerate(names):
         a, b = boxes[first], boxes[second]
         if a.xMin() < b.xMax() and b.xMin() < a.xMax() and a.yMin() < b.yMax() and b.yMin() < a.yMax():
             miss("macros %s and %s overlap" % (first, second))
-for name, box in boxes.items():
+for name, box in boxes.items() if level == "ldu_link" else []:
     below = [core.yMin()] + [other.yMax() for other_name, other in boxes.items()
                              if other_name != name and other.yMax() <= box.yMin()
                              and other.xMin() < box.xMax() and box.xMin() < other.xMax()]
@@ -279,9 +278,11 @@ if level == "duddon_ldu":
         return (box.xMin() <= corner[0] and box.yMin() <= corner[1] and box.xMax() >= corner[2]
                 and box.yMax() >= corner[3])
 
-    if not any(covers(blockage.getBBox()) and not blockage.isSoft()
-               and blockage.getMaxDensity() in (0, 100) for blockage in block.getBlockages()):
-        miss("no hard placement blockage covers the %.0f um keep-out" % KEEPOUT)
+    rows_inside = [row.getName() for row in block.getRows()
+                   if row.getBBox().xMin() < corner[2] and row.getBBox().yMin() < corner[3]]
+    if rows_inside and not any(covers(blockage.getBBox()) and not blockage.isSoft()
+                               and blockage.getMaxDensity() in (0, 100) for blockage in block.getBlockages()):
+        miss("the %.0f um keep-out has rows and no hard placement blockage over them" % KEEPOUT)
     obstructed = {obstruction.getBBox().getTechLayer().getName() for obstruction in block.getObstructions()
                   if covers(obstruction.getBBox())}
     for layer in layers[:max_index + 1]:
@@ -323,7 +324,8 @@ if level == "duddon_ldu":
     elif tap_x > die.xMin() + KEEPOUT * unit:
         miss("the TAP is centred at x %.1f um, east of the west column" % um(tap_x))
 
-# Scan chains once stitched
+# Scan chains once stitched: the count, lockup latches, no synchronizer first stage at a chain's end, and
+# the balance of the level's own chains where no chain runs on into a partition
 scan_flops = [inst for inst in insts if inst.getMaster().getName().startswith("SDF")]
 stitched = [inst for inst in scan_flops
             if inst.findITerm("SI").getNet() is not None
@@ -331,7 +333,21 @@ stitched = [inst for inst in scan_flops
                         for i in [t.getInst() for t in inst.findITerm("SI").getNet().getITerms()
                                   if t.isOutputSignal()])]
 if stitched:
-    miss("scan chains are stitched, but their balance check is not written yet")
+    chains, errors, left_out = scan_chains.level_chains(block, target["chains"])
+    for text in errors[:20]:
+        miss("scan: %s" % text)
+    if len(errors) > 20:
+        miss("scan: and %d more chain errors" % (len(errors) - 20))
+    lengths = [chain.flops for chain in chains]
+    enters_partition = any(chain.end and chain.end[0] == "partition" for chain in chains)
+    if lengths and not enters_partition:
+        spread = (max(lengths) - min(lengths)) / max(min(lengths), 1)
+        if spread > 0.02:
+            miss("scan chains of %d to %d flops, spread %.1f%% over 2%%" % (min(lengths), max(lengths), 100 * spread))
+    notes.append("%d scan chains of %s flops, %d lockup latches, %d scan flops left out%s"
+                 % (len(chains), " ".join(map(str, lengths)),
+                    sum(1 for chain in chains for element in chain.elements if element[0] == "latch"), left_out,
+                    ", balance with the partitions' chains is scan-check's" if enters_partition else ""))
 else:
     notes.append("%d scan flops, chains not stitched yet" % len(scan_flops))
 

@@ -1,6 +1,4 @@
-# Landing checks on a placed partition in one mode: constraints that match nothing, unconstrained
-# endpoints, illegal macros and unconnected supply pins. Any finding stops with a non-zero exit.
-# Environment: DATABASE, MODE, CONSTRAINTS, MACRO_LIBS, PLATFORM_DIR, OUT_DIR
+# Landing checks of a placed partition in one mode (environment: DATABASE, MODE, CONSTRAINTS, OUT_DIR)
 
 source [file dirname [info script]]/../flow/read_libs.tcl
 read_db $::env(DATABASE)

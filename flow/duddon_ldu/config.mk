@@ -49,3 +49,11 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.60
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/repair_setup.tcl
 export TNS_END_PERCENT = 100
+
+# Scan chains, stitched by placement before legalization. Each top chain runs on into a partition chain,
+# whose length (SCAN_PARTITION_LENGTHS, from make) the stitcher takes into the balance.
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export SCAN_CHAINS = 32
+
+# Corners, clock tree, routing and the final stages, kept apart so that their changes leave placement alone
+include $(PROJECT_DIR)/flow/duddon_ldu/layout.mk

@@ -1,4 +1,4 @@
-# Top power grid up to M7, until the M8-M9 mesh is added
+# Top power grid: rails, M5-M7 straps and the M8-M9 mesh that the bumps feed
 
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
@@ -9,7 +9,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # pdngen cuts the rails and the M5 and M6 stripes at the partitions, whose abstracts block M1-M6, so only
 # the M7 straps cross them.
-define_pdn_grid -name top -voltage_domains CORE -pins M7
+define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
@@ -19,6 +19,14 @@ add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# Mesh
+# VDD and VSS straps alternate every 5 um on both layers, so that each bump of the 50 um array lands on a
+# strap of its own net. pdngen's default via arrays between M8 and M9 break the deck's cut spacing.
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 1.92
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 3.12
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Partitions: their M6 pins meet the M7 straps
 define_pdn_grid -name partition -voltage_domains CORE -macro -cells ldu_link -halo {1.08 1.08 1.08 1.08}

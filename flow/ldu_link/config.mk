@@ -6,14 +6,16 @@ export DESIGN_NICKNAME = ldu_link
 export PLATFORM = asap7
 
 # Synthesis
-# LVT comes first, so flops, tie cells and the clock tree are LVT: RVT flops cost about 10 ps of
-# clock-to-Q on every path at SS, and SLVT clock buffers leak most where activity is highest.
+# The first Vt gives the flops, tie cells and clock buffers. LVT: a DFFHQNx1 at SS (5.76 fF) switches in
+# 81 ps against 109 in RVT, and SLVT flops alone (about 23% of the cells) would use most of the SLVT limit
+# of 32% before ABC picks any logic.
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_REPEATABLE_BUILD = 1
+export SKIP_REPORT_METRICS = 1
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
                          $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
@@ -27,7 +29,6 @@ FLOORPLAN_OUT = $(WORK_HOME)/floorplan
 export FOOTPRINT_TCL = $(FLOORPLAN_OUT)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOORPLAN_OUT)/macros.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_insert.tcl
-export SCAN_CHAINS = 4
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
@@ -37,7 +38,17 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.60
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/repair_setup.tcl
 export PRE_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/release_keepouts.tcl
-export TNS_END_PERCENT = 100
+export PDN_TCL = $(PROJECT_DIR)/flow/ldu_link/pdn.tcl
 
-# Abstract for the top
-export ABSTRACT_SOURCE = 3_place
+# Scan chains, stitched by placement before legalization
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export SCAN_CHAINS = 4
+
+# Corners
+# Repair sees the slow and the fast corner, macros in both, so that hold is fixed where it binds.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Clock tree, routing and the final stages, kept apart so that their changes leave placement alone
+include $(PROJECT_DIR)/flow/ldu_link/layout.mk

@@ -1,8 +1,4 @@
-"""ldu_link floorplan from the synthesized netlist: outline, macros and pins.
-
-Usage: openroad -python floorplan.py 1_synth.odb OUT_DIR
-Writes OUT_DIR/outline.mk (die and core), pins.tcl (FOOTPRINT_TCL) and macros.tcl (MACRO_PLACEMENT_TCL).
-"""
+"""ldu_link floorplan: openroad -python floorplan.py 1_synth.odb OUT_DIR (outline.mk, pins.tcl, macros.tcl)"""
 import os
 import re
 import sys

@@ -1,0 +1,135 @@
+# After the tree: each tap's registers delayed to the partition's insertion delay, then the SDC again and
+# timing repair
+
+# Average of the rise and fall insertion delay on clk_core in a partition view, as the tree builder reads it
+proc partition_insertion { path } {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  set start [string first {pin("clk_core")} $text]
+  set arc [string first max_clock_tree_path $text $start]
+  if { $start < 0 || $arc < 0 } {
+    utl::error FLW 944 "$path has no insertion delay on clk_core"
+  }
+  regexp -start $arc {cell_rise[^"]*"([0-9.]+)"[^"]*cell_fall[^"]*"([0-9.]+)"} $text -> rise fall
+  return [expr { ($rise + $fall) / 2.0 }]
+}
+
+# Register clock pins below a net, through buffers and clock gates
+proc tree_registers { net } {
+  set pins {}
+  set queue [list $net]
+  while { [llength $queue] > 0 } {
+    set queue [lassign $queue current]
+    foreach iterm [$current getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if { [regexp {^(BUF|ICG)} $master] } {
+        foreach output [$inst getITerms] {
+          if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+            lappend queue [$output getNet]
+          }
+        }
+      } elseif { [regexp {^(SDF|DFF|DLL|DHL)} $master] } {
+        lappend pins [$inst getName]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+  return $pins
+}
+
+proc mean_arrival { pins } {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr { $sum + [get_property [get_pins $pin] arrival_max_rise] }]
+  }
+  return [expr { $sum / [llength $pins] }]
+}
+
+# Buffers between a tap and the root of its register tree
+proc delay_tap { block link count } {
+  set net [$block findNet clknet_tap_$link]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  set master [[ord::get_db] findMaster $::delay_cell]
+  lassign [[$block findInst tap_$link] getLocation] x y
+  set input $net
+  for { set index 0 } { $index < $count } { incr index } {
+    set name clkdelay_${link}_[incr ::delay_count]
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input
+    set input [odb::dbNet_create $block clknet_$name]
+    $input setSigType CLOCK
+    [$inst findITerm Y] connect $input
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+}
+
+# Port budgets count from the built tree's mean arrival
+set ::clock_tree_built 1
+read_sdc $::env(LDU_FLOW_SDC)
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# Partition latency
+# The tree builder's own balancing finds no clock paths below the taps (CTS-0179), so the taps' register
+# trees are delayed here. The delay is in buffers, which scale with the corner as the partition's own
+# tree does. Arrivals are the slow corner's.
+set block [ord::get_db_block]
+set ::delay_cell BUFx12f_ASAP7_75t_L
+set ::delay_count 0
+set insertion [partition_insertion $::env(LINK_LIB)]
+set step 17.5
+for { set pass 0 } { $pass < 3 } { incr pass } {
+  set added 0
+  for { set link 0 } { $link < 8 } { incr link } {
+    set registers [tree_registers [$block findNet clknet_tap_$link]]
+    set pin [get_pins "g_link\\\[$link\\\].u_link/clk_core"]
+    set target [expr { [get_property $pin arrival_max_rise] + $insertion }]
+    set mean [mean_arrival $registers]
+    set count [expr { int(round(($target - $mean) / $step)) }]
+    utl::info FLW 945 [format "tap %d: %d registers at %.1f ps, partition registers at %.1f ps (insertion %.1f), %d delay buffers" \
+      $link [llength $registers] $mean $target $insertion [expr { max(0, $count) }]]
+    if { $count > 0 } {
+      delay_tap $block $link $count
+      incr added $count
+    }
+  }
+  if { $added == 0 } {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+global_connect
+detailed_placement
+
+# Delay cells for hold repair. The platform bars them with every *xp* cell, for pin access at routing,
+# but a buffer chain takes about twice the cells.
+unset_dont_use [get_lib_cells */HB*]
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_tns
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
