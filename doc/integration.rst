@@ -96,6 +96,12 @@ side of the block (pad 1.5 ns, route 1.5 ns, tester skew 1 ns). ``scan_en``
 and ``test_mode`` must settle within 4 ns of the shift clock and may change
 only in the dead cycles around capture.
 
+``scan_out`` must be strobed only while shifting. Each chain ends on a
+lockup latch that passes its bit at the falling edge of ``clk_core``, and the
+SDC cuts the path to ``scan_out`` in every mode but shift, so its value in a
+functional or capture cycle is not timed. The scan shift simulation
+(``make scan-sim``) strobes it only with ``scan_en`` high, as a tester must.
+
 Register ring
 -------------
 

@@ -40,7 +40,32 @@ name the sources each run used.
 
 ## Status
 
-STATUS_TEXT
+The design is **not signed off**. What is closed and what is open, as of
+the commit that carries this README:
+
+Closed
+- Specification (`doc/`), with the interface, register map, design review
+  (R1 to R8 and S1 to S5) and integration notes.
+- Murphi models of the message protocol and the token-to-swap pipeline
+  (`make model`, nine runs, each under five minutes), Python reference
+  model and its two-chip analysis (`model/`).
+- RTL of both levels, frozen at commit 0071c68 (last RTL change b416b12).
+- Benches of both levels pass under the sign-off command, with 64.00 slot
+  words per 66 cycles each way; mutants and coverage meet their bars.
+- Constraints by mode for both levels; `signoff run --early` passes on the
+  placed partition and the synthesized top.
+- Both levels placed at full size at 1.0 GHz with positive setup slack at
+  SS in every mode (runs P1, P2).
+- Scan chains stitched in placement order with lockup latches, balanced
+  within 2% at both levels; shift simulation through every chain
+  (`make scan-sim`).
+- Four-state simulation with TCK parked and `trst_n` low
+  (`make fourstate-sim`), MBIST through the TAP on the placed netlists
+  (`make mbist-sim`).
+
+Open
+- BACKEND_OPEN
+- The items of `signoff/pending`, each with its figure.
 
 ## Using the repository
 
