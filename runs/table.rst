@@ -12,4 +12,6 @@ run   commit       level      stage reached   WNS (ps)  TNS     hold    overflow
 S1    1aa0c87      ldu_link   synthesis       --        --      --      --         --    7,549 (7)     `synth_skid_depth.rst`
 P1    ef60ab0+     ldu_link   placement       +185.5    0       +12.0   --         --    4,327 cells   `placement.rst`
 P2    31a4fdd      duddon_ldu placement       +33.6     0       +13.7   --         --    5,568 cells   `placement.rst`
+B1    32248b7      ldu_link   bench, mutants  --        --      --      --         --    --            `verification.rst`
+B2    32248b7      duddon_ldu bench, mutants  --        --      --      --         --    --            `verification.rst`
 ===== ============ ========== =============== ========= ======= ======= ========== ===== ============= ==========================

@@ -1,0 +1,55 @@
+Benches, mutants and coverage
+=============================
+
+Runs B1 (``ldu_link``) and B2 (``duddon_ldu``): ``signoff run --only
+design,bench,mutants,coverage`` at commit 32248b7, repeated by CI (``make
+ci``) at commit adcc252 with the same results.
+
+========================== ================ =================
+figure                     ldu_link         duddon_ldu
+========================== ================ =================
+bench runs                 11, all pass     9, all pass
+rx / tx slot words per 66  64.00 / 64.00    64.00 / 64.00
+simulation time, all runs  0.4 s            3.4 s
+mutants, all (bar 26/30)   28 of 30         27 of 30
+mutants, control (14/20)   17 of 20         19 of 20
+lines / branches           99.65% / 99.61%  99.77% / 99.53%
+========================== ================ =================
+
+The first mutant run of the top caught 24 of 30 and failed its bar::
+
+    FAIL  mutants      1 of 2 items passed, 1009 s
+            fail all: 80 % (at least 85), 24 of 30 caught (3 others proved equivalent)
+
+Each survivor then got a better test, with no change to the design: errors
+injected on every link instead of two, a resync word with ``ready`` = 1 sent
+to running links, a ring packet on the sixth edge after the ring reset, the
+ring return path's data held at 0 in reset, the 64-cycle quiet time watched
+on every link, the elastic high-water mark held to lane skew plus 20 words.
+
+The survivors that remain, with the reason each stays:
+
+* link, ``push_last`` reset in ``ldu_tx_framer``: the register empties
+  within three cycles of any reset, inside the shortest reset.
+* link and top, ``test_mode`` in the MBIST collar and in the reset
+  synchronizer bypass: sign-off holds ``test_mode`` at 0 in every functional
+  run (``[[inserted]]``); scan test covers it.
+* link, ring node ``local_write``: proved to give the same committed write.
+* link, two mutants of the lane metadata queue at two entries: a second
+  queued entry needs 65 words of backlog on one lane, and the skew or
+  overrun check stops the link first.
+* top, MBIST element 4 data: the same change made by hand in the RTL is
+  caught (all 48 fail bits set), but the drawn mutant gives a log identical
+  to the clean run. The mutant seems to land on a net without a load after
+  synthesis; this is noted as a possible fault of the mutant draw, not
+  answered.
+* top, link 0's snapshot acknowledge: STATUS still refreshes within the
+  specified 16 ring cycles; the harm is a snapshot changing while it is
+  copied, which a zero-delay simulation cannot show.
+* top, ``slot_allowed`` stuck on one lane: every such stream also raises a
+  framing error on another lane or at the deskew.
+
+The link bench also runs the workload at the supported one-way delay of 12
+cycles (``+test=workload +delay=12``), which measures 64.00 both ways. At 14
+cycles the same run measures 63.52 and fails, as the reference model
+predicts.
