@@ -1,8 +1,10 @@
-# duddon_ldu: synthesis with the partition as a black box, floorplan, placement and placed timing
+# duddon_ldu: synthesis with the partition as a black box, floorplan, placement, clock tree, routing, GDS,
+# ECO and the final database
 #
-# The partition enters by its abstract (TOP_LINK_LEF) and, once written, its slow-corner timing view
-# (TOP_LINK_LIB), which every stage after synthesis reads. Without the view the top is timed with the eight
-# partitions as black boxes.
+# The partition enters by its abstract (TOP_LINK_LEF) and, once written, its timing views (TOP_LINK_LIB at
+# the slow corner, TOP_LINK_LIB_FF at the fast one), which every stage after synthesis reads. Without the
+# views the top is timed with the eight partitions as black boxes. TOP_LINK_VIEWS names another folder of
+# views written by flow/write_views.tcl.
 
 TOP_BUILD := $(CURDIR)/build/duddon_ldu
 TOP_RESULTS = $(TOP_BUILD)/results/asap7/duddon_ldu/base
@@ -13,7 +15,8 @@ TOP_RTL ?= $(call design_files,duddon_ldu)
 TOP_SDC ?= constraints/duddon_ldu/flow.sdc
 TOP_CONFIG := flow/duddon_ldu/config.mk
 TOP_LINK_LEF := $(LINK_OUT)/ldu_link.lef
-TOP_LINK_LIB := $(wildcard $(LINK_OUT)/ldu_link_ss.lib)
+TOP_LINK_VIEWS ?= $(LINK_OUT)
+TOP_LINK_LIB := $(wildcard $(TOP_LINK_VIEWS)/ldu_link_ss.lib)
 
 # Lengths of the partition's four scan chains, from its own chain check after global placement
 TOP_LINK_CHAINS := $(LINK_OUT)/chains_global_placed.json
@@ -85,7 +88,7 @@ $(LINK_OUT)/ldu_link.lef: abstract-link ;
 .PHONY: cts-top route-top gds-top eco-top final-top
 
 TOP_ECO_RESULTS := $(TOP_BUILD)/results/asap7/duddon_ldu/eco
-TOP_LINK_LIB_FF := $(wildcard $(LINK_OUT)/ldu_link_ff.lib)
+TOP_LINK_LIB_FF := $(wildcard $(TOP_LINK_VIEWS)/ldu_link_ff.lib)
 TOP_LATE_INPUTS = $(TOP_CONFIG) flow/duddon_ldu/layout.mk $(TOP_LINK_LIB) $(TOP_LINK_LIB_FF)
 ORFS_TOP_LATE = $(ORFS_TOP) LINK_LIB='$(abspath $(TOP_LINK_LIB))'
 

@@ -16,14 +16,19 @@ if { [info exists ::env(SPEF)] } {
 }
 set stage [file rootname [file tail $::env(DATABASE)]]
 
+# Middle of the view's earliest and latest register, rise and fall averaged, as cts_post.tcl balances to
 proc view_insertion { path pin } {
   set file [open $path]
   set text [read $file]
   close $file
   set start [string first "pin(\"$pin\")" $text]
-  set arc [string first max_clock_tree_path $text $start]
-  regexp -start $arc {cell_rise[^"]*"([0-9.]+)"[^"]*cell_fall[^"]*"([0-9.]+)"} $text -> rise fall
-  return [expr { ($rise + $fall) / 2.0 }]
+  set sum 0.0
+  foreach arc {min_clock_tree_path max_clock_tree_path} {
+    set at [string first $arc $text $start]
+    regexp -start $at {cell_rise[^"]*"([0-9.]+)"[^"]*cell_fall[^"]*"([0-9.]+)"} $text -> rise fall
+    set sum [expr { $sum + $rise + $fall }]
+  }
+  return [expr { $sum / 4.0 }]
 }
 
 set report [open $::env(OUT_DIR)/clock_${stage}_$lib_corner.txt w]
@@ -32,6 +37,9 @@ foreach clock {clk_core clk_ring} {
   set arrivals {}
   set slew_max 0.0
   foreach pin [get_pins -of_objects [all_registers -clock $clock] -filter "is_clock"] {
+    if { [[[sta::sta_to_db_pin $pin] getInst] isBlock] } {
+      continue
+    }
     set arrival [get_property $pin arrival_max_rise]
     if { $arrival == "" || $arrival == "INF" } {
       continue
@@ -48,14 +56,16 @@ foreach clock {clk_core clk_ring} {
   # Partitions: pin arrival plus the view's insertion delay, against the top's mean
   set insertion [view_insertion $::env(MACRO_LIBS) $clock]
   set worst 0.0
+  set pin_slew 0.0
   set line ""
   for { set link 0 } { $link < 8 } { incr link } {
     set pin [get_pins "g_link\\\[$link\\\].u_link/$clock"]
     set inside [expr { [get_property $pin arrival_max_rise] + $insertion }]
+    set pin_slew [expr { max($pin_slew, [get_property $pin slew_max]) }]
     append line [format " %6.1f" $inside]
     set worst [expr { max($worst, abs($inside - $mean)) }]
   }
-  puts $report [format "%-8s links  insertion %5.1f, registers at%s; largest offset from the top's mean %5.1f" \
-    $clock $insertion $line $worst]
+  puts $report [format "%-8s links  insertion %5.1f, registers at%s; largest offset from the top's mean %5.1f; pin slew max %5.1f" \
+    $clock $insertion $line $worst $pin_slew]
 }
 close $report

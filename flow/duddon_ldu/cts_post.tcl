@@ -1,18 +1,23 @@
 # After the tree: each tap's registers delayed to the partition's insertion delay, then the SDC again and
 # timing repair
 
-# Average of the rise and fall insertion delay on clk_core in a partition view, as the tree builder reads it
+# Insertion delay on clk_core in a partition view: the middle of its earliest and latest register, rise
+# and fall averaged. The latest alone would put the top's registers late on most of the partition's.
 proc partition_insertion { path } {
   set file [open $path]
   set text [read $file]
   close $file
   set start [string first {pin("clk_core")} $text]
-  set arc [string first max_clock_tree_path $text $start]
-  if { $start < 0 || $arc < 0 } {
-    utl::error FLW 944 "$path has no insertion delay on clk_core"
+  set sum 0.0
+  foreach arc {min_clock_tree_path max_clock_tree_path} {
+    set at [string first $arc $text $start]
+    if { $start < 0 || $at < 0 } {
+      utl::error FLW 944 "$path has no $arc on clk_core"
+    }
+    regexp -start $at {cell_rise[^"]*"([0-9.]+)"[^"]*cell_fall[^"]*"([0-9.]+)"} $text -> rise fall
+    set sum [expr { $sum + $rise + $fall }]
   }
-  regexp -start $arc {cell_rise[^"]*"([0-9.]+)"[^"]*cell_fall[^"]*"([0-9.]+)"} $text -> rise fall
-  return [expr { ($rise + $fall) / 2.0 }]
+  return [expr { $sum / 4.0 }]
 }
 
 # Register clock pins below a net, through buffers and clock gates
@@ -121,6 +126,72 @@ detailed_placement
 # but a buffer chain takes about twice the cells.
 unset_dont_use [get_lib_cells */HB*]
 
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+
+# Hold at the fabric inputs
+# Their budgets count from a reference register on another branch of the tree, so the derates on the
+# unshared latency leave 20 to 50 ps of hold to find on some 7,000 endpoints, which repair_timing takes one
+# at a time and gives up on. A delay cell or two in front of each endpoint, where setup leaves room, does
+# it at once. Setup slacks are read once the paths are done with, since reading them retimes.
+proc delay_pin { block iterm cells } {
+  set box [$iterm getBBox]
+  set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  set net [$iterm getNet]
+  $iterm disconnect
+  foreach cell $cells {
+    set name hold_cell_[incr ::hold_cells]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $net
+    set net [odb::dbNet_create $block net_$name]
+    [$inst findITerm Y] connect $net
+  }
+  $iterm connect $net
+}
+
+# Cells for a hold need and a setup room (ps): HB4xp67 gives about 35 ps at FF for 105 at SS, BUFx2
+# about 15 for 45
+proc hold_cells { need room } {
+  set cells {}
+  while { $need > 0 && [llength $cells] < 3 } {
+    if { $room >= 105.0 } {
+      lappend cells HB4xp67_ASAP7_75t_R
+      set need [expr { $need - 35.0 }]
+      set room [expr { $room - 105.0 }]
+    } elseif { $room >= 45.0 } {
+      lappend cells BUFx2_ASAP7_75t_L
+      set need [expr { $need - 15.0 }]
+      set room [expr { $room - 45.0 }]
+    } else {
+      break
+    }
+  }
+  return $cells
+}
+
+set ::hold_cells 0
+set hold_target [expr { $::env(HOLD_SLACK_MARGIN) + 5.0 }]
+set misses {}
+foreach path [find_timing_paths -path_delay min -group_path_count 50000 -endpoint_path_count 1 -slack_max $hold_target] {
+  set pin [get_property $path endpoint]
+  if { [get_property $pin direction] == "input" && ![get_property $pin is_clock] } {
+    lappend misses [list $pin [get_property $path slack]]
+  }
+}
+set misses [lmap miss $misses { list {*}$miss [get_property [lindex $miss 0] slack_max] }]
+foreach miss $misses {
+  lassign $miss pin slack setup
+  set cells [hold_cells [expr { $hold_target - $slack }] [expr { $setup - 20.0 }]]
+  if { [llength $cells] > 0 } {
+    delay_pin $block [sta::sta_to_db_pin $pin] $cells
+  }
+}
+utl::info FLW 947 "$::hold_cells delay cells in front of [llength $misses] hold endpoints"
+detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min

@@ -34,10 +34,10 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 unset_dont_use [get_lib_cells */HB*]
 
 proc eco_summary { label } {
-  set line [format "%-7s setup WNS %7.1f TNS %9.1f  hold WNS %6.1f TNS %8.1f (ps, both corners)  slew %d  cap %d  fanout %d" \
+  set line [format "%-8s setup WNS %7.1f TNS %9.1f  hold WNS %6.1f TNS %8.1f (ps, both corners)  slew misses %d  cap misses %d" \
     $label [expr { [sta::worst_slack_cmd max] * 1e12 }] [expr { [sta::total_negative_slack_cmd max] * 1e12 }] \
     [expr { [sta::worst_slack_cmd min] * 1e12 }] [expr { [sta::total_negative_slack_cmd min] * 1e12 }] \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
   puts $line
   return $line
 }
@@ -59,18 +59,108 @@ global_route -start_incremental
 
 repair_design
 repair_timing -setup -setup_margin 5 -skip_last_gasp -verbose
-repair_timing -hold -hold_margin 10 -verbose
 
-# Hold misses that repair_timing leaves: a buffer in front of the endpoint
-set inserted 0
-foreach path [find_timing_paths -path_delay min -group_path_count 50 -slack_max 0] {
-  set pin [get_property $path endpoint]
-  if { [get_property $pin direction] != "input" } {
+# The TAP stays out of scan, because it must run while the chains shift. Its flops that the scan swap took
+# (u_tap.u_sync_mbist_status) get their scan enable from the tie-low on their scan input.
+set rerouted {}
+set tap_flops 0
+foreach inst [$block getInsts] {
+  if { ![regexp {^SDF} [[$inst getMaster] getName]] || ![regexp {^u_tap\.} [string map {\\ ""} [$inst getName]]] } {
     continue
   }
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $pin] -buffer_name eco_hold_$inserted \
-    -net_name eco_hold_net_$inserted
-  incr inserted
+  set enable [$inst findITerm SE]
+  set tie [[$inst findITerm SI] getNet]
+  if { $tie == "NULL" || [$enable getNet] == $tie } {
+    continue
+  }
+  set driver [$tie getFirstOutput]
+  if { $driver == "NULL" || ![regexp {^TIELO} [[[$driver getInst] getMaster] getName]] } {
+    utl::warn FLW 946 "[$inst getName] has no tie-low on SI, scan enable left as it is"
+    continue
+  }
+  dict set rerouted [[$enable getNet] getName] [$enable getNet]
+  dict set rerouted [$tie getName] $tie
+  $enable disconnect
+  $enable connect $tie
+  incr tap_flops
+}
+puts "eco: scan enable of $tap_flops TAP flops tied low"
+
+# Cells in front of a load pin, placed at the pin (beside it for a partition's west pins), each on a new net
+proc eco_chain { block iterm cells prefix } {
+  set master [[ord::get_db] findMaster [lindex $cells 0]]
+  set box [$iterm getBBox]
+  set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  if { [[$iterm getInst] isBlock] } {
+    set x [expr { [$box xMin] - 2 * [$master getWidth] }]
+  }
+  set net [$iterm getNet]
+  set sigtype [$net getSigType]
+  $iterm disconnect
+  foreach cell $cells {
+    set name ${prefix}_[incr ::eco_cells]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $net
+    set net [odb::dbNet_create $block net_$name]
+    $net setSigType $sigtype
+    [$inst findITerm Y] connect $net
+  }
+  $iterm connect $net
+}
+set ::eco_cells 0
+
+# Partition clk_ring pins: the tree builder reaches them in clusters of four spread over 400 um, with edges
+# of up to 200 ps at SS. A buffer beside each pin gives the pin a sharp edge.
+set ring_buffers 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] == "ldu_link" } {
+    eco_chain $block [$inst findITerm clk_ring] BUFx12f_ASAP7_75t_L eco_ring
+    incr ring_buffers
+  }
+}
+
+# Hold misses that repair_timing leaves, mostly fabric inputs, whose budget counts from a reference register
+# on another branch: delay cells in front of each endpoint, enough for 10 ps in the flow mode.
+set hold_target 10.0
+set inserted 0
+set misses {}
+foreach path [find_timing_paths -path_delay min -group_path_count 20000 -endpoint_path_count 1 -slack_max $hold_target] {
+  set pin [get_property $path endpoint]
+  if { [get_property $pin direction] == "input" } {
+    lappend misses [list $pin [get_property $path slack]]
+  }
+}
+# HB4xp67 gives about 35 ps at FF for 105 at SS, BUFx2 about 15 for 45, and the setup slack must leave
+# room for them. The setup slacks are read once the paths are done with, since reading them retimes.
+proc hold_cells { need room } {
+  set cells {}
+  while { $need > 0 && [llength $cells] < 3 } {
+    if { $room >= 105.0 } {
+      lappend cells HB4xp67_ASAP7_75t_R
+      set need [expr { $need - 35.0 }]
+      set room [expr { $room - 105.0 }]
+    } elseif { $room >= 45.0 } {
+      lappend cells BUFx2_ASAP7_75t_L
+      set need [expr { $need - 15.0 }]
+      set room [expr { $room - 45.0 }]
+    } else {
+      break
+    }
+  }
+  return $cells
+}
+
+set misses [lmap miss $misses { list {*}$miss [get_property [lindex $miss 0] slack_max] }]
+foreach miss $misses {
+  lassign $miss pin slack setup
+  set cells [hold_cells [expr { $hold_target - $slack }] [expr { $setup - 20.0 }]]
+  if { [llength $cells] > 0 } {
+    eco_chain $block [sta::sta_to_db_pin $pin] $cells eco_hold
+    incr inserted [llength $cells]
+  }
 }
 puts "eco: $inserted hold buffers inserted by hand"
 lappend summary "[eco_summary repaired] (new nets without parasitics)"
@@ -79,7 +169,7 @@ detailed_placement
 check_placement -verbose
 
 # Every net on a new, resized or moved cell is routed again
-set touched {}
+set touched $rerouted
 foreach inst [$block getInsts] {
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   if { ![dict exists $before [$inst getName]] || [dict get $before [$inst getName]] != $now } {
@@ -101,8 +191,7 @@ puts "eco: [dict size $touched] nets routed again"
 
 global_route -end_incremental
 if { [dict size $touched] > 0 } {
-  detailed_route -output_drc [file rootname $::env(ECO_REPORT)]_drc.rpt -bottom_routing_layer M1 \
-    -top_routing_layer M7 -verbose 1
+  detailed_route -output_drc [file rootname $::env(ECO_REPORT)]_drc.rpt -verbose 1
 }
 
 # Fill as the flow has it, decaps included, in every Vt
@@ -119,7 +208,7 @@ check_placement
 write_db $::env(ECO_OUTPUT).odb
 write_sdc $::env(ECO_OUTPUT).sdc
 
-lappend summary "$inserted hold buffers by hand, [dict size $touched] nets routed again"
+lappend summary "$tap_flops TAP scan enables tied low, $ring_buffers clk_ring pin buffers, $inserted hold buffers by hand, [dict size $touched] nets routed again"
 set report [open $::env(ECO_REPORT) w]
 puts $report [join $summary \n]
 close $report

@@ -56,8 +56,9 @@ set_global_routing_layer_adjustment M2-M6 0.25
 set_routing_layers -clock M4-M6 -signal M2-M6
 global_route -start_incremental
 
-# Clock buffers and gates beside a pair of M5 straps. They switch every cycle, and at the far end of a
-# row segment, 4 um of M1 and M2 rail from the nearest strap, one drew a drop of 1% of the supply.
+# Clock buffers and gates within 1.5 um of a pair of M5 straps. They switch every cycle, and with straps
+# 5.4 um apart one at the far end of a row segment, 4 um of M1 and M2 rail from the nearest strap, drew a
+# drop of 1% of the supply. The 2.7 um grid keeps every cell within 1.35 um.
 set dbu [$block getDbUnitsPerMicron]
 set straps {}
 foreach swire [[$block findNet VDD] getSWires] {
@@ -108,7 +109,7 @@ foreach inst [$block getInsts] {
   }} $centre] $reachable] 0]
   # The VSS strap stands 0.192 um east of its VDD strap
   set pair [expr { $nearest + round(0.096 * $dbu) }]
-  if { abs($centre - $pair) <= $dbu } {
+  if { abs($centre - $pair) <= 1.5 * $dbu } {
     continue
   }
   set x [expr { $pair - [$master getWidth] / 2 }]
@@ -118,6 +119,32 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 puts "eco: $moved_clock clock buffers and gates moved beside the M5 straps"
+
+# Clock pins with a slow edge, from a sink far from its leaf buffer (a chain's last lockup latch beside
+# the scan ports): a buffer beside them on the same net
+set slow_clock_pins {}
+foreach pin [get_pins -of_objects [all_registers] -filter "is_clock"] {
+  if { [get_property $pin slew_max] > 55 } {
+    dict lappend slow_clock_pins [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+}
+set clock_buffers 0
+dict for {net_name pins} $slow_clock_pins {
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+    lappend xs [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
+    lappend ys [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
+  }
+  set x [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] }]
+  set y [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] }]
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $pins -location [list $x $y] \
+    -buffer_name eco_clkbuf_$clock_buffers -net_name eco_clknet_$clock_buffers
+  [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
+  incr clock_buffers
+}
+puts "eco: $clock_buffers clock buffers for slow clock pins"
 
 repair_design
 repair_timing -setup -setup_margin 5 -skip_last_gasp -verbose
@@ -165,9 +192,29 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets routed again"
 
 global_route -end_incremental
+# The router can stop on a pin without an access point (DRT-1231) on a net that was not touched. That
+# net's wires go too, and the route runs again.
 if { [dict size $touched] > 0 } {
-  detailed_route -output_drc [file rootname $::env(ECO_REPORT)]_drc.rpt -bottom_routing_layer M1 \
-    -top_routing_layer M6 -verbose 1
+  for { set attempt 0 } { $attempt < 5 } { incr attempt } {
+    if { ![catch { detailed_route -output_drc [file rootname $::env(ECO_REPORT)]_drc.rpt -verbose 1 } message] } {
+      break
+    }
+    # The error carries only its code; the pin is in the log
+    set log [open [file rootname $::env(ECO_REPORT)].log]
+    set text [read $log]
+    close $log
+    set found [regexp -all -inline {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $text]
+    if { $found == {} } {
+      error $message
+    }
+    lassign [lrange $found end-2 end] -> inst_name pin_name
+    set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+    puts "eco: DRT-1231 on $inst_name/$pin_name, net [$net getName] routed again"
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+    dict set touched [$net getName] $net
+  }
 }
 
 # Fill as the flow has it, decaps included, in every Vt
@@ -184,7 +231,7 @@ check_placement
 write_db $::env(ECO_OUTPUT).odb
 write_sdc $::env(ECO_OUTPUT).sdc
 
-lappend summary "$moved_clock clock cells moved beside the straps, $inserted hold buffers by hand, [dict size $touched] nets routed again"
+lappend summary "$moved_clock clock cells moved beside the straps, $clock_buffers clock buffers for slow clock pins, $inserted hold buffers by hand, [dict size $touched] nets routed again"
 set report [open $::env(ECO_REPORT) w]
 puts $report [join $summary \n]
 close $report
