@@ -14,4 +14,5 @@ P1    ef60ab0+     ldu_link   placement       +185.5    0       +12.0   --      
 P2    31a4fdd      duddon_ldu placement       +33.6     0       +13.7   --         --    5,568 cells   `placement.rst`
 B1    32248b7      ldu_link   bench, mutants  --        --      --      --         --    --            `verification.rst`
 B2    32248b7      duddon_ldu bench, mutants  --        --      --      --         --    --            `verification.rst`
+R1    d87ea59      ldu_link   routed, signoff -14.2     -0.015  -2.2 FF 0          0     4,643 cells   `route_link.rst`
 ===== ============ ========== =============== ========= ======= ======= ========== ===== ============= ==========================

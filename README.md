@@ -28,15 +28,15 @@ name the sources each run used.
 | mutants caught, all / control (bars 26 of 30, 14 of 20) | 28 / 17 | 27 / 19 | `signoff --only mutants`, 32248b7 |
 | coverage, lines / branches (bar 90%) | 99.65% / 99.61% | 99.77% / 99.53% | `signoff --only coverage`, 32248b7 |
 | cells (planned 24,000 / 16,000 of own logic) | 23,928 at synthesis, `TX_SKID_DEPTH` 7 | 24,472 at synthesis | S1 1aa0c87, P2 31a4fdd |
-| SLVT at most 32% of cells | 14.1% synthesized | 4.2% synthesized; 8.3% assembled as placed | S1, P2 |
+| SLVT at most 32% of cells | 14.1% synthesized, 8.9% routed | 1.1% routed; 7.5% of 286,227 cells assembled | `make slvt-share` on the routed databases |
 | outline about 1:2.5 at 53% / about 11:4 | core 78.2 x 194.4 um, 52.9% | die 741.7 x 270.0 um (2.75:1) | P1, P2 |
 | channels at most 12 um, 60 x 60 um keep-out | | 4.32 um channels, keep-out at the south-west | P2 |
 | placed WNS at SS in every mode, no worse than -50 ps | +185.5 ps (func, capture, mbist), +767.8 ps (shift) | +33.6 ps (func, capture, mbist), +227.6 ps (shift) | P1, P2 |
-| setup and hold at SS and FF after routing, flat skew at most 100 ps | BACKEND_LINK | BACKEND_TOP | |
-| static IR, 0.8% partition / 1.6% top | open | open | |
-| scan chains balanced within 2%, lockups | SCAN_LINK | SCAN_TOP | |
-| MBIST March C- through the TAP on the routed netlist | MBIST_SIM | | |
-| sign-off (`signoff run`, whole) | SIGNOFF_LINK | SIGNOFF_TOP | |
+| setup and hold at SS and FF after routing (sign-off), flat skew at most 100 ps | setup -14.2 ps SS, hold -2.2 ps FF (2 and 5 endpoints, before the ECO) | routed with 0 router violations; ECO and whole sign-off run not completed; flat timing not run | R1 (ldu_link), R2 (duddon_ldu), commit of this README |
+| static IR, 0.8% partition / 1.6% top | 0.48% | not judged (the top's run did not complete); the flow's own estimate read 12.7% on VSS near the partitions | R1, R2 |
+| scan chains balanced within 2%, lockups | 4 x 1,363 flops, 6 lockup latches | 32 chains of 1,630 to 1,653 flops (1.41%), 46 lockup latches | scan check at placement, 3274a9d |
+| MBIST March C- through the TAP on the routed netlist | MBIST_RESULT | | `make mbist-sim MBIST_VIEW=final` |
+| sign-off (`signoff run`, whole) | FAIL: slack, electrical, clocks, record; all else passes (DRC 0, LVS, IR, gatesim, equivalence, crossings) | SIGNOFF_TOP | R1, R2 |
 
 ## Status
 
@@ -64,7 +64,15 @@ Closed
   (`make mbist-sim`).
 
 Open
-- BACKEND_OPEN
+- Sign-off of both levels. The partition (run R1) fails on setup
+  (-14.2 ps at SS), hold (-2.2 ps at FF), data slew, port skew and one
+  lockup latch's clock slew; its ECO stage repairs them before rerouting but
+  its incremental route stopped on a pin-access error (DRT-1231). The top
+  is routed with no router violation (run R2), but its ECO stopped the same
+  way and its whole run did not complete in this pass; its power grid
+  needs rework near the partitions.
+- Flat timing and cross-level skew on the final netlists, scan and MBIST
+  simulations on the routed netlists.
 - The items of `signoff/pending`, each with its figure.
 
 ## Using the repository
