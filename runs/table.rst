@@ -15,4 +15,5 @@ P2    31a4fdd      duddon_ldu placement       +33.6     0       +13.7   --      
 B1    32248b7      ldu_link   bench, mutants  --        --      --      --         --    --            `verification.rst`
 B2    32248b7      duddon_ldu bench, mutants  --        --      --      --         --    --            `verification.rst`
 R1    d87ea59      ldu_link   routed, signoff -14.2     -0.015  -2.2 FF 0          0     4,643 cells   `route_link.rst`
+M1    d87ea59      both       MBIST sim       --        --      --      --         --    --            `mbist_final.rst`
 ===== ============ ========== =============== ========= ======= ======= ========== ===== ============= ==========================

@@ -35,7 +35,7 @@ name the sources each run used.
 | setup and hold at SS and FF after routing (sign-off), flat skew at most 100 ps | setup -14.2 ps SS, hold -2.2 ps FF (2 and 5 endpoints, before the ECO) | routed with 0 router violations; ECO and whole sign-off run not completed; flat timing not run | R1 (ldu_link), R2 (duddon_ldu), commit of this README |
 | static IR, 0.8% partition / 1.6% top | 0.48% | not judged (the top's run did not complete); the flow's own estimate read 12.7% on VSS near the partitions | R1, R2 |
 | scan chains balanced within 2%, lockups | 4 x 1,363 flops, 6 lockup latches | 32 chains of 1,630 to 1,653 flops (1.41%), 46 lockup latches | scan check at placement, 3274a9d |
-| MBIST March C- through the TAP on the routed netlist | MBIST_RESULT | | `make mbist-sim MBIST_VIEW=final` |
+| MBIST March C- through the TAP on the routed netlist | all 48 macros pass; a forced bit sets exactly its macro's fail bit | | M1, `make mbist-sim MBIST_VIEW=final`, d87ea59 |
 | sign-off (`signoff run`, whole) | FAIL: slack, electrical, clocks, record; all else passes (DRC 0, LVS, IR, gatesim, equivalence, crossings) | SIGNOFF_TOP | R1, R2 |
 
 ## Status
@@ -71,8 +71,9 @@ Open
   is routed with no router violation (run R2), but its ECO stopped the same
   way and its whole run did not complete in this pass; its power grid
   needs rework near the partitions.
-- Flat timing and cross-level skew on the final netlists, scan and MBIST
-  simulations on the routed netlists.
+- Flat timing and cross-level skew on the final netlists (estimated from the
+  routed top at about 150 ps at SS, over the 100 ps target), and the scan
+  simulation on the routed netlists.
 - The items of `signoff/pending`, each with its figure.
 
 ## Using the repository
