@@ -190,8 +190,29 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets routed again"
 
 global_route -end_incremental
+# The router can stop on a pin without an access point (DRT-1231) on a net that was not touched. That
+# net's wires go too, and the route runs again.
 if { [dict size $touched] > 0 } {
-  detailed_route -output_drc [file rootname $::env(ECO_REPORT)]_drc.rpt -verbose 1
+  for { set attempt 0 } { $attempt < 5 } { incr attempt } {
+    if { ![catch { detailed_route -output_drc [file rootname $::env(ECO_REPORT)]_drc.rpt -verbose 1 } message] } {
+      break
+    }
+    # The error carries only its code; the pin is in the log
+    set log [open [file rootname $::env(ECO_REPORT)].log]
+    set text [read $log]
+    close $log
+    set found [regexp -all -inline {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $text]
+    if { $found == {} } {
+      error $message
+    }
+    lassign [lrange $found end-2 end] -> inst_name pin_name
+    set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+    puts "eco: DRT-1231 on $inst_name/$pin_name, net [$net getName] routed again"
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+    dict set touched [$net getName] $net
+  }
 }
 
 # Fill as the flow has it, decaps included, in every Vt
