@@ -1,4 +1,4 @@
-"""Small helpers shared by the project's own checks."""
+"""Small functions shared by the project's own checks."""
 import os
 import subprocess
 import sys
