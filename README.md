@@ -36,7 +36,7 @@ name the sources each run used.
 | static IR, 0.8% partition / 1.6% top | 0.48% | not judged (the top's run did not complete); the flow's own estimate read 12.7% on VSS near the partitions | R1, R2 |
 | scan chains balanced within 2%, lockups | 4 x 1,363 flops, 6 lockup latches | 32 chains of 1,630 to 1,653 flops (1.41%), 46 lockup latches | scan check at placement, 3274a9d |
 | MBIST March C- through the TAP on the routed netlist | all 48 macros pass; a forced bit sets exactly its macro's fail bit | | M1, `make mbist-sim MBIST_VIEW=final`, d87ea59 |
-| sign-off (`signoff run`, whole) | FAIL: slack, electrical, clocks, record; all else passes (DRC 0, LVS, IR, gatesim, equivalence, crossings) | SIGNOFF_TOP | R1, R2 |
+| sign-off (`signoff run`, whole) | FAIL: slack, electrical, clocks, record; all else passes (DRC 0, LVS, IR, gatesim, equivalence, crossings) | FAIL on the routed database before its ECO: slack (-7.5 ps SS, -9.3 ps FF hold), electrical, ir (VSS 9.8%), equiv, rtl; LVS, gatesim, crossings, routing pass (run R2, listed in `signoff/pending`) | R1, R2 |
 
 ## Status
 
@@ -69,8 +69,9 @@ Open
   lockup latch's clock slew; its ECO stage repairs them before rerouting but
   its incremental route stopped on a pin-access error (DRT-1231). The top
   is routed with no router violation (run R2), but its ECO stopped the same
-  way and its whole run did not complete in this pass; its power grid
-  needs rework near the partitions.
+  way. Its whole run on the routed database fails on slack, slew, IR (the
+  grid needs rework next to the partitions), and on equivalence and RTL
+  matching, which are not yet diagnosed.
 - Flat timing and cross-level skew on the final netlists (estimated from the
   routed top at about 150 ps at SS, over the 100 ps target), and the scan
   simulation on the routed netlists.
