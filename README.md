@@ -32,10 +32,10 @@ name the sources each run used.
 | outline about 1:2.5 at 53% / about 11:4 | core 78.2 x 194.4 um, 52.9% | die 741.7 x 270.0 um (2.75:1) | P1, P2 |
 | channels at most 12 um, 60 x 60 um keep-out | | 4.32 um channels, keep-out at the south-west | P2 |
 | placed WNS at SS in every mode, no worse than -50 ps | +185.5 ps (func, capture, mbist), +767.8 ps (shift) | +33.6 ps (func, capture, mbist), +227.6 ps (shift) | P1, P2 |
-| setup and hold at SS and FF after routing (sign-off), flat skew at most 100 ps | setup -14.2 ps SS, hold -2.2 ps FF (2 and 5 endpoints, before the ECO) | routed with 0 router violations; ECO and whole sign-off run not completed; flat timing not run | R1 (ldu_link), R2 (duddon_ldu), commit of this README |
-| static IR, 0.8% partition / 1.6% top | 0.48% | not judged (the top's run did not complete); the flow's own estimate read 12.7% on VSS near the partitions | R1, R2 |
+| setup and hold at SS and FF after routing (sign-off), flat skew at most 100 ps | setup -14.2 ps SS, hold -2.2 ps FF (2 and 5 endpoints, before the ECO) | setup -7.5 ps SS, hold -9.3 ps FF (21 and 348 endpoints, before the ECO); flat timing not run | R1 d87ea59, R2 63e7a2d |
+| static IR, 0.8% partition / 1.6% top | 0.48% | VDD 1.75%, VSS 9.77% (grid halo next to the partitions) | R1, R2 |
 | scan chains balanced within 2%, lockups | 4 x 1,363 flops, 6 lockup latches | 32 chains of 1,630 to 1,653 flops (1.41%), 46 lockup latches | scan check at placement, 3274a9d |
-| MBIST March C- through the TAP on the routed netlist | all 48 macros pass; a forced bit sets exactly its macro's fail bit | | M1, `make mbist-sim MBIST_VIEW=final`, d87ea59 |
+| MBIST March C- through the TAP on the routed netlist | all 48 macros pass; a forced bit sets exactly its macro's fail bit (flat, both levels) | | M1, `make mbist-sim MBIST_VIEW=final`, d87ea59 |
 | sign-off (`signoff run`, whole) | FAIL: slack, electrical, clocks, record; all else passes (DRC 0, LVS, IR, gatesim, equivalence, crossings) | FAIL on the routed database before its ECO: slack (-7.5 ps SS, -9.3 ps FF hold), electrical, ir (VSS 9.8%), equiv, rtl; LVS, gatesim, crossings, routing pass (run R2, listed in `signoff/pending`) | R1, R2 |
 
 ## Status
@@ -60,8 +60,8 @@ Closed
   within 2% at both levels; shift simulation through every chain
   (`make scan-sim`).
 - Four-state simulation with TCK parked and `trst_n` low
-  (`make fourstate-sim`), MBIST through the TAP on the placed netlists
-  (`make mbist-sim`).
+  (`make fourstate-sim`), MBIST through the TAP on the routed netlists
+  (`make mbist-sim`, run M1).
 
 Open
 - Sign-off of both levels. The partition (run R1) fails on setup
