@@ -71,7 +71,9 @@ Open
   is routed with no router violation (run R2), but its ECO stopped the same
   way. Its whole run on the routed database fails on slack, slew, IR (the
   grid needs rework next to the partitions), and on equivalence and RTL
-  matching, which are not yet diagnosed.
+  matching, which are not yet diagnosed. That run was stopped before its
+  DRC, clock, constraint, levels, goals and record checks had reported, so
+  those are not judged at the top.
 - Flat timing and cross-level skew on the final netlists (estimated from the
   routed top at about 150 ps at SS, over the 100 ps target), and the scan
   simulation on the routed netlists.
