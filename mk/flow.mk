@@ -189,7 +189,7 @@ LINK_ECO = mkdir -p $(LINK_ECO_RESULTS) && \
              > $(LINK_OUT)/eco.log 2>&1 || { tail -30 $(LINK_OUT)/eco.log; exit 1; }; cat $(LINK_OUT)/eco.txt
 
 eco-link: gds-link
-	$(call keyed,$(LINK_STAMPS)/eco,$(LINK_STAMPS)/gds flow/ldu_link/eco.tcl flow/read_libs.tcl $(LINK_SDC),$(LINK_ECO))
+	$(call keyed,$(LINK_STAMPS)/eco,$(LINK_STAMPS)/gds flow/ldu_link/eco.tcl flow/eco_route.tcl flow/read_libs.tcl $(LINK_SDC),$(LINK_ECO))
 
 LINK_FINAL = cp $(LINK_ECO_RESULTS)/6_1_fill.sdc $(LINK_ECO_RESULTS)/6_final.sdc && \
              $(ORFS_LINK) FLOW_VARIANT=eco do-6_report do-gds && \

@@ -146,7 +146,7 @@ TOP_ECO = mkdir -p $(TOP_ECO_RESULTS) && \
             > $(TOP_OUT)/eco.log 2>&1 || { tail -30 $(TOP_OUT)/eco.log; exit 1; }; cat $(TOP_OUT)/eco.txt
 
 eco-top: gds-top
-	$(call keyed,$(TOP_STAMPS)/eco,$(TOP_STAMPS)/gds flow/duddon_ldu/eco.tcl flow/read_libs.tcl $(TOP_SDC),$(TOP_ECO))
+	$(call keyed,$(TOP_STAMPS)/eco,$(TOP_STAMPS)/gds flow/duddon_ldu/eco.tcl flow/eco_route.tcl flow/read_libs.tcl $(TOP_SDC),$(TOP_ECO))
 
 TOP_FINAL = cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc && \
             $(ORFS_TOP_LATE) FLOW_VARIANT=eco do-6_report do-gds && \

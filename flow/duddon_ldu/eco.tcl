@@ -46,18 +46,16 @@ set summary [list [eco_summary before]]
 report_checks -path_delay max -group_path_count 5 -digits 1
 report_checks -path_delay min -group_path_count 5 -digits 1
 
-# Cells and places before the edits
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
+source [file join [file dirname [file normalize [info script]]] .. eco_route.tcl]
+set before [eco_snapshot $block]
 
 remove_fillers
 set_global_routing_layer_adjustment M2-M7 0.25
 set_routing_layers -clock M4-M7 -signal M2-M7
 global_route -start_incremental
 
-repair_design
+# Slew: the SDC's limit with a margin, since the new nets are estimated and the old ones keep their extraction
+repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -setup_margin 5 -skip_last_gasp -verbose
 
 # The TAP stays out of scan, because it must run while the chains shift. Its flops that the scan swap took
@@ -165,71 +163,27 @@ foreach miss $misses {
 puts "eco: $inserted hold buffers inserted by hand"
 lappend summary "[eco_summary repaired] (new nets without parasitics)"
 
-detailed_placement
-check_placement -verbose
+report_check_types -max_slew -max_capacitance -violators
 
-# Every net on a new, resized or moved cell is routed again
-set touched $rerouted
-foreach inst [$block getInsts] {
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if { ![dict exists $before [$inst getName]] || [dict get $before [$inst getName]] != $now } {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net != "NULL" && ![$net isSpecial] } {
-        dict set touched [$net getName] $net
-      }
+# Where a new cell finds no free site beside the held ones, legalization runs again with every cell free
+if { [catch { eco_legalize $block $before } message] } {
+  puts "eco: legalization around held cells failed ($message), all cells free"
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] == "LOCKED" && ![[$inst getMaster] isBlock] } {
+      $inst setPlacementStatus PLACED
     }
   }
+  detailed_placement
+  check_placement -verbose
 }
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if { $wire != "NULL" } {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: [dict size $touched] nets routed again"
-
-global_route -end_incremental
-# The router can stop on a pin without an access point (DRT-1231) on a net that was not touched. That
-# net's wires go too, and the route runs again.
-if { [dict size $touched] > 0 } {
-  for { set attempt 0 } { $attempt < 5 } { incr attempt } {
-    if { ![catch { detailed_route -output_drc [file rootname $::env(ECO_REPORT)]_drc.rpt -verbose 1 } message] } {
-      break
-    }
-    # The error carries only its code; the pin is in the log
-    set log [open [file rootname $::env(ECO_REPORT)].log]
-    set text [read $log]
-    close $log
-    set found [regexp -all -inline {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $text]
-    if { $found == {} } {
-      error $message
-    }
-    lassign [lrange $found end-2 end] -> inst_name pin_name
-    set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
-    puts "eco: DRT-1231 on $inst_name/$pin_name, net [$net getName] routed again"
-    if { [$net getWire] != "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
-    dict set touched [$net getName] $net
-  }
-}
-
-# Fill as the flow has it, decaps included, in every Vt
-set fillers {}
-foreach vt {L R SL} {
-  foreach base {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-    lappend fillers ${base}_ASAP7_75t_$vt
-  }
-}
-filler_placement $fillers
-global_connect
-check_placement
+set touched [eco_touched_nets $block $before $rerouted]
+set routing [eco_route $block $touched [file rootname $::env(ECO_REPORT)]_drc.rpt]
+eco_fill
 
 write_db $::env(ECO_OUTPUT).odb
 write_sdc $::env(ECO_OUTPUT).sdc
 
-lappend summary "$tap_flops TAP scan enables tied low, $ring_buffers clk_ring pin buffers, $inserted hold buffers by hand, [dict size $touched] nets routed again"
+lappend summary "$tap_flops TAP scan enables tied low, $ring_buffers clk_ring pin buffers, $inserted hold buffers by hand, [dict size $touched] nets routed again ($routing detailed route)"
 set report [open $::env(ECO_REPORT) w]
 puts $report [join $summary \n]
 close $report

@@ -45,80 +45,78 @@ set summary [list [eco_summary before]]
 report_checks -path_delay max -group_path_count 5 -digits 1
 report_checks -path_delay min -group_path_count 5 -digits 1
 
-# Cells and places before the edits
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
+source [file join [file dirname [file normalize [info script]]] .. eco_route.tcl]
+set before [eco_snapshot $block]
 
 remove_fillers
 set_global_routing_layer_adjustment M2-M6 0.25
 set_routing_layers -clock M4-M6 -signal M2-M6
 global_route -start_incremental
-
-# Clock buffers and gates within 1.5 um of a pair of M5 straps. They switch every cycle, and with straps
-# 5.4 um apart one at the far end of a row segment, 4 um of M1 and M2 rail from the nearest strap, drew a
-# drop of 1% of the supply. The 2.7 um grid keeps every cell within 1.35 um.
 set dbu [$block getDbUnitsPerMicron]
-set straps {}
-foreach swire [[$block findNet VDD] getSWires] {
-  foreach box [$swire getWires] {
-    if { ![$box isVia] && [[$box getTechLayer] getName] == "M5" && [$box yMax] - [$box yMin] > 20 * $dbu } {
-      lappend straps [expr { ([$box xMin] + [$box xMax]) / 2 }]
-    }
-  }
-}
-set straps [lsort -integer -unique $straps]
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set core_x [[$block getCoreArea] xMin]
-set rows [lmap row [$block getRows] { set box [$row getBBox]; list [$box xMin] [$box xMax] [$box yMin] }]
-set moved_clock 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if { ![regexp {^(BUF|ICG)} [$master getName]] } {
-    continue
-  }
-  if { [regexp {^BUF} [$master getName]] } {
-    set net [[$inst findITerm Y] getNet]
-    if { $net == "NULL" || [$net getSigType] != "CLOCK" } {
-      continue
-    }
-  }
-  set box [$inst getBBox]
-  set centre [expr { ([$box xMin] + [$box xMax]) / 2 }]
 
-  # Straps over the cell's own row segment only
-  set width [$master getWidth]
-  set reachable {}
-  foreach row $rows {
-    lassign $row low high bottom
-    if { $bottom == [$box yMin] && $low <= [$box xMin] && [$box xMax] <= $high } {
-      foreach strap $straps {
-        if { $strap - $width > $low && $strap + $width < $high } {
-          lappend reachable $strap
+# Port skew: cts_post.tcl split slow branches of the tree with a buffer level, and where that level lies
+# behind a clock gate (the first TX skid entry) its registers arrive 50 to 80 ps after the others, beyond
+# the port-register window. Such a split buffer is taken out again: its loads go back onto its input net.
+proc clock_sink_arrivals { net } {
+  set arrivals {}
+  set queue [list $net]
+  while { [llength $queue] > 0 } {
+    set queue [lassign $queue current]
+    foreach iterm [$current getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if { [regexp {^BUF} $master] } {
+        set out [$inst findITerm Y]
+        if { [$out getNet] != "NULL" } {
+          lappend queue [$out getNet]
+        }
+      } elseif { [regexp {^(DFF|SDF|DLL|DHL)} $master] } {
+        set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+        if { $pin != "" } {
+          lappend arrivals [get_property $pin arrival_max_rise]
         }
       }
-      break
     }
   }
-  if { $reachable == {} } {
-    continue
-  }
-  set nearest [lindex [lsort -integer -command [list apply {{centre a b} {
-    expr { abs($a - $centre) - abs($b - $centre) }
-  }} $centre] $reachable] 0]
-  # The VSS strap stands 0.192 um east of its VDD strap
-  set pair [expr { $nearest + round(0.096 * $dbu) }]
-  if { abs($centre - $pair) <= 1.5 * $dbu } {
-    continue
-  }
-  set x [expr { $pair - [$master getWidth] / 2 }]
-  set x [expr { $core_x + round(double($x - $core_x) / $site_width) * $site_width }]
-  $inst setLocation $x [lindex [$inst getLocation] 1]
-  incr moved_clock
+  return $arrivals
 }
-detailed_placement
-puts "eco: $moved_clock clock buffers and gates moved beside the M5 straps"
+set all_arrivals {}
+foreach pin [get_pins -of_objects [all_registers -clock clk_core] -filter "is_clock"] {
+  lappend all_arrivals [get_property $pin arrival_max_rise]
+}
+set mean_arrival [expr { [tcl::mathop::+ {*}$all_arrivals] / [llength $all_arrivals] }]
+set splits_removed 0
+set extra_nets {}
+foreach inst [$block getInsts] {
+  if { ![string match clkbuf_split_* [$inst getName]] } {
+    continue
+  }
+  set in_net [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm Y] getNet]
+  set arrivals [clock_sink_arrivals $out_net]
+  if { $arrivals == {} } {
+    continue
+  }
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  if { $latest - $mean_arrival <= 40.0 } {
+    continue
+  }
+  foreach iterm [$out_net getITerms] {
+    if { [$iterm getInst] != $inst } {
+      $iterm disconnect
+      $iterm connect $in_net
+    }
+  }
+  puts [format "eco: %s taken out (%d registers below, latest %.1f ps against a mean of %.1f ps)" \
+    [$inst getName] [llength $arrivals] $latest $mean_arrival]
+  dict set extra_nets [$in_net getName] $in_net
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+  incr splits_removed
+}
 
 # Clock pins with a slow edge, from a sink far from its leaf buffer (a chain's last lockup latch beside
 # the scan ports): a buffer beside them on the same net
@@ -146,7 +144,8 @@ dict for {net_name pins} $slow_clock_pins {
 }
 puts "eco: $clock_buffers clock buffers for slow clock pins"
 
-repair_design
+# Slew: the SDC's limit with a margin, since the new nets are estimated and the old ones keep their extraction
+repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -setup_margin 5 -skip_last_gasp -verbose
 repair_timing -hold -hold_margin 8 -verbose
 
@@ -166,72 +165,17 @@ foreach path [find_timing_paths -path_delay min -group_path_count 50 -slack_max 
 }
 puts "eco: $inserted hold buffers inserted by hand"
 lappend summary "[eco_summary repaired] (new nets without parasitics)"
+report_check_types -max_slew -max_capacitance -violators
 
-detailed_placement
-check_placement -verbose
-
-# Every net on a new, resized or moved cell is routed again
-set touched {}
-foreach inst [$block getInsts] {
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if { ![dict exists $before [$inst getName]] || [dict get $before [$inst getName]] != $now } {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net != "NULL" && ![$net isSpecial] } {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if { $wire != "NULL" } {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: [dict size $touched] nets routed again"
-
-global_route -end_incremental
-# The router can stop on a pin without an access point (DRT-1231) on a net that was not touched. That
-# net's wires go too, and the route runs again.
-if { [dict size $touched] > 0 } {
-  for { set attempt 0 } { $attempt < 5 } { incr attempt } {
-    if { ![catch { detailed_route -output_drc [file rootname $::env(ECO_REPORT)]_drc.rpt -verbose 1 } message] } {
-      break
-    }
-    # The error carries only its code; the pin is in the log
-    set log [open [file rootname $::env(ECO_REPORT)].log]
-    set text [read $log]
-    close $log
-    set found [regexp -all -inline {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $text]
-    if { $found == {} } {
-      error $message
-    }
-    lassign [lrange $found end-2 end] -> inst_name pin_name
-    set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
-    puts "eco: DRT-1231 on $inst_name/$pin_name, net [$net getName] routed again"
-    if { [$net getWire] != "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
-    dict set touched [$net getName] $net
-  }
-}
-
-# Fill as the flow has it, decaps included, in every Vt
-set fillers {}
-foreach vt {L R SL} {
-  foreach base {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-    lappend fillers ${base}_ASAP7_75t_$vt
-  }
-}
-filler_placement $fillers
-global_connect
-check_placement
+eco_legalize $block $before
+set touched [eco_touched_nets $block $before $extra_nets]
+set routing [eco_route $block $touched [file rootname $::env(ECO_REPORT)]_drc.rpt]
+eco_fill
 
 write_db $::env(ECO_OUTPUT).odb
 write_sdc $::env(ECO_OUTPUT).sdc
 
-lappend summary "$moved_clock clock cells moved beside the straps, $clock_buffers clock buffers for slow clock pins, $inserted hold buffers by hand, [dict size $touched] nets routed again"
+lappend summary "$splits_removed clock split buffers taken out, $clock_buffers clock buffers for slow clock pins, $inserted hold buffers by hand, [dict size $touched] nets routed again ($routing detailed route)"
 set report [open $::env(ECO_REPORT) w]
 puts $report [join $summary \n]
 close $report

@@ -1,0 +1,107 @@
+# Shared steps of the ECO stages (flow/ldu_link/eco.tcl, flow/duddon_ldu/eco.tcl): legalization that moves
+# only new and resized cells, the nets routed again, detailed routing, and fill.
+
+# Cells and places before the edits
+proc eco_snapshot { block } {
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $before
+}
+
+# Legalization with every cell that the ECO left alone LOCKED, so that only new and resized cells move and
+# the routed neighbourhood stays as it was; the locked cells are PLACED again afterwards.
+proc eco_legalize { block before } {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] != "PLACED" } {
+      continue
+    }
+    set name [$inst getName]
+    if { [dict exists $before $name] && [lindex [dict get $before $name] 0] == [[$inst getMaster] getName] } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  puts "eco: [llength $locked] cells held in place while new and resized cells were legalized"
+}
+
+# Nets on every new, resized or moved cell, with those named in extra
+proc eco_touched_nets { block before extra } {
+  set touched $extra
+  foreach inst [$block getInsts] {
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if { ![dict exists $before [$inst getName]] || [dict get $before [$inst getName]] != $now } {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { $net != "NULL" && ![$net isSpecial] } {
+          dict set touched [$net getName] $net
+        }
+      }
+    }
+  }
+  return $touched
+}
+
+# The touched nets lose their wires and are routed again. The incremental detailed route can stop on a pin
+# without an access point (DRT-1231), on a cell that the ECO did not touch; the route then runs once more
+# with every signal wire removed and the global routing guides kept, which recomputes pin access for all
+# cells. Returns "incremental" or "full".
+proc eco_route { block touched drc_report } {
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [dict size $touched] nets routed again"
+  global_route -end_incremental
+  if { [dict size $touched] == 0 } {
+    return "none"
+  }
+  if { ![catch { detailed_route -output_drc $drc_report -verbose 1 } message] } {
+    return "incremental"
+  }
+  puts "eco: incremental detailed route stopped ($message); every signal wire removed, full detailed route"
+  set removed 0
+  set unguided 0
+  foreach net [$block getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    set wire [$net getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+      incr removed
+    }
+    if { [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0 } {
+      incr unguided
+    }
+  }
+  puts "eco: $removed signal nets' wires removed, $unguided nets without a global routing guide"
+  # Without guides the detailed router has nothing to follow: global routing again, in full
+  if { $unguided > 0 } {
+    global_route -congestion_report_file [file rootname $drc_report]_congestion.rpt
+  }
+  detailed_route -output_drc $drc_report -verbose 1
+  return "full"
+}
+
+# Fill as the flow has it, decaps included, in every Vt
+proc eco_fill {} {
+  set fillers {}
+  foreach vt {L R SL} {
+    foreach base {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+      lappend fillers ${base}_ASAP7_75t_$vt
+    }
+  }
+  filler_placement $fillers
+  global_connect
+  check_placement
+}
