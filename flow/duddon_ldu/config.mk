@@ -13,7 +13,9 @@ export PLATFORM = asap7
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
+# -nofsm: state registers keep the RTL's encoding and names, so that the netlist compares with the RTL
+# register by register (the MBIST controller's state was recoded one-hot)
+export SYNTH_ARGS = -noabc -nofsm
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_REPEATABLE_BUILD = 1
 export ABC_CLOCK_PERIOD_IN_PS = 1000
@@ -54,6 +56,8 @@ export TNS_END_PERCENT = 100
 # whose length (SCAN_PARTITION_LENGTHS, from make) the stitcher takes into the balance.
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export SCAN_CHAINS = 32
+# The TAP runs while the chains shift, so none of its flops is swapped or stitched
+export SCAN_EXCLUDE = ^u_tap\.
 
 # Corners, clock tree, routing and the final stages, kept apart so that their changes leave placement alone
 include $(PROJECT_DIR)/flow/duddon_ldu/layout.mk

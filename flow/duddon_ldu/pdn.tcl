@@ -28,6 +28,8 @@ add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 3
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
-# Partitions: their M6 pins meet the M7 straps
-define_pdn_grid -name partition -voltage_domains CORE -macro -cells ldu_link -halo {1.08 1.08 1.08 1.08}
+# Partitions: their M6 pins meet the M7 straps. The halo, inside which the core grid's M5 and M6 straps
+# stop, is half the rows' 1.08 um: with a halo as wide as the rows', the straps ended just past the rail on
+# the edge of the first row, which then had no via over 700 um and dropped 9.8% (VSS, run R2).
+define_pdn_grid -name partition -voltage_domains CORE -macro -cells ldu_link -halo {0.54 0.54 0.54 0.54}
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}
