@@ -150,7 +150,7 @@ $(LINK_OUT)/placed.odb: place-link ;
 $(LINK_OUT)/synth.v: synth-link ;
 
 # Clock tree, routing, GDS, ECO and final database of ldu_link, each stage keyed on the one before
-.PHONY: cts-link route-link gds-link eco-link final-link views-link
+.PHONY: cts-link route-link gds-link eco-link eco2-link final-link views-link
 
 LINK_ECO_RESULTS := $(LINK_BUILD)/results/asap7/ldu_link/eco
 FLOW_ENV_LINK_CTS = $(FLOW_ENV_LINK) DATABASE=$(LINK_OUT)/cts.odb
@@ -181,7 +181,7 @@ gds-link: route-link
 	$(call keyed,$(LINK_STAMPS)/gds,$(LINK_STAMPS)/route $(LINK_LATE_INPUTS),$(LINK_GDS))
 
 # ECO on the routed database with its extracted parasitics at both corners; it writes the fill stage of the
-# flow variant eco, from which final-link runs the final report and the GDS
+# flow variant eco, which the second round (eco2-link) takes on
 LINK_ECO = mkdir -p $(LINK_ECO_RESULTS) && \
            $(FLOW_ENV_LINK) DATABASE=$(LINK_OUT)/routed.odb SPEF=$(LINK_OUT)/routed.spef \
              ECO_OUTPUT=$(LINK_ECO_RESULTS)/6_1_fill ECO_REPORT=$(LINK_OUT)/eco.txt \
@@ -191,17 +191,32 @@ LINK_ECO = mkdir -p $(LINK_ECO_RESULTS) && \
 eco-link: gds-link
 	$(call keyed,$(LINK_STAMPS)/eco,$(LINK_STAMPS)/gds flow/ldu_link/eco.tcl flow/eco_route.tcl flow/read_libs.tcl $(LINK_SDC),$(LINK_ECO))
 
-LINK_FINAL = cp $(LINK_ECO_RESULTS)/6_1_fill.sdc $(LINK_ECO_RESULTS)/6_final.sdc && \
-             $(ORFS_LINK) FLOW_VARIANT=eco do-6_report do-gds && \
-             for kind in odb gds v spef; do cp $(LINK_ECO_RESULTS)/6_final.$$kind $(LINK_OUT)/final.$$kind || exit 1; done && \
+# Second ECO round, on the first round's database with its own extraction, written as the flow variant eco2
+LINK_ECO2_RESULTS := $(LINK_BUILD)/results/asap7/ldu_link/eco2
+LINK_ECO2 = mkdir -p $(LINK_ECO2_RESULTS) && \
+            $(FLOW_ENV_LINK) DATABASE=$(LINK_ECO_RESULTS)/6_1_fill.odb SPEF=$(LINK_ECO2_RESULTS)/eco1.spef \
+              $(OPENROAD) -exit -no_splash -threads $(FLOW_CORES) flow/eco_extract.tcl \
+              > $(LINK_OUT)/eco_extract.log 2>&1 || { tail -30 $(LINK_OUT)/eco_extract.log; exit 1; }; \
+            $(FLOW_ENV_LINK) DATABASE=$(LINK_ECO_RESULTS)/6_1_fill.odb SPEF=$(LINK_ECO2_RESULTS)/eco1.spef \
+              ROUTING_LAYERS=M2-M6 CLOCK_LAYERS=M4-M6 \
+              ECO_OUTPUT=$(LINK_ECO2_RESULTS)/6_1_fill ECO_REPORT=$(LINK_OUT)/eco2.txt \
+              $(OPENROAD) -exit -no_splash -threads $(FLOW_CORES) flow/eco_repair.tcl \
+              > $(LINK_OUT)/eco2.log 2>&1 || { tail -30 $(LINK_OUT)/eco2.log; exit 1; }; cat $(LINK_OUT)/eco2.txt
+
+eco2-link: eco-link
+	$(call keyed,$(LINK_STAMPS)/eco2,$(LINK_STAMPS)/eco flow/eco_extract.tcl flow/eco_repair.tcl flow/eco_route.tcl flow/read_libs.tcl $(LINK_SDC),$(LINK_ECO2))
+
+LINK_FINAL = cp $(LINK_ECO2_RESULTS)/6_1_fill.sdc $(LINK_ECO2_RESULTS)/6_final.sdc && \
+             $(ORFS_LINK) FLOW_VARIANT=eco2 do-6_report do-gds && \
+             for kind in odb gds v spef; do cp $(LINK_ECO2_RESULTS)/6_final.$$kind $(LINK_OUT)/final.$$kind || exit 1; done && \
              $(call scan_check,$(LINK_OUT)/final.odb,$(LINK_OUT)/chains_final.json) && \
              $(FLOW_ENV_LINK) DATABASE=$(LINK_OUT)/final.odb SPEF=$(LINK_OUT)/final.spef LIB_CORNER=TT \
                $(OPENROAD) -exit -no_splash flow/ldu_link/clock_report.tcl > $(LINK_OUT)/clock_final.log 2>&1 && \
              cat $(LINK_OUT)/clock_final.txt && \
              $(call tree_timing,$(FLOW_ENV_LINK) DATABASE=$(LINK_OUT)/final.odb SPEF=$(LINK_OUT)/final.spef,constraints/ldu_link,$(LINK_OUT),final)
 
-final-link: eco-link
-	$(call keyed,$(LINK_STAMPS)/final,$(LINK_STAMPS)/eco flow/ldu_link/clock_report.tcl flow/placed_timing.tcl $(wildcard constraints/ldu_link/*.sdc),$(LINK_FINAL))
+final-link: eco2-link
+	$(call keyed,$(LINK_STAMPS)/final,$(LINK_STAMPS)/eco2 flow/ldu_link/clock_report.tcl flow/placed_timing.tcl $(wildcard constraints/ldu_link/*.sdc),$(LINK_FINAL))
 
 # Abstract and timing views of the final database, one session a corner
 LINK_VIEWS = for corner in SS TT FF; do \

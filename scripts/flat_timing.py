@@ -19,7 +19,7 @@ parser.add_argument("--top-out", default="build/signoff/duddon_ldu", help="sign-
 parser.add_argument("--link-out", default="build/signoff/ldu_link", help="sign-off output folder of the partition")
 parser.add_argument("--top-netlist", help="default TOP_OUT/layout/final.v")
 parser.add_argument("--link-netlist", help="default LINK_OUT/layout/final.v")
-parser.add_argument("--top-spef", help="default TOP_OUT/parasitics/CORNER.spef (CORNER is slow or fast)")
+parser.add_argument("--top-spef", help="default TOP_OUT/parasitics/CORNER.spef (CORNER is SS or FF, as sign-off writes them)")
 parser.add_argument("--link-spef", help="default LINK_OUT/parasitics/CORNER.spef")
 parser.add_argument("--no-parasitics", action="store_true",
                     help="development only: no SPEF, ideal clocks, and the check can't pass")
@@ -43,7 +43,7 @@ if args.no_parasitics:
 spefs = {}
 for corner in args.corners:
     for level, given, out in (("top", args.top_spef, args.top_out), ("link", args.link_spef, args.link_out)):
-        path = given.replace("CORNER", corner) if given else os.path.join(out, "parasitics", corner + ".spef")
+        path = given.replace("CORNER", corner) if given else os.path.join(out, "parasitics", LIBERTY_CORNERS[corner] + ".spef")
         spefs[level, corner] = "" if args.no_parasitics else os.path.abspath(path)
 if not args.no_parasitics:
     need(TAG, *spefs.values())

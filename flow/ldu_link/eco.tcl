@@ -30,7 +30,6 @@ read_spef -corner slow $::env(SPEF)
 read_spef -corner fast $::env(SPEF)
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
-unset_dont_use [get_lib_cells */HB*]
 
 proc eco_summary { label } {
   set line [format "%-8s setup WNS %7.1f TNS %9.1f  hold WNS %6.1f TNS %8.1f (ps, both corners)  slew misses %d  cap misses %d" \
@@ -101,7 +100,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set latest [tcl::mathfunc::max {*}$arrivals]
-  if { $latest - $mean_arrival <= 40.0 } {
+  if { $latest - $mean_arrival <= 25.0 } {
     continue
   }
   foreach iterm [$out_net getITerms] {
@@ -147,7 +146,10 @@ puts "eco: $clock_buffers clock buffers for slow clock pins"
 # Slew: the SDC's limit with a margin, since the new nets are estimated and the old ones keep their extraction
 repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -setup_margin 5 -skip_last_gasp -verbose
+# Delay cells for hold only: repair_design took HB1xp67 as a wire repeater (250 ps, run R3)
+unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin 8 -verbose
+set_dont_use [get_lib_cells */HB*]
 
 # Hold misses that repair_timing leaves: a buffer in front of the endpoint
 set inserted 0
