@@ -67,3 +67,32 @@ straps off the rails. Next: the halo at 0 or 0.54 um from the floorplan on,
 the TAP's flops left out of the scan swap (``SCAN_EXCLUDE``), the gated and
 free top branches balanced, and the ECO's route retried with the
 neighbouring nets' wires removed.
+
+Whole sign-off run on R2
+------------------------
+
+The first whole run on R2 stopped before its DRC, clock, constraint,
+levels, goals and record checks reported. The run was repeated in full on
+copies of R2's files (``signoff run signoff/duddon_ldu.toml -D
+top=build/r2/top -D link=build/r2/link``, the partition as in R1), with
+the configuration of commit cbf049b, in which the partitions' scan inputs
+are held at 0 for the comparisons. It took 2 h 16 min at ``-j 4``, DRC
+most of it. Its verdict was FAIL::
+
+    OPEN  slack       setup -7.5 ps SS (21 endpoints, fab_tx_data into the TX slices);
+                      hold -9.3 ps FF (348 endpoints, lane_rx_data ports straight to the partitions)
+    OPEN  electrical  163 data pins over the 320 ps slew limit at SS (worst 521.8 ps)
+    OPEN  ir          VDD 2.43% at g_link[0], VSS 9.82% at branch_1_pair_0 (485.6, 202.0)
+    FAIL  clocks      port skew 105.3 ps at SS (g_link[7].u_rx_slice.out_valid 105 ps early);
+                      clock-pin slew 92.4 ps at TT on g_link[7].ring_reset_q[2]
+    FAIL  rtl         only its pending row, which the run read before the row was removed
+    FAIL  levels      the partition's own run (R1) failed
+    ERROR record      runs/signoff.csv has no row for duddon_ldu
+
+Equivalence with the synthesized netlist and with the RTL now pass, as do
+DRC, LVS, gate-level simulation, crossings, structure, grid, placement,
+routing, macros, power, mutants, coverage, sdc, constrained, exceptions and
+goals. The VSS drop is the rail on the edge of the first row above the
+partitions, which had no via to an M5 strap over its whole length because
+the partition grid's halo ended the straps just above it; run R6 has the
+halo at 0.54 um.
