@@ -32,21 +32,23 @@ early-top: synth-top
 	signoff run signoff/duddon_ldu.toml -j $(JOBS) --early build/duddon_ldu/out/synth.v
 
 # Layout part of CI, one step after the other, since the steps share the
-# partition's build folder
+# partition's build folder. -j1 keeps the flow's stages in order: under the
+# parent's job server, ORFS ran the I/O placement beside the global
+# placement that it needs.
 ci-layout:
-	$(MAKE) ci-flow
-	$(MAKE) check-floorplan
-	$(MAKE) early-link
-	$(MAKE) early-top
+	$(MAKE) -j1 ci-flow
+	$(MAKE) -j1 check-floorplan
+	$(MAKE) -j1 early-link
+	$(MAKE) -j1 early-top
 
 # Every level from the sources to GDS, then the sign-off command on each and
 # the project's own checks. The partition runs whole before the top, whose
 # check of levels reads the partition's run. Takes hours: outside CI.
 signoff:
 	status=0; \
-	$(MAKE) final-link views-link || status=1; \
+	$(MAKE) -j1 final-link views-link || status=1; \
 	signoff run signoff/ldu_link.toml -j $(JOBS) --out build/signoff/ldu_link || status=1; \
-	$(MAKE) final-top || status=1; \
+	$(MAKE) -j1 final-top || status=1; \
 	signoff run signoff/duddon_ldu.toml -j $(JOBS) --out build/signoff/duddon_ldu || status=1; \
 	$(MAKE) -k checks scan-stitch-check scan-sim mbist-sim MBIST_VIEW=final || status=1; \
 	exit $$status
