@@ -31,7 +31,6 @@ read_spef -corner slow $::env(SPEF)
 read_spef -corner fast $::env(SPEF)
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
-unset_dont_use [get_lib_cells */HB*]
 
 proc eco_summary { label } {
   set line [format "%-8s setup WNS %7.1f TNS %9.1f  hold WNS %6.1f TNS %8.1f (ps, both corners)  slew misses %d  cap misses %d" \
