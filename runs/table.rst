@@ -10,7 +10,18 @@ B2  32248b7  duddon_ldu bench, mutants   --       --       --         --       -
 R1  d87ea59  ldu_link   routed, sign-off -14.2    -14.6    -2.2 (FF)  0        0   4,643             route_link.rst
 R2  63e7a2d  duddon_ldu routed           -19.8    -1,260.5 -24.8 (FF) 0        0   6,919             route_top.rst
 M1  d87ea59  both       MBIST simulation --       --       --         --       --  --                mbist_final.rst
+R3  a933ada  ldu_link   ECO, final       -158.0   -309.7   -12.9 (FF) 0        --  --                eco_link.rst
+R4  89bd869  ldu_link   ECO, sign-off    +47.6    0        -17.3 (FF) 0        0   4,695             eco_link.rst
+R5  89bd869  ldu_link   ECO 2, sign-off  +47.4    0        +2.8       0        0   4,702             eco_link.rst
+R2s cbf049b  duddon_ldu R2, sign-off     -7.5     -50.9    -9.3 (FF)  0        0   6,919             route_top.rst
+X1  0c74cd5  both       scan shift, R1+R2 --      --       --         --       --  --                verification.rst
+R6  33b33b2  duddon_ldu routed, sign-off -81.1    -287.4   -9.9 (FF)  0        0   6,834             route_top_r6.rst
 === ======== ========== ================ ======== ======== ========== ======== === ================= ====================
 
 P1's flow is that of ef60ab0 with the edits committed later with the back end.
-R2's hold miss is in shift mode; its func hold at FF is +2.1 ps.
+R2's hold miss is in shift mode; its func hold at FF is +2.1 ps (the flow's
+own figure). R2s is the whole sign-off run on R2's database, whose hold miss
+is at FF in every mode. R3 to R5 start from R1's routed database; their
+WNS and hold are sign-off's where the stage reads "sign-off", else the
+flow's final report. R6's flow through GDS is that of 33b33b2 on the
+partition views of R1; its ECO is that of 0c74cd5 on R5's views.

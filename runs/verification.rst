@@ -53,3 +53,24 @@ The link bench also runs the workload at the supported one-way delay of 12
 cycles (``+test=workload +delay=12``), which measures 64.00 both ways. At 14
 cycles the same run measures 63.52 and fails, as the reference model
 predicts.
+
+Scan shift on the routed netlists (X1)
+--------------------------------------
+
+``make scan-sim`` ran on the routed databases of R1 (partition) and R2
+(top), with ``SCAN_LINK_PLACED`` and ``SCAN_TOP_PLACED`` pointing at them.
+The chain check found the same chains as at placement, and the shift
+simulation (Icarus, cells from Liberty, clk_ring and TCK 2 ns after and
+before clk_core) read every bit back::
+
+    scan-sim ldu_link: skew +2 ns, 4 chains of 1363 to 1363 flops, 2746 cycles, every bit as expected
+    scan-sim ldu_link: skew -2 ns, 4 chains of 1363 to 1363 flops, 2746 cycles, every bit as expected
+    scan-sim duddon_ldu: skew +2 ns, 32 chains of 1630 to 1653 flops, 3354 cycles, every bit as expected
+    scan-sim duddon_ldu: skew -2 ns, 32 chains of 1630 to 1653 flops, 3354 cycles, every bit as expected
+
+The top's run is flat, with the partition's netlist in all eight places,
+and took about 40 minutes, both skews side by side. It was not repeated on
+the ECO databases of R5 and R6. Their ECOs insert buffers and delay cells
+and take out clock split buffers, and the chain check on each final
+database (``make final-link``, ``final-top``) found the same chains, but
+no shift was simulated through them.

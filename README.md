@@ -32,11 +32,12 @@ name the sources each run used.
 | outline about 1:2.5 at 53% / about 11:4 | core 78.2 x 194.4 um, 52.9% | die 741.7 x 270.0 um (2.75:1) | P1, P2 |
 | channels at most 12 um, 60 x 60 um keep-out | | 4.32 um channels, keep-out at the south-west | P2 |
 | placed WNS at SS in every mode, no worse than -50 ps | +185.5 ps (func, capture, mbist), +767.8 ps (shift) | +33.6 ps (func, capture, mbist), +227.6 ps (shift) | P1, P2 |
-| setup and hold at SS and FF after routing (sign-off), flat skew at most 100 ps | setup -14.2 ps SS, hold -2.2 ps FF (2 and 5 endpoints, before the ECO) | setup -7.5 ps SS, hold -9.3 ps FF (21 and 348 endpoints, before the ECO); flat timing not run | R1 d87ea59, R2 63e7a2d |
-| static IR, 0.8% partition / 1.6% top | 0.48% | VDD 1.75%, VSS 9.77% (grid halo next to the partitions) | R1, R2 |
+| setup and hold at SS and FF after routing (sign-off), flat skew at most 100 ps | setup +47.4 ps SS, hold +2.8 ps (after two ECO rounds) | R2: setup -7.5 ps SS, hold -9.3 ps FF (21 and 348 endpoints); R6: setup -81.1 ps SS (scan lockups into the partitions, timed at 1 GHz), hold -9.9 ps FF (154 endpoints), before any ECO; flat timing: on R1 and R2, setup -227.2 ps SS, hold -4.9 ps FF, skew across levels 132.6 ps SS and 90.5 ps FF (3,094 nets without parasitics, not yet diagnosed) | R5 89bd869, R2 63e7a2d, R6 33b33b2, ECO 0c74cd5 |
+| static IR, 0.8% partition / 1.6% top | 0.48% | R2: VDD 2.43%, VSS 9.82% (first row above the partitions had no strap via); R6: VDD 2.44%, VSS 2.65%, both at partition centres | R5, R2, R6 |
 | scan chains balanced within 2%, lockups | 4 x 1,363 flops, 6 lockup latches | 32 chains of 1,630 to 1,653 flops (1.41%), 46 lockup latches | scan check at placement, 3274a9d |
+| scan shift through every chain, routed netlists | 4 chains, 2,746 cycles, every bit as expected at both clock skews | 32 chains through the partitions, 3,354 cycles, every bit as expected | X1 `make scan-sim` on R1 and R2 |
 | MBIST March C- through the TAP on the routed netlist | all 48 macros pass; a forced bit sets exactly its macro's fail bit (flat, both levels) | | M1, `make mbist-sim MBIST_VIEW=final`, d87ea59 |
-| sign-off (`signoff run`, whole) | FAIL: slack, electrical, clocks, record; all else passes (DRC 0, LVS, IR, gatesim, equivalence, crossings) | FAIL on the routed database before its ECO: slack (-7.5 ps SS, -9.3 ps FF hold), electrical, ir (VSS 9.8%), equiv, rtl; LVS, gatesim, crossings, routing pass (run R2, listed in `signoff/pending`) | R1, R2 |
+| sign-off (`signoff run`, whole) | OPEN: only clocks (port skew 54.2 ps against 50 at SS); 28 checks pass, DRC, LVS, IR, equivalence and RTL among them | R2 (whole): FAIL on slack, electrical, ir, clocks, levels, record; DRC, LVS, equivalence, RTL, gatesim, crossings pass. R6: on its routed database, all checks but DRC, bench, coverage and mutants: open on slack, electrical, ir; equivalence, RTL, LVS, gatesim, routing, crossings pass | R5, R2, R6 |
 
 ## Status
 
@@ -61,22 +62,27 @@ Closed
   (`make scan-sim`).
 - Four-state simulation with TCK parked and `trst_n` low
   (`make fourstate-sim`), MBIST through the TAP on the routed netlists
-  (`make mbist-sim`, run M1).
+  (`make mbist-sim`, run M1), scan shift through every chain on the routed
+  netlists of both levels (run X1).
+- Both levels routed to GDS with no router violation, DRC and LVS clean
+  under the sign-off command, and a whole sign-off run at each level: the
+  partition after its two ECO rounds (run R5), the top on its first routed
+  database (run R2).
+- The partition's setup, hold, slew, IR, equivalence, RTL match and every
+  other check but one pass (run R5); its figures are in `runs/signoff.csv`.
 
 Open
-- Sign-off of both levels. The partition (run R1) fails on setup
-  (-14.2 ps at SS), hold (-2.2 ps at FF), data slew, port skew and one
-  lockup latch's clock slew; its ECO stage repairs them before rerouting but
-  its incremental route stopped on a pin-access error (DRT-1231). The top
-  is routed with no router violation (run R2), but its ECO stopped the same
-  way. Its whole run on the routed database fails on slack, slew, IR (the
-  grid needs rework next to the partitions), and on equivalence and RTL
-  matching, which are not yet diagnosed. That run was stopped before its
-  DRC, clock, constraint, levels, goals and record checks had reported, so
-  those are not judged at the top.
-- Flat timing and cross-level skew on the final netlists (estimated from the
-  routed top at about 150 ps at SS, over the 100 ps target), and the scan
-  simulation on the routed netlists.
+- Port skew in the partition: the first TX skid entry's gated clock branch
+  arrives 54.2 ps after the mean of the port registers at SS, against 50.
+  The fix belongs in the clock tree step.
+- Sign-off of the top. The whole run on R2 fails on slack (setup -7.5 ps
+  at SS, hold -9.3 ps at FF), data slew, IR (VSS 9.82%, VDD 2.43%), port
+  skew across gated and free branches (105 ps at SS) and the clock slew of
+  one partition's ring reset flops, and on levels and record because the
+  partition does not pass yet. Run R6 rebuilt the top with the grid halo
+  fixed, the TAP out of scan and an ECO on the partition's final views:
+  its routed database passes equivalence, RTL, LVS, gate-level simulation and routing, and IR fell to 2.65% (VSS), still over the 1.6% share. Its ECO (2,376 delay cells for hold, slew repair) left 296 router violations after 64 iterations of a full detailed route, so R6 was judged before its ECO, with hold -9.9 ps at FF and setup -81.1 ps on the scan paths from the lockup latches into the partitions, which func mode times at 1 GHz. The top's DRC was judged on R2 only.
+- Cross-level skew in flat timing: run on R1 and R2, 132.6 ps at SS and 90.5 ps at FF against 100, and setup -227.2 ps at SS on a partition input whose hold cell reads 1,032 ps in the flat session, where 3,094 nets have no parasitics; not yet run on R5 and R6.
 - The items of `signoff/pending`, each with its figure.
 
 ## Using the repository
@@ -86,7 +92,7 @@ The test command, which CI runs on every landing, is
     make ci
 
 It runs the reference model's self-test, `signoff run --only
-lock,design,bench,mutants` on both levels, the partition's flow through global
+lock,design,bench,mutants,coverage` on both levels, the partition's flow through global
 placement with its checks, the floorplan check, and `signoff run --early` on
 the placed partition and the synthesized top.
 
@@ -94,7 +100,12 @@ the placed partition and the synthesized top.
 |---|---|
 | `make synth-link`, `floorplan-link`, `place-link` | partition flow, outputs in `build/ldu_link/out/` |
 | `make abstract-link` | partition abstract for the top |
+| `make cts-link`, `route-link`, `gds-link` | partition clock tree, routing, GDS of the routed database |
+| `make eco-link`, `eco2-link`, `final-link`, `views-link` | the two ECO rounds, final database and GDS, timing views one corner a session |
 | `make synth-top`, `floorplan-top`, `place-top` | top flow, outputs in `build/duddon_ldu/out/` |
+| `make cts-top`, `route-top`, `gds-top`, `eco-top`, `final-top` | top clock tree to final database, on the partition's views |
+| `make signoff` | every level to GDS, the sign-off command on each, then the project's checks |
+| `make checks`, `scan-sim`, `mbist-sim` | four-state simulation, flat timing, SLVT share; scan shift; MBIST through the TAP |
 | `make bench-link`, `bench-top` | benches and mutants under the sign-off command |
 | `make model` | Murphi models of the protocol (needs Debian's `rumur`; outside CI) |
 | `make test-model` | reference model self-test |
