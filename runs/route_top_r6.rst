@@ -73,8 +73,12 @@ router's clean route leave as in R2s, and record, which needs a whole run::
                       hold -9.9 ps FF: fab_tx_data[436] to g_link[1].u_tx_slice.out_data[180] (154 endpoints)
     OPEN  electrical  129 data pins over 320 ps at SS (worst 454.3 ps)
     OPEN  ir          VDD 2.44% at g_link[0], VSS 2.65% at g_link[5] (R2s: 2.43%, 9.82%)
+    FAIL  clocks      port skew 107.7 ps SS: g_link[7].u_tx_slice.skid_valid at 0.686 ns, mean 0.794;
+                      clock-pin slew 79.6 ps TT at g_link[5].ring_reset_q[0]
+    OPEN  levels      the partition's run R5 is OPEN
+    ERROR goals       no bench figure, since the bench was left out of this run
     PASS  equiv, rtl, lvs, gatesim, routing, crossings, power, macros, grid,
-          placement, structure, size, corners, parasitics
+          placement, structure, size, corners, parasitics, sdc, constrained, exceptions
 
 The grid fix removed the row-edge drop; what is left is the partitions'
 own current, drawn through the top's M7 straps onto their M6 pins, and
@@ -82,7 +86,9 @@ needs a denser M7 over the partitions or straps on more of their pins.
 The setup miss is the half-cycle path from a top lockup latch into a
 partition's scan input, which func, capture and mbist time at the 1 GHz
 clock although scan_en holds the partition's chains; either the
-constraints or the stitcher's latch placement must answer it. The checks
-that had not reported when the session's landing time came (clocks,
-exceptions, constrained, sdc, levels, goals) are listed in the README.
+constraints or the stitcher's latch placement must answer it. The port skew
+is the trunk-and-taps tree's: each tap's gated slices sit on branches about
+108 ps shorter than the free top registers', and the taps need the gated
+branches delayed to the registers' mean. Cell area 6,852.9 um2 besides the
+partitions; the run took 33 minutes at -j 14.
 

@@ -37,7 +37,7 @@ name the sources each run used.
 | scan chains balanced within 2%, lockups | 4 x 1,363 flops, 6 lockup latches | 32 chains of 1,630 to 1,653 flops (1.41%), 46 lockup latches | scan check at placement, 3274a9d |
 | scan shift through every chain, routed netlists | 4 chains, 2,746 cycles, every bit as expected at both clock skews | 32 chains through the partitions, 3,354 cycles, every bit as expected | X1 `make scan-sim` on R1 and R2 |
 | MBIST March C- through the TAP on the routed netlist | all 48 macros pass; a forced bit sets exactly its macro's fail bit (flat, both levels) | | M1, `make mbist-sim MBIST_VIEW=final`, d87ea59 |
-| sign-off (`signoff run`, whole) | OPEN: only clocks (port skew 54.2 ps against 50 at SS); 28 checks pass, DRC, LVS, IR, equivalence and RTL among them | R2 (whole): FAIL on slack, electrical, ir, clocks, levels, record; DRC, LVS, equivalence, RTL, gatesim, crossings pass. R6: on its routed database, all checks but DRC, bench, coverage and mutants: open on slack, electrical, ir; equivalence, RTL, LVS, gatesim, routing, crossings pass | R5, R2, R6 |
+| sign-off (`signoff run`, whole) | OPEN: only clocks (port skew 54.2 ps against 50 at SS); 28 checks pass, DRC, LVS, IR, equivalence and RTL among them | R2 (whole): FAIL on slack, electrical, ir, clocks, levels, record; DRC, LVS, equivalence, RTL, gatesim, crossings pass. R6: on its routed database, all checks but DRC, bench, coverage, mutants and record: FAIL on clocks (port skew 107.7 ps at SS), open on slack, electrical, ir, levels; equivalence, RTL, LVS, gatesim, routing, crossings, sdc, constrained, exceptions pass | R5, R2, R6 |
 
 ## Status
 
@@ -81,7 +81,7 @@ Open
   one partition's ring reset flops, and on levels and record because the
   partition does not pass yet. Run R6 rebuilt the top with the grid halo
   fixed, the TAP out of scan and an ECO on the partition's final views:
-  its routed database passes equivalence, RTL, LVS, gate-level simulation and routing, and IR fell to 2.65% (VSS), still over the 1.6% share. Its ECO (2,376 delay cells for hold, slew repair) left 296 router violations after 64 iterations of a full detailed route, so R6 was judged before its ECO, with hold -9.9 ps at FF and setup -81.1 ps on the scan paths from the lockup latches into the partitions, which func mode times at 1 GHz. The top's DRC was judged on R2 only.
+  its routed database passes equivalence, RTL, LVS, gate-level simulation and routing, and IR fell to 2.65% (VSS), still over the 1.6% share. Its ECO (2,376 delay cells for hold, slew repair) left 296 router violations after 64 iterations of a full detailed route, so R6 was judged before its ECO, with hold -9.9 ps at FF and setup -81.1 ps on the scan paths from the lockup latches into the partitions, which func mode times at 1 GHz. Its port skew is 107.7 ps at SS, the gated slices against the free top registers. The top's DRC was judged on R2 only, and R6's goals check had no bench figure because the bench was left out of that run.
 - Cross-level skew in flat timing: run on R1 and R2, 132.6 ps at SS and 90.5 ps at FF against 100, and setup -227.2 ps at SS on a partition input whose hold cell reads 1,032 ps in the flat session, where 3,094 nets have no parasitics; not yet run on R5 and R6.
 - The items of `signoff/pending`, each with its figure.
 
