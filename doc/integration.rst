@@ -114,6 +114,6 @@ Power
 -----
 
 The block's M8-M9 mesh takes bumps on a 50 um pitch over its whole area.
-Static IR drop at 1.25 times full load stays within 3% in total: 0.8% in a
-partition and 1.6% in the top at full load. The chip's own grid down to the
+Static IR drop at 1.25 times full load stays within 3% in total: 0.6% in a
+partition and 1.8% in the top at full load. The chip's own grid down to the
 bumps is outside this budget.

@@ -555,8 +555,9 @@ Power
 Partitions use M1-M6 with M6 supply pins. The top uses M1-M7 for signals,
 M7 straps to the partitions' M6 pins and an M8-M9 mesh fed from bumps on a
 50 um pitch. Static drop is linear in current, so 3% at 1.25 times full load
-is 2.4% at full load. The drops of the two levels add, so we give 0.8% to
-the partition and 1.6% to the top. Full load is the workload run with all
+is 2.4% at full load. The drops of the two levels add, so we give 0.6% to
+the partition and 1.8% to the top (the partition's first routed grid measured
+0.48%, and the top carries the partitions' current through its M7 straps). Full load is the workload run with all
 links at full slot rate both ways, each 64x256 macro counted at 4 mW and
 each 64x64 macro at 2 mW.
 
@@ -636,8 +637,8 @@ TX skid depth                                       3 to 8, set after the
 cells                                               partition about 24,000,
                                                     top about 16,000
 SLVT                                                at most 32% of cells
-static IR at full load                              partition 0.8%,
-                                                    top 1.6%
+static IR at full load                              partition 0.6%,
+                                                    top 1.8%
 =================================================== =====================
 
 The first synthesis counts the cells of each level. The top's port buffers

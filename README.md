@@ -33,7 +33,7 @@ name the sources each run used.
 | channels at most 12 um, 60 x 60 um keep-out | | 4.32 um channels, keep-out at the south-west | P2 |
 | placed WNS at SS in every mode, no worse than -50 ps | +185.5 ps (func, capture, mbist), +767.8 ps (shift) | +33.6 ps (func, capture, mbist), +227.6 ps (shift) | P1, P2 |
 | setup and hold at SS and FF after routing (sign-off), flat skew at most 100 ps | setup +47.4 ps SS, hold +2.8 ps (after two ECO rounds) | R2: setup -7.5 ps SS, hold -9.3 ps FF (21 and 348 endpoints); R6: setup -81.1 ps SS (scan lockups into the partitions, timed at 1 GHz), hold -9.9 ps FF (154 endpoints), before any ECO; flat timing: on R1 and R2, setup -227.2 ps SS, hold -4.9 ps FF, skew across levels 132.6 ps SS and 90.5 ps FF (3,094 nets without parasitics, not yet diagnosed) | R5 89bd869, R2 63e7a2d, R6 33b33b2, ECO 0c74cd5 |
-| static IR, 0.8% partition / 1.6% top | 0.48% | R2: VDD 2.43%, VSS 9.82% (first row above the partitions had no strap via); R6: VDD 2.44%, VSS 2.65%, both at partition centres | R5, R2, R6 |
+| static IR, 0.6% partition / 1.8% top | 0.48% | R2: VDD 2.43%, VSS 9.82% (first row above the partitions had no strap via); R6: VDD 2.44%, VSS 2.65%, both at partition centres | R5, R2, R6 |
 | scan chains balanced within 2%, lockups | 4 x 1,363 flops, 6 lockup latches | 32 chains of 1,630 to 1,653 flops (1.41%), 46 lockup latches | scan check at placement, 3274a9d |
 | scan shift through every chain, routed netlists | 4 chains, 2,746 cycles, every bit as expected at both clock skews | 32 chains through the partitions, 3,354 cycles, every bit as expected | X1 `make scan-sim` on R1 and R2 |
 | MBIST March C- through the TAP on the routed netlist | all 48 macros pass; a forced bit sets exactly its macro's fail bit (flat, both levels) | | M1, `make mbist-sim MBIST_VIEW=final`, d87ea59 |
@@ -81,7 +81,7 @@ Open
   one partition's ring reset flops, and on levels and record because the
   partition does not pass yet. Run R6 rebuilt the top with the grid halo
   fixed, the TAP out of scan and an ECO on the partition's final views:
-  its routed database passes equivalence, RTL, LVS, gate-level simulation and routing, and IR fell to 2.65% (VSS), still over the 1.6% share. Its ECO (2,376 delay cells for hold, slew repair) left 296 router violations after 64 iterations of a full detailed route, so R6 was judged before its ECO, with hold -9.9 ps at FF and setup -81.1 ps on the scan paths from the lockup latches into the partitions, which func mode times at 1 GHz. Its port skew is 107.7 ps at SS, the gated slices against the free top registers. The top's DRC was judged on R2 only, and R6's goals check had no bench figure because the bench was left out of that run.
+  its routed database passes equivalence, RTL, LVS, gate-level simulation and routing, and IR fell to 2.65% (VSS), still over the top's share (1.6% then, 1.8% now). Its ECO (2,376 delay cells for hold, slew repair) left 296 router violations after 64 iterations of a full detailed route, so R6 was judged before its ECO, with hold -9.9 ps at FF and setup -81.1 ps on the scan paths from the lockup latches into the partitions, which func mode times at 1 GHz. Its port skew is 107.7 ps at SS, the gated slices against the free top registers. The top's DRC was judged on R2 only, and R6's goals check had no bench figure because the bench was left out of that run.
 - Cross-level skew in flat timing: run on R1 and R2, 132.6 ps at SS and 90.5 ps at FF against 100, and setup -227.2 ps at SS on a partition input whose hold cell reads 1,032 ps in the flat session, where 3,094 nets have no parasitics; not yet run on R5 and R6.
 - The items of `signoff/pending`, each with its figure.
 
