@@ -1,119 +1,347 @@
 Duddon-LDU integration notes
 ============================
 
-Duddon-LDU sits between the eight link PHYs, which abut its south edge, and
-the emulation fabric to the north. These notes give what the chip around it
-must provide and what it may rely on. The ports themselves are in
-*Duddon-LDU interface* and the budgets, drivers and loads in *Duddon-LDU
-specification*, Ports.
+Duddon-LDU is a strip of 741.744 x 270.000 um between the eight link PHYs,
+which abut its south edge, and the emulation fabric to the north. Its
+clock, reset, ring, test and TAP pins are on the west edge, just above the
+60 x 60 um keep-out that the chip's link PLL takes at the strip's
+south-west corner. These notes give what the chip must provide and what it
+may rely on. The ports and their timing are in *Duddon-LDU interface*, and
+the registers in *Duddon-LDU register map*. Neither level has passed
+sign-off yet, and the open items are listed in *Duddon-LDU*, Status.
 
-Clocks and resets
------------------
+Floorplan and abutment
+----------------------
 
-``clk_core`` (1.0 GHz) comes from the link PLL, whose 60 x 60 um keep-out
-is the block's south-west corner, and enters on the west edge just above
-it. ``clk_ring`` (200 MHz) and ``tck`` (50 MHz) enter on the west edge too.
-The three are asynchronous to each other and need no phase relation. The
-block balances its own tree to the partitions and presents one insertion
-delay at ``clk_core``. In scan shift the tester drives ``clk_core`` and
-``clk_ring`` at 100 MHz.
+The top places the eight ``ldu_link`` partitions in one row, link 0 at the
+west, next to the keep-out. Each partition's lane pins face the south edge
+and its fabric pins the north edge, and every top port sits straight below
+or above the partition pin that it serves, on the same M5 track. The band
+north of the partitions holds each link's fabric slices above it, with the
+cycle synchronizer and the MBIST controller between links 3 and 4. The
+column above the keep-out holds the TAP, the top's ring node and the reset
+synchronizers. The figures below are those of the routed databases of R5
+and R6, which the floorplan scripts of both levels derive from the
+synthesized netlists.
 
-``rst_core_n`` and ``rst_ring_n`` are asynchronous and are synchronized
-inside, so they may be asserted and released at any time, but each must stay
-low for at least 40 ns with its clock running. ``trst_n`` clears the TAP
-asynchronously and needs 1 ns. It should be released with TMS high, so that
-the controller stays in Test-Logic-Reset. With ``test_mode`` = 1 the reset
+==================================== ==========================================
+item                                 value (um)
+==================================== ==========================================
+die of ``duddon_ldu``                741.744 x 270.000, core inset 1.08
+die of ``ldu_link``                  80.352 x 196.560, core inset 1.08
+partition origin, link l             x = 64.368 + 84.672 l, y = 4.320, all R0
+channel between partitions           4.320
+keep-out to link 0                   4.368
+link 7 to the east edge              4.320
+band below the partitions            4.320 (lane port buffers only)
+band above the partitions            69.120
+PLL keep-out                         0 to 60 in x and y
+==================================== ==========================================
+
+Link l's ``ring_out`` pins on its east edge stand at the same height as
+link l+1's ``ring_in`` pins on its west edge, so each ring hop crosses one
+channel straight. A partition's ``clk_core`` pin is at the middle of its
+north edge. The PHY that abuts the south edge must bring its lane pins to
+the x positions of the top's lane ports in the hand-off LEF.
+
+Pins
+----
+
+================ ====== ======= ==============================================
+edge             layer  pins    ports
+================ ====== ======= ==============================================
+south            M5     4,224   lanes, each link's below the link
+north            M5     4,202   fabric and scan ports above their link,
+                                ``fab_dclk_en`` and ``fab_resync`` above the
+                                middle of the strip
+west             M4     30      clocks, resets, test, ring and TAP
+east             none
+supply           M9     148     the VDD and VSS straps of the mesh
+================ ====== ======= ==============================================
+
+The west pins are 0.384 um apart, from y = 61.980 um upwards, in this order:
+``clk_core``, ``rst_core_n``, ``clk_ring``, ``rst_ring_n``, ``scan_en``,
+``test_mode``, ``ring_in_data[0]`` to ``[7]``, ``ring_in_valid``,
+``ring_out_data[0]`` to ``[7]``, ``ring_out_valid``, ``tck``, ``tms``,
+``tdi``, ``trst_n``, ``tdo``, ``tdo_oe``. ``clk_core`` is the lowest, nearest
+the PLL.
+
+Routing layers and blockages
+----------------------------
+
+============ ================ ============ ================================================
+level        signals          clock nets   blockages
+============ ================ ============ ================================================
+ldu_link     M2 to M6         M4 to M6     its abstract blocks M1 to M6 over the whole die
+duddon_ldu   M2 to M7         M4 to M7     M1 to M6 over every partition (0.5 um inside
+                                           its edge, so that its pins stay reachable), so
+                                           the top crosses a partition on M7 only. The PLL
+                                           keep-out has no rows, no cells and no M1 to M7.
+============ ================ ============ ================================================
+
+M8 and M9 carry only the supply mesh, which covers the whole die and also
+passes over the PLL keep-out. The chip therefore has no routing layer over
+the block, and the PLL must make do with M1 to M7 inside its keep-out.
+
+What the chip provides
+----------------------
+
+Clocks
+~~~~~~
+
+============ ================================ =================================
+clock        frequency                        source
+============ ================================ =================================
+``clk_core`` 1.0 GHz, 100 MHz in scan shift   link PLL, through a driver no
+                                              weaker than BUFx8_ASAP7_75t_R
+``clk_ring`` 200 MHz, 100 MHz in scan shift   chip, no weaker than BUFx8
+``tck``      at most 50 MHz                   chip's TAP chain, no weaker than
+                                              BUFx4_ASAP7_75t_R
+============ ================================ =================================
+
+The three clocks need no phase relation. Every clock was timed with 30 ps
+of setup and 8 ps of hold uncertainty, which must cover the source's jitter.
+The top balances its own tree to the partitions, and the chip sees one
+insertion delay per clock.
+
+Clock insertion delays
+~~~~~~~~~~~~~~~~~~~~~~
+
+The figures below are the mean clock arrival at the level's own registers,
+measured from its clock pin by the sign-off command on the run named
+(figures ``clock_arrival_CLOCK_MODE_CORNER_ns``). They are the same in all
+four modes to within 1 fs. At the top the partitions are not among the
+registers counted, and the tree delays each partition's branch so that its
+registers meet the same mean. The port budgets of *Duddon-LDU interface*,
+Port timing, count from these arrivals.
+
+============ ============ ====== ========= ========= =========
+level        clock        run    SS (ps)   TT (ps)   FF (ps)
+============ ============ ====== ========= ========= =========
+duddon_ldu   ``clk_core`` R6     794.0     624.1     526.1
+duddon_ldu   ``clk_ring`` R6     382.2     316.6     281.6
+duddon_ldu   ``tck``      R6     111.5     85.8      72.2
+ldu_link     ``clk_core`` R5     316.3     242.9     202.0
+ldu_link     ``clk_ring`` R5     77.6      59.4      49.6
+============ ============ ====== ========= ========= =========
+
+Resets
+~~~~~~
+
+``rst_core_n`` and ``rst_ring_n`` are synchronized inside, so they may be
+asserted and released at any time. ``trst_n`` clears the TAP
+asynchronously. Each reset must stay low for at least the time below, with
+the clocks named running. The derivation of each length is in *Duddon-LDU
+specification*, Reset of one domain alone.
+
+=============== ========= ================================ ==========================
+reset           minimum   clocks running                   release
+=============== ========= ================================ ==========================
+``rst_core_n``  40 ns     ``clk_core``, and ``clk_ring``   any time
+                          for the ring's status
+``rst_ring_n``  40 ns     ``clk_ring``                     any time
+``trst_n``      1 ns      none                             with TMS high at the next
+                                                           rising edge of ``tck``
+=============== ========= ================================ ==========================
+
+At power-up the outputs are unknown until a reset has passed its
+synchronizer and pipeline (*Duddon-LDU interface*, Resets). In functional
+operation ``trst_n`` may stay low with ``tck`` parked, and the TAP then rests
+in Test-Logic-Reset. After ``rst_core_n`` the block starts a resync on all
+eight links, and the far chips take part, so a core reset of one chip
+restarts the emulation on every chip that it is linked to. Software need only
+wait for STATUS bit 0 of the top node. With ``test_mode`` = 1 the
 synchronizers are bypassed and the tester drives the resets directly.
 
-After ``rst_core_n`` the block starts a resync on all eight links. The far
-chips take part, so a core reset of one chip restarts the emulation on every
-chip it is linked to. Software need do nothing more than wait for STATUS
-bit 0 of the top node.
+Supplies
+~~~~~~~~
 
-Fabric
-------
+The block has one supply pair, VDD and VSS, at the kit's 0.7 V, and is
+signed off down to 0.63 V at the slow corner. The M8-M9 mesh takes bumps on
+a 50 um grid over the whole die, counted from its south-west corner. Each
+bump is a 16 um pad over the M9 straps of its net, and sign-off feeds it at
+three points along each strap under the pad. The bump script of the top's
+flow writes these points into the sign-off configuration.
 
-The fabric sees two control outputs besides the valid/ready pairs:
+======= ====== ================================ ================================
+net     bumps  x (um)                           y (um)
+======= ====== ================================ ================================
+VDD     75     25 + 50 i, i = 0 to 14           25 + 50 j, j = 0 to 4
+VSS     70     50 + 50 i, i = 0 to 13           50 + 50 j, j = 0 to 4
+======= ====== ================================ ================================
 
-* ``fab_resync`` rises at the start of a resync, in or before the cycle in
-  which ``fab_rx_valid`` and ``fab_tx_ready`` fall. While it is high no
-  word moves in either direction and ``fab_dclk_en`` stays low. The fabric
-  must drop any part of a frame that it had sent or taken, and when
-  ``fab_resync`` falls, both directions start again at slot 0 of frame 0.
-* ``fab_dclk_en`` is high for one cycle per design cycle. The pulse for
-  frame n comes after slot 63 of frame n has been taken on all eight links
-  (``fab_rx_valid``, ``fab_rx_ready`` and ``fab_rx_last`` together), never
-  in the same cycle as the last of those transfers. The first pulse after
-  ``fab_resync`` falls is for frame 0.
+The VDD bump at (25, 25) and the VSS bump at (50, 50) stand over the PLL
+keep-out.
 
-A link whose fabric is quick can deliver all of frame n+1 before the pulse
-for frame n, so the fabric must hold one received frame per link beyond the
-one being evaluated. It never sees frame n+2 before the pulse for n.
+============ ================================================================
+level        grid
+============ ================================================================
+ldu_link     M1 and M2 rails on every row. M5 strap pairs every 2.7 um, M6
+             strap pairs every 5.4 um, which are the partition's supply pins.
+             M5 straps every 1.08 um over each macro reach its M4 pins.
+duddon_ldu   M1 and M2 rails, M5 and M6 strap pairs every 5.4 um, stopping
+             0.54 um from each partition. M7 strap pairs every 5.4 um cross
+             the partitions and meet their M6 pins. M8 and M9 straps 1.6 um
+             wide, VDD and VSS alternating every 5 um.
+============ ================================================================
 
-At full rate the fabric may hold ``fab_rx_ready`` low for 1 cycle per frame
-on average, with bursts up to 20 cycles, without losing data. Longer or more
-frequent stalls cost throughput, and a burst that fills an elastic buffer
-ends in an ``overrun`` stop. The transmit side should offer a frame's 64
-words back to back. Gaps in ``fab_tx_valid`` delay the frame on the lanes
-but are otherwise harmless.
+Static IR drop may be at most 3% at 1.25 times full load, that is 2.4% at
+full load, which we share as 0.6% in a partition and 1.8% in the top
+(*Duddon-LDU specification*, Power). The chip's grid down to the bumps is
+outside this budget.
 
-Links
------
+============================================ ================= =====
+figure                                       value             run
+============================================ ================= =====
+static IR drop in the partition              0.48%             R5
+static IR drop in the top (M7 every 10.8 um) VDD 2.44%,        R6
+                                             VSS 2.65%
+power at TT on the full-rate workload        521.1 mW, of      R6
+                                             which 62.2 mW in
+                                             each partition
+============================================ ================= =====
 
-The PHY's PCS delivers lane words on ``clk_core`` at the south edge, with
-lanes of one link at most 24 words apart. For 64 slot words per 66 cycles
-from every start phase, the one-way delay from our lane port to the far
-chip's lane port, slowest lane included, must be at most 12 cycles (a round
-trip of 24 ns). Longer links still work, at a lower and phase-dependent
-rate. The link rate is set by the slowest of the eight links.
+Test pins
+~~~~~~~~~
+
+The chip must bring 32 scan inputs and 32 scan outputs to the north edge,
+four of each above every link, and ``scan_en`` and ``test_mode`` to the west
+edge, all from its scan pins at 100 MHz. The TAP pins (``tck``, ``tms``,
+``tdi``, ``trst_n``, ``tdo``, ``tdo_oe``) join the chip's TAP chain on the
+west edge, with ``tdo_oe`` enabling the chip's TDO driver.
+
+Drivers and loads
+-----------------
+
+The sign-off constraints time every port with the drivers and loads below.
+A stronger driver or a lighter load keeps within the budgets of
+*Duddon-LDU interface*, Port timing, and anything weaker or heavier is
+outside what was signed off.
+
+================================================= ================= =========
+top ports                                         driver            load (fF)
+================================================= ================= =========
+``lane_rx_*``, ``fab_tx_data``, ``fab_tx_valid``, BUFx4_ASAP7_75t_R
+``fab_rx_ready``, ``ring_in_*``, ``tms``,
+``tdi``, ``trst_n``, ``tck``, ``scan_in``,
+``scan_en``, ``test_mode``, ``rst_core_n``,
+``rst_ring_n``
+``clk_core``, ``clk_ring``                        BUFx8_ASAP7_75t_R
+``lane_tx_*``                                                       4
+``fab_rx_*``, ``fab_tx_ready``, ``fab_dclk_en``,                    20
+``fab_resync``, ``ring_out_*``, ``scan_out``
+``tdo``, ``tdo_oe``                                                 30
+================================================= ================= =========
+
+The lane load is the PHY's input buffer (0.5 fF) and up to 15 um of
+abutment wire. North and west outputs may see up to 110 um of chip wire
+(0.17 fF/um) before the next block's first buffer or flop, and ``tdo`` about
+170 um to the chip's TAP pins.
+
+Inside the top each partition port is driven by a BUFx4_ASAP7_75t_R and
+``clk_ring`` by a BUFx8_ASAP7_75t_R. Its ``clk_core`` has no driver in the
+partition's timing view, because the top's tree brings its own. Its outputs
+see 4 fF on the lanes, 6 fF on ``ring_out`` (the channel to the next node)
+and 25 fF on every north output.
 
 TAP and the TDO budget
 ----------------------
 
 ``tdo`` and ``tdo_oe`` change on the falling edge of ``tck``. Their 10 ns
 budget counts from that edge, which is how IEEE 1149.1 parts state their
-TDO valid time: the block guarantees TDO valid at most 10 ns after the
-falling edge, at the west pins, with 30 fF of load. The next device in the
-chain samples TDI on the following rising edge. At 50 MHz with an even duty
-cycle that edge comes 10 ns after the falling one, so a chain that relies on
-the guaranteed figure has no time left for its board wire and the next
-device's setup. Either use the block's measured figure from the sign-off
-timing (its clock-to-TDO at SS is far below 10 ns), or run TCK slower: at
-40 MHz the low phase is 12.5 ns, which leaves 2.5 ns. ``tms`` and ``tdi``
-get 10 ns from the rising edge of ``tck``.
+TDO valid time. The block guarantees TDO valid at most 10 ns after the
+falling edge at the west pins, with 30 fF of load. The next device samples
+on the following rising edge, which at 50 MHz with an even duty cycle comes
+10 ns after the falling one, so a chain that relies on the guaranteed figure
+has no time left for its wire and the next device's setup. Either use the
+measured figure (falling edge at the ``tck`` pin to ``tdo``, 0.42 ns at SS in
+run R6), or run ``tck`` slower. At 40 MHz the low phase is 12.5 ns, which
+leaves 2.5 ns. ``tms`` and ``tdi`` get 10 ns from the rising edge.
 
-MBIST is started and read through the TAP (MBIST_CTRL and MBIST_STAT). A
-start during traffic puts every link into resync for the length of the test
-and a resync follows it, so the emulation restarts at frame 0.
+MBIST through the TAP
+---------------------
 
-Scan
-----
+March C- runs on all 48 macros in parallel, one command per ``clk_core``
+cycle: up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0) over
+the 64 words, with all-zero and all-one data. Each macro has a sticky fail
+bit. The TAP starts the test and reads the result with the instructions
+below. The instruction register captures ``4'b0001``, and every register
+shifts least significant bit first.
 
-Each link l has four chains, top chains 4l to 4l+3, with ``scan_in`` and
-``scan_out`` above link l on the north edge. ``scan_en`` and ``test_mode``
-enter on the west edge. At 100 MHz the chip's scan route gets 4 ns on each
-side of the block (pad 1.5 ns, route 1.5 ns, tester skew 1 ns). ``scan_en``
-and ``test_mode`` must settle within 4 ns of the shift clock and may change
-only in the dead cycles around capture.
+=========== ======= ====== ======================== ===================================
+instruction code    length captured                 on Update-DR
+=========== ======= ====== ======================== ===================================
+IDCODE      4'h1    32     ``32'h1DD0_1001``        nothing (the reset instruction)
+MBIST_CTRL  4'h8    2      ``2'b00``                bit 0 (start) starts a test, bit 1
+                                                    (clear) clears done, both ignored
+                                                    while a test runs
+MBIST_STAT  4'h9    50     ``{busy, done,           nothing
+                           fail[47:0]}``
+BYPASS      4'hF    1      0                        nothing (every other code too)
+=========== ======= ====== ======================== ===================================
 
-``scan_out`` must be strobed only while shifting. Each chain ends on a
-lockup latch that passes its bit at the falling edge of ``clk_core``, and the
-SDC cuts the path to ``scan_out`` in every mode but shift, so its value in a
-functional or capture cycle is not timed. The scan shift simulation
-(``make scan-sim``) strobes it only with ``scan_en`` high, as a tester must.
+Fail bit 6l+m belongs to link l's macro m, where m = 0 to 3 are the elastic
+buffers of lanes 0 to 3 and m = 4 and 5 the frame banks 0 and 1. The fail bits
+read 0 until done is set.
 
-Register ring
--------------
+The procedure needs ``clk_core`` running at up to 1.0 GHz (the mbist mode of
+sign-off), ``rst_core_n`` high and ``trst_n`` high:
 
-``ring_in`` and ``ring_out`` are both on the west edge, above the keep-out.
-The ring passes the top node and the eight links and comes back, one
-``clk_ring`` cycle per node, so a request returns 9 cycles after it left
-plus the chip's own wiring. Both directions have 2.25 ns outside.
+1. Clock five ``tck`` cycles with TMS high, then one with TMS low, to reach
+   Run-Test/Idle. IDCODE can be read now as a check of the chain.
+2. Load MBIST_CTRL and shift ``2'b01``, start first. Update-DR starts the
+   test. A test started during traffic first puts every link into resync, so
+   the emulation stops on all links and the far chips resync too.
+3. Load MBIST_STAT and read it until done = 1 and busy = 0. The test is busy
+   for about 670 ``clk_core`` cycles, 640 of them March C- commands.
+4. Read the 48 fail bits. All zero means that every macro passed. Each
+   link's STATUS register shows its own six bits as well.
+5. The links leave the resync with the far chips on their own, and the
+   emulation restarts at frame 0. STATUS bit 0 of the top node shows when
+   all eight links run again.
+6. Optionally shift ``2'b10`` into MBIST_CTRL to clear done.
 
-Power
------
+The record *MBIST through the TAP on the routed netlists* (run M1) runs this
+procedure on the routed netlists of R1 and R2, with two faulty macros that
+set exactly their own fail bits. It has not been repeated on R5 and R6.
 
-The block's M8-M9 mesh takes bumps on a 50 um pitch over its whole area.
-Static IR drop at 1.25 times full load stays within 3% in total: 0.6% in a
-partition and 1.8% in the top at full load. The chip's own grid down to the
-bumps is outside this budget.
+Scan test
+---------
+
+Every functional flip-flop of both levels is on a scan chain, apart from
+the TAP's. Each partition has four chains, and top chain 4l+c runs from
+``scan_in[4l+c]`` through the top flops above link l and a lockup latch into
+link l's chain c, which ends at ``scan_out[4l+c]``. The placement order, the
+lengths and the lockup latches are given in *Scan chains*, Chain order,
+Clock domains and lockup latches, and Results.
+
+================== ============== ============= ============
+pin                shift          capture       functional
+================== ============== ============= ============
+``test_mode``      1              1             0
+``scan_en``        1              0             0
+``clk_core``       100 MHz        1.0 GHz       1.0 GHz
+``clk_ring``       100 MHz        200 MHz       200 MHz
+``rst_core_n``,    high           pattern       operating
+``rst_ring_n``                    inputs
+``trst_n``         low            low           low, or TAP
+                                                use
+``scan_out``       strobed        not strobed   no meaning
+================== ============== ============= ============
+
+``scan_en`` and ``test_mode`` may change only in the dead cycles around
+capture. Both clocks are pulsed in shift, and their trees may be skewed
+against each other by up to half a period, which the lockup latches absorb.
+Each chain ends on a latch that passes its bit at the falling edge of
+``clk_core``, so ``scan_out`` is valid from just after that edge until just
+after the next one. With ``test_mode`` = 1 the reset synchronizers are bypassed and the
+resets act as pattern inputs through the top's reset pipeline. Holding
+``trst_n`` low keeps the TAP, which is on no chain, in Test-Logic-Reset, so
+it requests no MBIST while the chains shift.
+
+``test_mode`` holds the macros' functional enables low, but each collar's
+own enable register is on a chain. A pattern that loads it with 1 lets the
+scan-loaded MBIST command registers drive the macros during capture, so
+patterns should load it with 0. The scan shift simulation ran on the
+routed netlists of R1 and R2 (run X1) and has not been repeated on R5 and
+R6. Capture and pattern generation are not covered by this repository.
