@@ -53,9 +53,7 @@ set_routing_layers -clock M4-M6 -signal M2-M6
 global_route -start_incremental
 set dbu [$block getDbUnitsPerMicron]
 
-# Port skew: cts_post.tcl split slow branches of the tree with a buffer level, and where that level lies
-# behind a clock gate (the first TX skid entry) its registers arrive 50 to 80 ps after the others, beyond
-# the port-register window. Such a split buffer is taken out again: its loads go back onto its input net.
+# Clock registers below a net, through buffers
 proc clock_sink_arrivals { net } {
   set arrivals {}
   set queue [list $net]
@@ -87,8 +85,71 @@ foreach pin [get_pins -of_objects [all_registers -clock clk_core] -filter "is_cl
   lappend all_arrivals [get_property $pin arrival_max_rise]
 }
 set mean_arrival [expr { [tcl::mathop::+ {*}$all_arrivals] / [llength $all_arrivals] }]
-set splits_removed 0
 set extra_nets {}
+
+# Late clock gates: CTS can hang a gate on a leaf buffer 25 um away while a sibling gate beside it sits on
+# a nearer leaf that arrives 20 ps earlier (the first TX skid entry, run R5). A gate whose registers run
+# more than 35 ps behind the mean moves to the nearest leaf buffer within 15 um that arrives earlier,
+# unless that would pull its earliest register more than 35 ps ahead of the mean. This comes before any
+# other clock edit, while the arrivals still match the extraction.
+set gates_moved 0
+foreach inst [$block getInsts] {
+  if { ![string match ICG* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set clock_net [$clock_pin getNet]
+  set arrivals [clock_sink_arrivals [[$inst findITerm GCLK] getNet]]
+  if { $clock_net == "NULL" || $arrivals == {} } {
+    continue
+  }
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  set earliest [tcl::mathfunc::min {*}$arrivals]
+  if { $latest - $mean_arrival <= 35.0 } {
+    continue
+  }
+  set gate_arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+  lassign [$inst getLocation] gate_x gate_y
+  set best ""
+  set best_distance 15.0
+  foreach driver [$block getInsts] {
+    if { ![string match clkbuf_leaf_* [$driver getName]] } {
+      continue
+    }
+    set out_net [[$driver findITerm Y] getNet]
+    if { $out_net == "NULL" || $out_net == $clock_net } {
+      continue
+    }
+    lassign [$driver getLocation] x y
+    set distance [expr { (abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu) }]
+    if { $distance >= $best_distance } {
+      continue
+    }
+    set gain [expr { $gate_arrival - [get_property [get_pins [$driver getName]/Y] arrival_max_rise] }]
+    if { $gain < 5.0 || $mean_arrival - ($earliest - $gain) > 35.0 } {
+      continue
+    }
+    set best $driver
+    set best_distance $distance
+    set best_gain $gain
+  }
+  if { $best == "" } {
+    continue
+  }
+  set new_net [[$best findITerm Y] getNet]
+  $clock_pin disconnect
+  $clock_pin connect $new_net
+  dict set extra_nets [$clock_net getName] $clock_net
+  dict set extra_nets [$new_net getName] $new_net
+  puts [format "eco: %s moved from %s to %s (%.1f um away, about %.1f ps earlier; registers %.1f to %.1f ps against a mean of %.1f ps)" \
+    [$inst getName] [$clock_net getName] [$new_net getName] $best_distance $best_gain $earliest $latest $mean_arrival]
+  incr gates_moved
+}
+
+# Port skew: cts_post.tcl split slow branches of the tree with a buffer level, and where that level lies
+# behind a clock gate (the first TX skid entry) its registers arrive 50 to 80 ps after the others, beyond
+# the port-register window. Such a split buffer is taken out again: its loads go back onto its input net.
+set splits_removed 0
 foreach inst [$block getInsts] {
   if { ![string match clkbuf_split_* [$inst getName]] } {
     continue
@@ -177,7 +238,7 @@ eco_fill
 write_db $::env(ECO_OUTPUT).odb
 write_sdc $::env(ECO_OUTPUT).sdc
 
-lappend summary "$splits_removed clock split buffers taken out, $clock_buffers clock buffers for slow clock pins, $inserted hold buffers by hand, [dict size $touched] nets routed again ($routing detailed route)"
+lappend summary "$splits_removed clock split buffers taken out, $gates_moved clock gates moved to an earlier leaf, $clock_buffers clock buffers for slow clock pins, $inserted hold buffers by hand, [dict size $touched] nets routed again ($routing detailed route)"
 set report [open $::env(ECO_REPORT) w]
 puts $report [join $summary \n]
 close $report
