@@ -25,11 +25,13 @@ foreach {corner lib_corner} {slow SS fast FF} {
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
+# Parasitics before the SDC: its port budgets count from the register nearest the mean clock arrival,
+# which it picks as it is read, and sign-off picks it with the extraction in place.
 source $::env(PLATFORM_DIR)/setRC.tcl
 read_spef -corner slow $::env(SPEF)
 read_spef -corner fast $::env(SPEF)
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 

@@ -23,13 +23,9 @@ if { $tree_built } {
 if { $mode != "flow" } {
   read_sdc $::env(CONSTRAINTS)/$mode.sdc
 }
-read_sdc $::env(CONSTRAINTS)/flow.sdc
-source [file dirname [info script]]/open_clock_gates.tcl
-
+# Parasitics before the SDC: its port budgets count from the register nearest the mean clock arrival,
+# which it picks as it is read, and sign-off picks it with the extraction in place.
 source $::env(PLATFORM_DIR)/setRC.tcl
-if { $tree_built } {
-  set_propagated_clock [all_clocks]
-}
 if { [info exists ::env(SPEF)] } {
   read_spef $::env(SPEF)
 } else {
@@ -37,6 +33,11 @@ if { [info exists ::env(SPEF)] } {
     set_wire_rc -clock -layer M5
   }
   estimate_parasitics -placement
+}
+read_sdc $::env(CONSTRAINTS)/flow.sdc
+source [file dirname [info script]]/open_clock_gates.tcl
+if { $tree_built } {
+  set_propagated_clock [all_clocks]
 }
 
 set tag [expr { [info exists ::env(TIMING_TAG)] ? "_$::env(TIMING_TAG)" : "" }]

@@ -9,13 +9,17 @@ set routed [info exists ::env(SPEF)]
 if { $routed } {
   set ::clock_tree_built 1
 }
-read_sdc $::env(FLOW_SDC)
+# Parasitics before the SDC: its port budgets count from the register nearest the mean clock arrival,
+# which it picks as it is read, and sign-off picks it with the extraction in place.
 source $::env(PLATFORM_DIR)/setRC.tcl
 if { $routed } {
-  set_propagated_clock [all_clocks]
   read_spef $::env(SPEF)
 } else {
   estimate_parasitics -placement
+}
+read_sdc $::env(FLOW_SDC)
+if { $routed } {
+  set_propagated_clock [all_clocks]
 }
 
 # write_timing_model folds source latency into the arcs
