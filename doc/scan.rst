@@ -62,7 +62,12 @@ phase. Note that ``scan_out`` of ``ldu_link`` therefore changes just after the
 falling edge of ``clk_core``, and its output budget counts from there.
 
 The latch is DLLx1_ASAP7_75t_R, open while its clock is low, on the clock net
-of the flop before it. In shift, both clocks are pulsed at 100 MHz, with an
+of the flop before it. At the top, a latch that feeds a partition's
+``scan_in`` is the exception: the clock tree puts it on ``clk_core`` at the
+tap of that partition, beside the top's other registers there. On the clock
+of a gated slice entry it had arrived 50 to 100 ps late, and its half cycle
+into the partition, which functional modes time at 1 GHz, came up 81 ps short
+(run R6). In shift, both clocks are pulsed at 100 MHz, with an
 arbitrary skew between their trees. The launching flop changes just after its
 rising edge, while the latch is closed, and the latch passes the new bit at
 the falling edge. The next flop, in the other domain, can therefore be

@@ -136,11 +136,16 @@ TOP_GDS = $(ORFS_TOP_LATE) do-finish do-gds && \
 gds-top: route-top
 	$(call keyed,$(TOP_STAMPS)/gds,$(TOP_STAMPS)/route $(TOP_LATE_INPUTS) $(TOP_LINK_GDS) flow/duddon_ldu/mesh_rc.tcl,$(TOP_GDS))
 
-# ECO on the routed database with its extracted parasitics at both corners. It writes the fill stage of
-# the flow variant eco, even when it changes nothing, and final-top runs the final report and GDS from it.
+# ECO on the routed database with its extracted parasitics, one session a corner: the fast one lists the
+# hold misses, the slow one repairs them with setup and slew. It writes the fill stage of the flow variant
+# eco, even when it changes nothing, and final-top runs the final report and GDS from it.
 TOP_ECO = mkdir -p $(TOP_ECO_RESULTS) && \
           $(FLOW_ENV_TOP) DATABASE=$(TOP_OUT)/routed.odb SPEF=$(TOP_OUT)/routed.spef \
-            MACRO_LIBS_SLOW=$(abspath $(TOP_LINK_LIB)) MACRO_LIBS_FAST=$(abspath $(TOP_LINK_LIB_FF)) \
+            LIB_CORNER=FF MACRO_LIBS=$(abspath $(TOP_LINK_LIB_FF)) HOLD_MISSES_OUT=$(TOP_OUT)/eco_hold_misses.txt \
+            $(OPENROAD) -exit -no_splash -threads $(FLOW_CORES) flow/duddon_ldu/eco.tcl \
+            > $(TOP_OUT)/eco_fast.log 2>&1 || { tail -30 $(TOP_OUT)/eco_fast.log; exit 1; }; \
+          $(FLOW_ENV_TOP) DATABASE=$(TOP_OUT)/routed.odb SPEF=$(TOP_OUT)/routed.spef \
+            LIB_CORNER=SS MACRO_LIBS=$(abspath $(TOP_LINK_LIB)) HOLD_MISSES=$(TOP_OUT)/eco_hold_misses.txt \
             ECO_OUTPUT=$(TOP_ECO_RESULTS)/6_1_fill ECO_REPORT=$(TOP_OUT)/eco.txt \
             $(OPENROAD) -exit -no_splash -threads $(FLOW_CORES) flow/duddon_ldu/eco.tcl \
             > $(TOP_OUT)/eco.log 2>&1 || { tail -30 $(TOP_OUT)/eco.log; exit 1; }; cat $(TOP_OUT)/eco.txt

@@ -84,10 +84,11 @@ proc delay_tap { block link count } {
 
 # Port budgets count from the built tree's mean arrival
 set ::clock_tree_built 1
-read_sdc $::env(LDU_FLOW_SDC)
-set_propagated_clock [all_clocks]
+# Parasitics before the SDC, which picks the register nearest the mean clock arrival as it is read
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+read_sdc $::env(LDU_FLOW_SDC)
+set_propagated_clock [all_clocks]
 
 # Partition latency
 # The tree builder's own balancing finds no clock paths below the taps (CTS-0179), so the taps' register
@@ -98,27 +99,99 @@ set ::delay_cell BUFx12f_ASAP7_75t_L
 set ::delay_count 0
 set insertion [partition_insertion $::env(LINK_LIB)]
 set step 17.5
-for { set pass 0 } { $pass < 3 } { incr pass } {
-  set added 0
-  for { set link 0 } { $link < 8 } { incr link } {
-    set registers [tree_registers [$block findNet clknet_tap_$link]]
-    set pin [get_pins "g_link\\\[$link\\\].u_link/clk_core"]
-    set target [expr { [get_property $pin arrival_max_rise] + $insertion }]
-    set mean [mean_arrival $registers]
-    set count [expr { int(round(($target - $mean) / $step)) }]
-    utl::info FLW 945 [format "tap %d: %d registers at %.1f ps, partition registers at %.1f ps (insertion %.1f), %d delay buffers" \
-      $link [llength $registers] $mean $target $insertion [expr { max(0, $count) }]]
-    if { $count > 0 } {
-      delay_tap $block $link $count
-      incr added $count
+
+proc balance_taps { block insertion step } {
+  for { set pass 0 } { $pass < 3 } { incr pass } {
+    set added 0
+    for { set link 0 } { $link < 8 } { incr link } {
+      set registers [tree_registers [$block findNet clknet_tap_$link]]
+      set pin [get_pins "g_link\\\[$link\\\].u_link/clk_core"]
+      set target [expr { [get_property $pin arrival_max_rise] + $insertion }]
+      set mean [mean_arrival $registers]
+      set count [expr { int(round(($target - $mean) / $step)) }]
+      utl::info FLW 945 [format "tap %d: %d registers at %.1f ps, partition registers at %.1f ps (insertion %.1f), %d delay buffers" \
+        $link [llength $registers] $mean $target $insertion [expr { max(0, $count) }]]
+      if { $count > 0 } {
+        delay_tap $block $link $count
+        incr added $count
+      }
     }
+    if { $added == 0 } {
+      break
+    }
+    detailed_placement
+    estimate_parasitics -placement
   }
-  if { $added == 0 } {
-    break
-  }
-  detailed_placement
-  estimate_parasitics -placement
 }
+balance_taps $block $insertion $step
+
+# Early register groups
+# A tap's registers that no clock gate drives (slice control, reset pipeline, scan end latches) sit two
+# to four buffer levels above the gated slice entries that set the tap's mean, so they arrived 80 to
+# 110 ps early (run R6, 35 port registers outside the 50 ps window). Each group of registers on one net
+# that is more than 30 ps early gets a chain of delay buffers in front of its clock pins.
+proc delay_pins { block iterms count } {
+  set master [[ord::get_db] findMaster $::delay_cell]
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set x [expr { round([tcl::mathop::+ {*}$xs] / double([llength $xs])) }]
+  set y [expr { round([tcl::mathop::+ {*}$ys] / double([llength $ys])) }]
+  set input [[lindex $iterms 0] getNet]
+  for { set index 0 } { $index < $count } { incr index } {
+    set name clkdelay_early_[incr ::delay_count]
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input
+    set input [odb::dbNet_create $block clknet_$name]
+    $input setSigType CLOCK
+    [$inst findITerm Y] connect $input
+  }
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $input
+  }
+}
+
+set early_buffers 0
+for { set link 0 } { $link < 8 } { incr link } {
+  set registers [tree_registers [$block findNet clknet_tap_$link]]
+  set mean [mean_arrival $registers]
+  set groups {}
+  foreach name $registers {
+    set arrival [get_property [get_pins $name] arrival_max_rise]
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    set driver [[$iterm getNet] getFirstOutput]
+    if { $driver == "NULL" } {
+      continue
+    }
+    dict lappend groups [[$iterm getNet] getName] [list $iterm $arrival]
+  }
+  dict for {net members} $groups {
+    set sum 0.0
+    foreach member $members {
+      set sum [expr { $sum + [lindex $member 1] }]
+    }
+    set early [expr { $mean - $sum / [llength $members] }]
+    if { $early < 30.0 } {
+      continue
+    }
+    set count [expr { int(round($early / $step)) }]
+    utl::info FLW 949 [format "tap %d: %d registers on %s at %.1f ps against %.1f ps, %d delay buffers" \
+      $link [llength $members] $net [expr { $sum / [llength $members] }] $mean $count]
+    delay_pins $block [lmap member $members { lindex $member 0 }] $count
+    incr early_buffers $count
+  }
+}
+utl::info FLW 950 "$early_buffers delay buffers in front of early registers"
+detailed_placement
+estimate_parasitics -placement
+balance_taps $block $insertion $step
 global_connect
 detailed_placement
 
@@ -154,11 +227,11 @@ proc delay_pin { block iterm cells } {
 }
 
 # Cells for a hold need and a setup room (ps): HB4xp67 gives about 35 ps at FF for 105 at SS, BUFx2
-# about 15 for 45
+# about 15 for 45. A need of 15 ps or less takes a BUFx2 only, so that no endpoint gets twice its need.
 proc hold_cells { need room } {
   set cells {}
   while { $need > 0 && [llength $cells] < 3 } {
-    if { $room >= 105.0 } {
+    if { $need > 15.0 && $room >= 105.0 } {
       lappend cells HB4xp67_ASAP7_75t_R
       set need [expr { $need - 35.0 }]
       set room [expr { $room - 105.0 }]

@@ -52,8 +52,33 @@ set pitch [expr { [lindex [dict get $pins 1] 0] - $x0 }]
 set tree_y [expr { [lindex [dict get $pins 0] 1] + $row_offset }]
 set middle [expr { $x0 + 3.5 * $pitch }]
 
-# Sinks of clk_core, each to the tap of the nearest partition
+# Lockup latches into a partition's scan_in take clk_core itself, and so the tap beside them. The
+# stitcher put each on the clock of the flop before it, often a gated slice entry 50 to 100 ps behind
+# the tap's other registers, which left the latch's half cycle into the partition 81 ps short at 1 GHz
+# (run R6).
 set source [$block findNet clk_core]
+set end_latches 0
+foreach inst [$block getInsts] {
+  if { ![string match scan_lockup_* [$inst getName]] } {
+    continue
+  }
+  set output [[$inst findITerm Q] getNet]
+  if { $output == "NULL" } {
+    continue
+  }
+  foreach iterm [$output getITerms] {
+    if { [[$iterm getInst] isBlock] && [string match scan_in* [[$iterm getMTerm] getName]] } {
+      set clock [$inst findITerm CLK]
+      $clock disconnect
+      $clock connect $source
+      incr end_latches
+      break
+    }
+  }
+}
+utl::info FLW 948 "$end_latches lockup latches into partition scan inputs on clk_core"
+
+# Sinks of clk_core, each to the tap of the nearest partition
 set sinks {}
 foreach iterm [$source getITerms] {
   if { ![$iterm isInputSignal] } {

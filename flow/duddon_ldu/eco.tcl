@@ -1,41 +1,28 @@
-# ECO on the routed top: the extracted parasitics at both corners, repair of what is left (setup, hold,
-# slew), an incremental route, and the fill stage of the flow variant eco. It writes that stage even when
-# nothing is repaired.
-# Environment: DATABASE, SPEF, FLOW_SDC, MACRO_LIBS_SLOW, MACRO_LIBS_FAST, PLATFORM_DIR, ECO_OUTPUT, ECO_REPORT
+# ECO on the routed top, one corner a session: the fast session (HOLD_MISSES_OUT) lists the hold misses,
+# the slow one repairs setup and slew, puts delay cells where the fast session found misses, routes the
+# changes and writes the fill stage of the flow variant eco, even when nothing is repaired.
+# Environment: DATABASE, SPEF, FLOW_SDC, MACRO_LIBS, LIB_CORNER, PLATFORM_DIR, and HOLD_MISSES_OUT or
+# HOLD_MISSES, ECO_OUTPUT, ECO_REPORT
 
-# Libraries at both corners
-define_corners slow fast
-source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-foreach {corner lib_corner} {slow SS fast FF} {
-  foreach vt {LVT RVT SLVT} {
-    foreach group {AO INVBUF OA SIMPLE SEQ} {
-      foreach lib [glob $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_${group}_${vt}_${lib_corner}_nldm_*] {
-        read_liberty -corner $corner $lib
-      }
-    }
-  }
-  foreach lib $::env(MACRO_LIBS_[string toupper $corner]) {
-    read_liberty -corner $corner $lib
-  }
-}
-
+# A session with both corners loaded gave the partition's fast view slow delays: hold WNS -21.7 ps where
+# sign-off found -9.9 ps, and 2,376 delay cells that did not route (run R6).
+source [file join [file dirname [file normalize [info script]]] .. read_libs.tcl]
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
 set ::clock_tree_built 1
+# Parasitics before the SDC: its port budgets count from the register nearest the mean clock arrival,
+# which it picks as it is read, and sign-off picks it with the extraction in place.
+source $::env(PLATFORM_DIR)/setRC.tcl
+read_spef $::env(SPEF)
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
-
-# ASAP7 has one RC set, so both corners read the same extraction
-read_spef -corner slow $::env(SPEF)
-read_spef -corner fast $::env(SPEF)
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 
 proc eco_summary { label } {
-  set line [format "%-8s setup WNS %7.1f TNS %9.1f  hold WNS %6.1f TNS %8.1f (ps, both corners)  slew misses %d  cap misses %d" \
+  set line [format "%-8s setup WNS %7.1f TNS %9.1f  hold WNS %6.1f TNS %8.1f (ps, %s)  slew misses %d  cap misses %d" \
     $label [expr { [sta::worst_slack_cmd max] * 1e12 }] [expr { [sta::total_negative_slack_cmd max] * 1e12 }] \
-    [expr { [sta::worst_slack_cmd min] * 1e12 }] [expr { [sta::total_negative_slack_cmd min] * 1e12 }] \
+    [expr { [sta::worst_slack_cmd min] * 1e12 }] [expr { [sta::total_negative_slack_cmd min] * 1e12 }] $::env(LIB_CORNER) \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
   puts $line
   return $line
@@ -44,6 +31,25 @@ proc eco_summary { label } {
 set summary [list [eco_summary before]]
 report_checks -path_delay max -group_path_count 5 -digits 1
 report_checks -path_delay min -group_path_count 5 -digits 1
+
+# Fast session: the hold misses at input pins, fabric inputs mostly, whose budget counts from a reference
+# register on another branch, with the slack short of 10 ps in the flow mode
+set hold_target 10.0
+if { [info exists ::env(HOLD_MISSES_OUT)] } {
+  set file [open $::env(HOLD_MISSES_OUT) w]
+  puts $file "# [lindex $summary 0]"
+  set count 0
+  foreach path [find_timing_paths -path_delay min -group_path_count 20000 -endpoint_path_count 1 -slack_max $hold_target] {
+    set pin [get_property $path endpoint]
+    if { [get_property $pin direction] == "input" } {
+      puts $file "[get_full_name $pin] [get_property $path slack]"
+      incr count
+    }
+  }
+  close $file
+  puts "eco: $count hold misses listed"
+  exit
+}
 
 source [file join [file dirname [file normalize [info script]]] .. eco_route.tcl]
 set before [eco_snapshot $block]
@@ -119,23 +125,62 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Hold misses that repair_timing leaves, mostly fabric inputs, whose budget counts from a reference register
-# on another branch: delay cells in front of each endpoint, enough for 10 ps in the flow mode.
-set hold_target 10.0
-set inserted 0
-set misses {}
-foreach path [find_timing_paths -path_delay min -group_path_count 20000 -endpoint_path_count 1 -slack_max $hold_target] {
-  set pin [get_property $path endpoint]
-  if { [get_property $pin direction] == "input" } {
-    lappend misses [list $pin [get_property $path slack]]
+set dbu [$block getDbUnitsPerMicron]
+# Clock pins with a slow edge, from sinks far from their leaf buffer (the ring reset pipeline beside each
+# partition, 79.6 ps at TT in run R6): a buffer beside them on the same net. The limit is 60 ps at TT, and
+# SS edges are about a fifth slower.
+set slow_clock_pins {}
+foreach pin [get_pins -of_objects [all_registers] -filter "is_clock"] {
+  if { [get_property $pin slew_max] > 70 } {
+    dict lappend slow_clock_pins [get_full_name [get_nets -of_objects $pin]] $pin
   }
 }
+set clock_buffers 0
+dict for {net_name pins} $slow_clock_pins {
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+    lappend xs [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
+    lappend ys [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
+  }
+  set x [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] }]
+  set y [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] }]
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $pins -location [list $x $y] \
+    -buffer_name eco_clkbuf_$clock_buffers -net_name eco_clknet_$clock_buffers
+  [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
+  incr clock_buffers
+}
+puts "eco: $clock_buffers clock buffers for slow clock pins"
+
+# Slow session: delay cells in front of the pins that the fast session listed, enough for 10 ps there
+set inserted 0
+set misses {}
+set file [open $::env(HOLD_MISSES)]
+foreach line [split [read $file] \n] {
+  if { [string index $line 0] == "#" } {
+    lappend summary [string range $line 2 end]
+    continue
+  }
+  if { $line == "" } {
+    continue
+  }
+  lassign $line name slack
+  set pin [get_pins -quiet $name]
+  if { $pin == "" } {
+    utl::error FLW 951 "hold miss at $name: no such pin in the slow session"
+  }
+  lappend misses [list $pin $slack]
+}
+close $file
+
 # HB4xp67 gives about 35 ps at FF for 105 at SS, BUFx2 about 15 for 45, and the setup slack must leave
-# room for them. The setup slacks are read once the paths are done with, since reading them retimes.
+# room for them. A need of 15 ps or less takes a BUFx2 only. The setup slacks are read once the paths are
+# done with, since reading them retimes.
 proc hold_cells { need room } {
   set cells {}
   while { $need > 0 && [llength $cells] < 3 } {
-    if { $room >= 105.0 } {
+    if { $need > 15.0 && $room >= 105.0 } {
       lappend cells HB4xp67_ASAP7_75t_R
       set need [expr { $need - 35.0 }]
       set room [expr { $room - 105.0 }]
@@ -182,7 +227,7 @@ eco_fill
 write_db $::env(ECO_OUTPUT).odb
 write_sdc $::env(ECO_OUTPUT).sdc
 
-lappend summary "$tap_flops TAP scan enables tied low, $ring_buffers clk_ring pin buffers, $inserted hold buffers by hand, [dict size $touched] nets routed again ($routing detailed route)"
+lappend summary "$tap_flops TAP scan enables tied low, $ring_buffers clk_ring pin buffers, $clock_buffers clock buffers for slow clock pins, $inserted hold buffers by hand, [dict size $touched] nets routed again ($routing detailed route)"
 set report [open $::env(ECO_REPORT) w]
 puts $report [join $summary \n]
 close $report

@@ -19,6 +19,13 @@ export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
 
+# Repair
+# repair_design works to the Liberty slew and capacitance limits less these margins (%), at placement and
+# again on the global route. Without them, 129 data pins on the long fabric and control wires across the
+# band ended over 320 ps at SS once extracted (run R6).
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
 # Routing
 # Signals stay on M2-M7, and over the partitions on M7 alone (obstructions from floorplan.py).
 export MIN_CLK_ROUTING_LAYER = M4
