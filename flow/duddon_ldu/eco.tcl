@@ -89,6 +89,60 @@ foreach inst [$block getInsts] {
 }
 puts "eco: scan enable of $tap_flops TAP flops tied low"
 
+# Scan latches into the partitions: a latch whose half cycle into scan_in is short of 10 ps takes its
+# clock from higher up its tap's tree, at most 90 ps earlier, so that the skew across levels stays within
+# 100 ps. The partition pads scan_in for its own hold, and that delay counts in the half cycle at 1 GHz.
+set latches_moved 0
+foreach inst [$block getInsts] {
+  if { ![string match scan_lockup_* [$inst getName]] } {
+    continue
+  }
+  set output [[$inst findITerm Q] getNet]
+  if { $output == "NULL" } {
+    continue
+  }
+  set feeds_partition 0
+  foreach iterm [$output getITerms] {
+    if { [[$iterm getInst] isBlock] } {
+      set feeds_partition 1
+    }
+  }
+  set slack [get_property [get_pins [$inst getName]/Q] slack_max]
+  if { !$feeds_partition || $slack >= 10.0 } {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set here [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+  set net [$clock_pin getNet]
+  set target ""
+  set gain 0.0
+  while { 1 } {
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+      break
+    }
+    set arrival [get_property [get_pins [[$driver getInst] getName]/A] arrival_max_rise]
+    if { $here - $arrival > 90.0 } {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    set target $net
+    set gain [expr { $here - $arrival }]
+    if { $gain >= 25.0 - $slack } {
+      break
+    }
+  }
+  if { $target == "" } {
+    continue
+  }
+  dict set rerouted [[$clock_pin getNet] getName] [$clock_pin getNet]
+  dict set rerouted [$target getName] $target
+  $clock_pin disconnect
+  $clock_pin connect $target
+  puts [format "eco: %s clocked from %s, %.1f ps earlier (setup slack %.1f ps)" [$inst getName] [$target getName] $gain $slack]
+  incr latches_moved
+}
+
 # Cells in front of a load pin, placed at the pin (beside it for a partition's west pins), each on a new net
 proc eco_chain { block iterm cells prefix } {
   set master [[ord::get_db] findMaster [lindex $cells 0]]
@@ -227,7 +281,7 @@ eco_fill
 write_db $::env(ECO_OUTPUT).odb
 write_sdc $::env(ECO_OUTPUT).sdc
 
-lappend summary "$tap_flops TAP scan enables tied low, $ring_buffers clk_ring pin buffers, $clock_buffers clock buffers for slow clock pins, $inserted hold buffers by hand, [dict size $touched] nets routed again ($routing detailed route)"
+lappend summary "$tap_flops TAP scan enables tied low, $latches_moved scan latches clocked earlier, $ring_buffers clk_ring pin buffers, $clock_buffers clock buffers for slow clock pins, $inserted hold buffers by hand, [dict size $touched] nets routed again ($routing detailed route)"
 set report [open $::env(ECO_REPORT) w]
 puts $report [join $summary \n]
 close $report
