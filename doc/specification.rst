@@ -120,7 +120,9 @@ With lanes aligned a lane word reaches its frame bank 8 cycles after the
 partition port: input register, elastic write, elastic read, then five
 stages (aligned word, the slot word's own CRC, the fold into the running
 CRC, the bank address, the bank write) with delay registers on the slot
-path to match. Frame k is written into bank k mod 2.
+path to match. Frame k is written into bank k mod 2. Counted from the clock
+edge on which the input register takes the word, as the partition's bench
+counts it, the bank write comes 7 cycles later.
 
 The token flop is set on the same clock edge that writes slot 63. Calling
 that edge t, the swap runs as follows:

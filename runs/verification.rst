@@ -38,11 +38,22 @@ The survivors that remain, with the reason each stays:
 * link, two mutants of the lane metadata queue at two entries: a second
   queued entry needs 65 words of backlog on one lane, and the skew or
   overrun check stops the link first.
-* top, MBIST element 4 data: the same change made by hand in the RTL is
-  caught (all 48 fail bits set), but the drawn mutant gives a log identical
-  to the clean run. The mutant seems to land on a net without a load after
-  synthesis; this is noted as a possible fault of the mutant draw, not
-  answered.
+* top, MBIST element 4 data: the drawn mutant is not the edit made by hand.
+  Synthesis folded the controller's whole ``case (element)`` into one
+  ``$pmux``, whose source line is that of element 4, and the mutant inverts
+  the mux's output (``_05018_ = _03742_ ^ ...`` in the mutated netlist), so
+  ``mbist_data`` is inverted in all six March elements. The collar takes
+  ``data_q`` both as the write data and as the expected read data, so the
+  March runs on the inverted background and passes on good macros, with
+  faults still caught under either background. The only lasting change is
+  that the macros are left holding ones instead of zeros, which no port
+  shows, because every bank and elastic location is written before it is
+  read. The net is read (an OA21x2 drives the D pins of all eight
+  ``u_mbist_ctrl.mbist_data`` flops), so no cell is without a use. The
+  mutant is equivalent at the ports and stays a survivor. Found on a
+  scratch copy of the mutated netlist with a write counter on the macros
+  (9,216 zeros and 6,176 ones written without the mutant, 6,144 and 9,248
+  with it); the edit made by hand, element 4 only, is caught.
 * top, link 0's snapshot acknowledge: STATUS still refreshes within the
   specified 16 ring cycles; the harm is a snapshot changing while it is
   copied, which a zero-delay simulation cannot show.
