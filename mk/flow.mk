@@ -117,11 +117,12 @@ place-link: global-place-link
 	$(call keyed,$(LINK_STAMPS)/place,$(LINK_PLACE_INPUTS),$(LINK_PLACE))
 	$(call keyed,$(LINK_STAMPS)/placed_timing,$(LINK_TIMING_INPUTS),$(LINK_TIMING))
 
-# Abstract and timing views (SS, TT, FF) of the placed partition, for the top until the routed one exists
+# Abstract and timing views (SS, TT, FF) of the placed partition, for early work on the top. They go to
+# their own folder (TOP_LINK_VIEWS=build/ldu_link/abstract), never over the final views that the top takes.
 LINK_ABSTRACT_INPUTS = $(LINK_STAMPS)/place flow/write_views.tcl flow/read_libs.tcl $(LINK_SDC)
-LINK_ABSTRACT = for corner in SS TT FF; do \
-                  $(FLOW_ENV_LINK) LDU_TIMING_VIEW=1 LIB_CORNER=$$corner $(OPENROAD) -exit -no_splash \
-                    flow/write_views.tcl || exit 1; \
+LINK_ABSTRACT = mkdir -p $(LINK_BUILD)/abstract && for corner in SS TT FF; do \
+                  $(FLOW_ENV_LINK) OUT_DIR=$(LINK_BUILD)/abstract LDU_TIMING_VIEW=1 LIB_CORNER=$$corner \
+                    $(OPENROAD) -exit -no_splash flow/write_views.tcl || exit 1; \
                 done
 
 abstract-link: place-link

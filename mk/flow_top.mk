@@ -1,10 +1,10 @@
 # duddon_ldu: synthesis with the partition as a black box, floorplan, placement, clock tree, routing, GDS,
 # ECO and the final database
 #
-# The partition enters by its abstract (TOP_LINK_LEF) and, once written, its timing views (TOP_LINK_LIB at
-# the slow corner, TOP_LINK_LIB_FF at the fast one), which every stage after synthesis reads. Without the
-# views the top is timed with the eight partitions as black boxes. TOP_LINK_VIEWS names another folder of
-# views written by flow/write_views.tcl.
+# The partition enters by the abstract (TOP_LINK_LEF) and timing views (TOP_LINK_LIB at the slow corner,
+# TOP_LINK_LIB_FF at the fast one) of its final database, which every stage after synthesis reads, so the
+# top's floorplan waits for views-link. TOP_LINK_VIEWS names another folder of timing views written by
+# flow/write_views.tcl, such as the placed partition's (make abstract-link).
 
 TOP_BUILD := $(CURDIR)/build/duddon_ldu
 TOP_RESULTS = $(TOP_BUILD)/results/asap7/duddon_ldu/base
@@ -82,7 +82,8 @@ place-top: floorplan-top
 	$(call keyed,$(TOP_STAMPS)/place,$(TOP_PLACE_INPUTS),$(TOP_PLACE))
 	$(call keyed,$(TOP_STAMPS)/placed_timing,$(TOP_TIMING_INPUTS),$(TOP_TIMING))
 
-$(LINK_OUT)/ldu_link.lef: abstract-link ;
+# The top is built on the partition's final views
+$(LINK_OUT)/ldu_link.lef: views-link ;
 
 # Clock tree, routing, GDS, ECO and final database of duddon_ldu, each stage keyed on the one before
 .PHONY: cts-top route-top gds-top eco-top final-top

@@ -99,7 +99,7 @@ the placed partition and the synthesized top.
 | target | does |
 |---|---|
 | `make synth-link`, `floorplan-link`, `place-link` | partition flow, outputs in `build/ldu_link/out/` |
-| `make abstract-link` | partition abstract for the top |
+| `make abstract-link` | abstract and timing views of the placed partition, in `build/ldu_link/abstract/`, for early work on the top |
 | `make cts-link`, `route-link`, `gds-link` | partition clock tree, routing, GDS of the routed database |
 | `make eco-link`, `eco2-link`, `final-link`, `views-link` | the two ECO rounds, final database and GDS, timing views one corner a session |
 | `make synth-top`, `floorplan-top`, `place-top` | top flow, outputs in `build/duddon_ldu/out/` |
