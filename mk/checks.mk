@@ -3,6 +3,13 @@
 CHECK_JOBS ?= 4
 FOURSTATE_TOP ?= build/duddon_ldu/out/synth.v
 FOURSTATE_LINK ?= build/ldu_link/out/synth.v
+# Flat timing inputs: each level's routed netlist and its extraction. The top's ECO database (final.*)
+# did not route clean, so its routed database is timed until one does.
+FLAT_TOP_NETLIST ?= build/duddon_ldu/out/routed.v
+FLAT_TOP_SPEF ?= build/duddon_ldu/out/routed.spef
+FLAT_LINK_NETLIST ?= build/ldu_link/out/final.v
+FLAT_LINK_SPEF ?= build/ldu_link/out/final.spef
+FLAT_UNANNOTATED_LIMIT ?= 0
 FLAT_ARGS ?=
 SLVT_INPUTS ?= build/duddon_ldu/out/final.odb build/ldu_link/out/final.odb
 
@@ -13,7 +20,9 @@ fourstate-sim:
 	$(PYTHON) scripts/fourstate_sim.py --netlist --top-netlist $(FOURSTATE_TOP) --link-netlist $(FOURSTATE_LINK)
 
 flat-timing:
-	$(PYTHON) scripts/flat_timing.py --jobs $(CHECK_JOBS) $(FLAT_ARGS)
+	$(PYTHON) scripts/flat_timing.py --jobs $(CHECK_JOBS) --top-netlist $(FLAT_TOP_NETLIST) --top-spef $(FLAT_TOP_SPEF) \
+	  --link-netlist $(FLAT_LINK_NETLIST) --link-spef $(FLAT_LINK_SPEF) --unannotated-limit $(FLAT_UNANNOTATED_LIMIT) \
+	  $(FLAT_ARGS)
 
 slvt-share:
 	$(PYTHON) scripts/slvt_share.py $(SLVT_INPUTS)

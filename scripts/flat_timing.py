@@ -15,12 +15,12 @@ SKEW_LIMIT_PS = 100.0
 LIBERTY_CORNERS = {"slow": "SS", "fast": "FF"}
 
 parser = argparse.ArgumentParser(description=__doc__)
-parser.add_argument("--top-out", default="build/signoff/duddon_ldu", help="sign-off output folder of the top")
-parser.add_argument("--link-out", default="build/signoff/ldu_link", help="sign-off output folder of the partition")
-parser.add_argument("--top-netlist", help="default TOP_OUT/layout/final.v")
-parser.add_argument("--link-netlist", help="default LINK_OUT/layout/final.v")
-parser.add_argument("--top-spef", help="default TOP_OUT/parasitics/CORNER.spef (CORNER is SS or FF, as sign-off writes them)")
-parser.add_argument("--link-spef", help="default LINK_OUT/parasitics/CORNER.spef")
+parser.add_argument("--top-netlist", required=True, help="routed netlist of the top")
+parser.add_argument("--top-spef", required=True, help="its parasitics; CORNER in the name becomes SS or FF")
+parser.add_argument("--link-netlist", required=True, help="routed netlist of the partition")
+parser.add_argument("--link-spef", required=True, help="its parasitics; CORNER in the name becomes SS or FF")
+parser.add_argument("--unannotated-limit", type=int, default=0,
+                    help="loaded nets without parasitics, or with only part of them, that a session may have")
 parser.add_argument("--no-parasitics", action="store_true",
                     help="development only: no SPEF, ideal clocks, and the check can't pass")
 parser.add_argument("--config", default="signoff/duddon_ldu.toml", help="sign-off configuration that gives the modes")
@@ -32,18 +32,19 @@ args = parser.parse_args()
 
 os.chdir(ROOT)
 os.makedirs(args.work, exist_ok=True)
-top_netlist = os.path.abspath(args.top_netlist or os.path.join(args.top_out, "layout/final.v"))
-link_netlist = os.path.abspath(args.link_netlist or os.path.join(args.link_out, "layout/final.v"))
+top_netlist = os.path.abspath(args.top_netlist)
+link_netlist = os.path.abspath(args.link_netlist)
 need(TAG, top_netlist, link_netlist)
 if args.no_parasitics:
     print("%s: DEVELOPMENT RUN without parasitics and with ideal clocks, not a sign-off result" % TAG)
 
 
 # Parasitics of each level at each corner
+# The flow extracts once, since ASAP7 has one set of RC rules, and then both corners read the same file.
 spefs = {}
 for corner in args.corners:
-    for level, given, out in (("top", args.top_spef, args.top_out), ("link", args.link_spef, args.link_out)):
-        path = given.replace("CORNER", corner) if given else os.path.join(out, "parasitics", LIBERTY_CORNERS[corner] + ".spef")
+    for level, path in (("top", args.top_spef), ("link", args.link_spef)):
+        path = path.replace("CORNER", LIBERTY_CORNERS[corner])
         spefs[level, corner] = "" if args.no_parasitics else os.path.abspath(path)
 if not args.no_parasitics:
     need(TAG, *spefs.values())
@@ -100,7 +101,10 @@ with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
 # Every report line must parse
 patterns = {
     "partitions": r"flat: partitions (\d+)",
-    "annotation": r"flat: unannotated (\d+)",
+    "annotation": r"flat: parasitics missing (\d+) partial (\d+) floating (\d+)",
+    "unannotated": r"flat: unannotated (\S+)",
+    "boundary": r"flat: boundary (setup|hold) (\S+) (.*)",
+    "arrival": r"flat: arrival (\S+) (\S+) (\S+) (\d+)",
     "setup": r"flat: setup wns (\S+) tns (\S+)",
     "hold": r"flat: hold wns (\S+) tns (\S+)",
     "skew": r"flat: skew paths (\d+) worst (\S+) ?(.*)",
@@ -109,8 +113,9 @@ patterns = {
     "end": r"flat: end",
 }
 failures = []
-print("%-8s %-5s %10s %11s %10s %11s %8s %10s" % ("mode", "corner", "setup WNS", "setup TNS", "hold WNS", "hold TNS",
-                                                   "paths", "skew (ps)"))
+details = []
+print("%-8s %-5s %10s %11s %10s %11s %8s %10s %8s" % ("mode", "corner", "setup WNS", "setup TNS", "hold WNS",
+                                                       "hold TNS", "paths", "skew (ps)", "unannot"))
 for (mode, corner), (status, log) in results.items():
     found = {}
     missing = set(re.findall(r"module (\S+) not found", open(log).read()))
@@ -123,7 +128,7 @@ for (mode, corner), (status, log) in results.items():
         for key, pattern in patterns.items():
             match = re.fullmatch(pattern, line)
             if match:
-                found[key] = match.groups()
+                found.setdefault(key, []).append(match.groups())
                 break
         else:
             fail(TAG, "unreadable report line in %s: %s" % (log, line))
@@ -131,23 +136,42 @@ for (mode, corner), (status, log) in results.items():
         lines = open(log).readlines()
         print("".join([line for line in lines if line.startswith("Error")] or lines[-10:]), end="")
         fail(TAG, "%s %s did not finish (log %s)" % (mode, corner, log))
-    setup_wns, setup_tns = (float(value) for value in found["setup"])
-    hold_wns, hold_tns = (float(value) for value in found["hold"])
-    paths, skew, skew_path = (int(found["skew"][0]), float(found["skew"][1]), found["skew"][2]) \
+    setup_wns, setup_tns = (float(value) for value in found["setup"][0])
+    hold_wns, hold_tns = (float(value) for value in found["hold"][0])
+    paths, skew, skew_path = (int(found["skew"][0][0]), float(found["skew"][0][1]), found["skew"][0][2]) \
         if "skew" in found else (0, 0.0, "")
-    print("%-8s %-5s %10.1f %11.1f %10.1f %11.1f %8d %10s" % (mode, corner, setup_wns, setup_tns, hold_wns, hold_tns,
-                                                            paths, "%.1f" % skew if "skew" in found else "ideal"))
+    unannotated = sum(int(value) for value in found["annotation"][0][:2]) if "annotation" in found else 0
+    print("%-8s %-5s %10.1f %11.1f %10.1f %11.1f %8d %10s %8s" % (
+        mode, corner, setup_wns, setup_tns, hold_wns, hold_tns, paths, "%.1f" % skew if "skew" in found else "ideal",
+        unannotated if "annotation" in found else "-"))
     label = "%s %s" % (mode, corner)
-    if int(found["partitions"][0]) != 8:
-        failures.append("%s: %s partitions linked, 8 expected" % (label, found["partitions"][0]))
+
+    # Details below the table
+    if "annotation" in found:
+        details.append("%s: parasitics missing on %s nets, partial on %s, %s outputs drive nothing" % (
+            label, *found["annotation"][0]))
+        details.extend("%s: no parasitics at %s" % (label, name) for name, in found.get("unannotated", []))
+    for check, slack, path in found.get("boundary", []):
+        details.append("%s: worst %s across levels %s ps, %s" % (label, check, slack, path))
+    arrivals = {}
+    for clock, level, mean, count in found.get("arrival", []):
+        arrivals.setdefault(clock, []).append("%s %s (%s)" % (level, mean, count))
+    for clock, levels in arrivals.items():
+        details.append("%s: mean %s arrival, ps (registers): %s" % (label, clock, ", ".join(levels)))
+
+    if int(found["partitions"][0][0]) != 8:
+        failures.append("%s: %s partitions linked, 8 expected" % (label, found["partitions"][0][0]))
     if not args.no_parasitics and "annotation" not in found:
         failures.append("%s: parasitic annotation not reported" % label)
-    elif "annotation" in found and int(found["annotation"][0]):
-        failures.append("%s: %s nets without parasitics" % (label, found["annotation"][0]))
+    elif unannotated > args.unannotated_limit:
+        failures.append("%s: %d loaded nets without all their parasitics, limit %d" % (
+            label, unannotated, args.unannotated_limit))
     if setup_wns < 0:
         failures.append("%s: setup WNS %.1f ps" % (label, setup_wns))
     if hold_wns < 0:
         failures.append("%s: hold WNS %.1f ps" % (label, hold_wns))
+    if "boundary" not in found:
+        failures.append("%s: paths across levels not reported" % label)
     if "skew" not in found:
         failures.append("%s: skew across levels not measured" % label)
     elif paths == 0:
@@ -155,12 +179,15 @@ for (mode, corner), (status, log) in results.items():
     if abs(skew) > SKEW_LIMIT_PS:
         failures.append("%s: skew across levels %.1f ps (%s), limit %.0f" % (label, skew, skew_path, SKEW_LIMIT_PS))
     if "clock_slew" in found:
-        worst, limit, pin = found["clock_slew"]
-        print("%-8s %-5s clock-pin slew %s ps at %s, limit %s" % (mode, corner, worst, pin, limit))
+        worst, limit, pin = found["clock_slew"][0]
+        details.append("%s: clock-pin slew %s ps at %s, limit %s" % (label, worst, pin, limit))
         if float(worst) > float(limit):
             failures.append("%s: clock-pin slew %s ps at %s, limit %s" % (label, worst, pin, limit))
     elif mode in clock_slew_limit:
         failures.append("%s: clock-pin slew not measured" % label)
+print("%s: loaded nets without all their parasitics, at most %d a session" % (TAG, args.unannotated_limit))
+for detail in details:
+    print(detail)
 if not clock_slew_limit:
     print("%s: no SDC sets a clock-path max_transition, clock-pin slew not checked" % TAG)
 

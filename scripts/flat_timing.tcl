@@ -21,16 +21,50 @@ set partitions [get_cells -hierarchical -filter "ref_name == ldu_link"]
 puts "flat: partitions [llength $partitions]"
 
 # Parasitics of each level, the partition's once per copy
+# The top goes first. A read with -path adds to the network that the top's read made for a net crossing
+# the partition's edge, while a top read starts that network afresh and drops the partition's part.
 if { $::env(TOP_SPEF) ne "" } {
   read_spef $::env(TOP_SPEF)
   foreach partition $partitions {
     read_spef -path [get_full_name $partition] $::env(LINK_SPEF)
   }
-  with_output_to_variable annotation { report_parasitic_annotation }
-  if { ![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] } {
-    error "unreadable annotation report: $annotation"
+
+  # Nets without parasitics
+  # OpenSTA counts every output without a network, the clock tree's dummy loads (clkload*) too, whose
+  # outputs drive nothing. Those are counted apart. A driver whose network lacks some of its loads
+  # (partially annotated) counts as missing.
+  with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+  set missing {}
+  set partial {}
+  set floating 0
+  set section ""
+  foreach line [split $annotation \n] {
+    if { [regexp {^Found (\d+) unannotated drivers\.$} $line -> found(missing)] } {
+      set section missing
+    } elseif { [regexp {^Found (\d+) partially unannotated drivers\.$} $line -> found(partial)] } {
+      set section partial
+    } elseif { [regexp {^ (\S+)$} $line -> name] && $section eq "missing" } {
+      set net [get_nets -quiet -of_objects [get_pins $name]]
+      if { $net in {"" NULL} || ([get_pins -quiet -of_objects $net -filter "direction == input"] eq ""
+                                 && [get_ports -quiet -of_objects $net -filter "direction == output"] eq "") } {
+        incr floating
+      } else {
+        lappend missing $name
+      }
+    } elseif { [regexp {^ (\S+)$} $line -> name] && $section eq "partial" } {
+      lappend partial $name
+    } elseif { $line ne "" && ![regexp {^  \S+$} $line] } {
+      error "unreadable annotation report line: $line"
+    }
   }
-  puts "flat: unannotated $unannotated"
+  if { ![info exists found(missing)] || ![info exists found(partial)]
+       || [llength $missing] + $floating != $found(missing) || [llength $partial] != $found(partial) } {
+    error "annotation report does not add up: [string range $annotation 0 400]"
+  }
+  puts "flat: parasitics missing [llength $missing] partial [llength $partial] floating $floating"
+  foreach name [lrange [concat $missing $partial] 0 9] {
+    puts "flat: unannotated $name"
+  }
 }
 
 # Constraints of the mode, with the variables that sign-off sets, and clocks through the built tree
@@ -73,9 +107,9 @@ report_checks -path_delay min -group_path_count 10 -digits 1 >> $::env(REPORT)
 puts [format "flat: setup wns %.1f tns %.1f" [worst_slack -max] [total_negative_slack -max]]
 puts [format "flat: hold wns %.1f tns %.1f" [worst_slack -min] [total_negative_slack -min]]
 
-# Skew across levels: on the worst setup and hold path into every endpoint behind a partition's edge, between
-# registers of different levels on one clock, the capture register's clock arrival less the launch register's.
-# Each arrival is the mean of the early and late rising arrival at the clock pin, which takes out most of the derate.
+# Levels, clock pins and arrivals
+# Skew is the capture register's clock arrival less the launch register's. Each arrival is the mean of the early
+# and late rising arrival at the clock pin, which takes out most of the derate.
 set partition_names {}
 foreach partition $partitions {
   lappend partition_names [get_full_name $partition]
@@ -118,46 +152,80 @@ proc mean_arrival {pin clock} {
   return [expr { ([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2 }]
 }
 
-# Ideal clocks have no skew to measure, and OpenSTA's arrivals on their pins are not the ones it times with
+# Paths across the partitions' edges, the worst ten of each group in the report
+set boundary [get_pins -of_objects $partitions]
+foreach side {max min} {
+  report_checks -through $boundary -path_delay $side -group_path_count 10 -digits 1 \
+    -fields {slew cap input_pins fanout} >> $::env(REPORT)
+}
+
+# Worst slack and skew across levels
+# Skew is taken on the worst setup and hold path into every endpoint behind a partition's edge, between
+# registers of different levels on one clock. Ideal clocks have no skew to measure, and OpenSTA's arrivals
+# on their pins are not the ones it times with. Each search frees the path ends of the one before.
+set worst 0.0
+set worst_path ""
+set count 0
+foreach side {max min} check {setup hold} {
+  set boundary_slack ""
+  foreach path_end [find_timing_paths -through $boundary -path_delay $side -group_path_count 1000000 \
+                      -endpoint_path_count 1] {
+    set start_path [[$path_end path] start_path]
+    set start [get_full_name [$start_path pin]]
+    set end [get_full_name [$path_end pin]]
+    set slack [expr { 1e12 * [$path_end slack] }]
+    if { $boundary_slack eq "" || $slack < $boundary_slack } {
+      set boundary_slack $slack
+      set boundary_path "$start -> $end"
+    }
+
+    if { !$::env(PROPAGATE) || [string first / $start] < 0 || [string first / $end] < 0
+         || [level_of $start] eq [level_of $end] } {
+      continue
+    }
+    set target [$path_end target_clk]
+    if { $target eq "NULL" || ![regexp {^\S+ \S+ \S+ (\S+) } [$start_path tag] -> clock]
+         || $clock ne [get_name $target] } {
+      continue
+    }
+    if { ![info exists launch($start)] } {
+      set launch($start) [clock_pin [$start_path pin]]
+    }
+    set capture [[$path_end target_clk_path] pin]
+    foreach pin [list $launch($start) $capture] {
+      if { ![info exists arrival($clock,$pin)] } {
+        set arrival($clock,$pin) [mean_arrival $pin $clock]
+      }
+    }
+    set skew [expr { 1e12 * ($arrival($clock,$capture) - $arrival($clock,$launch($start))) }]
+    incr count
+    if { abs($skew) >= abs($worst) } {
+      set worst $skew
+      set worst_path "[get_full_name $launch($start)] -> [get_full_name $capture]"
+    }
+  }
+  if { $boundary_slack eq "" } {
+    error "no $check path through a partition's pins"
+  }
+  puts [format "flat: boundary %s %.1f %s" $check $boundary_slack $boundary_path]
+}
+
 if { !$::env(PROPAGATE) } {
   puts "flat: skew not measured with ideal clocks"
 } else {
-  set boundary [get_pins -of_objects $partitions]
-  set worst 0.0
-  set worst_path ""
-  set count 0
-  foreach side {max min} {
-    foreach path_end [find_timing_paths -through $boundary -path_delay $side -group_path_count 1000000 \
-                        -endpoint_path_count 1] {
-      set start_path [[$path_end path] start_path]
-      set start [get_full_name [$start_path pin]]
-      set end [get_full_name [$path_end pin]]
-      if { [string first / $start] < 0 || [string first / $end] < 0 || [level_of $start] eq [level_of $end] } {
-        continue
-      }
-      set target [$path_end target_clk]
-      if { $target eq "NULL" || ![regexp {^\S+ \S+ \S+ (\S+) } [$start_path tag] -> clock]
-           || $clock ne [get_name $target] } {
-        continue
-      }
-      if { ![info exists launch($start)] } {
-        set launch($start) [clock_pin [$start_path pin]]
-      }
-      set capture [[$path_end target_clk_path] pin]
-      foreach pin [list $launch($start) $capture] {
-        if { ![info exists arrival($pin)] } {
-          set arrival($pin) [mean_arrival $pin $clock]
-        }
-      }
-      set skew [expr { 1e12 * ($arrival($capture) - $arrival($launch($start))) }]
-      incr count
-      if { abs($skew) >= abs($worst) } {
-        set worst $skew
-        set worst_path "[get_full_name $launch($start)] -> [get_full_name $capture]"
-      }
-    }
-  }
   puts [format "flat: skew paths %d worst %.1f %s" $count $worst $worst_path]
+
+  # Mean clock arrival at the registers of those paths, by clock and level
+  foreach key [array names arrival] {
+    lassign [split $key ,] clock pin
+    lappend level_arrivals($clock,[level_of [get_full_name $pin]]) $arrival($key)
+  }
+  foreach key [lsort -dictionary [array names level_arrivals]] {
+    lassign [split $key ,] clock level
+    set times $level_arrivals($key)
+    puts [format "flat: arrival %s %s %.1f %d" $clock $level \
+            [expr { 1e12 * [tcl::mathop::+ {*}$times] / [llength $times] }] [llength $times]]
+  }
 }
 
 # Slew at register clock pins against the SDC's clock-path limit
