@@ -41,16 +41,20 @@ ci-layout:
 	$(MAKE) -j1 early-link
 	$(MAKE) -j1 early-top
 
-# Every level from the sources to GDS, then the sign-off command on each and
-# the project's own checks. The partition runs whole before the top, whose
-# check of levels reads the partition's run. Takes hours: outside CI.
+# Every level from the sources to GDS, then the sign-off command on each, recording its figures in
+# runs/signoff.csv, and the project's checks on the final databases and netlists. The partition runs whole
+# before the top, whose check of levels reads the partition's run. Takes hours: outside CI.
+FINAL_CHECKS = FOURSTATE_TOP=build/duddon_ldu/out/final.v FOURSTATE_LINK=build/ldu_link/out/final.v \
+               SCAN_LINK_PLACED=build/ldu_link/out/final.odb SCAN_TOP_PLACED=build/duddon_ldu/out/final.odb \
+               MBIST_VIEW=final
+
 signoff:
 	status=0; \
 	$(MAKE) -j1 final-link views-link || status=1; \
-	signoff run signoff/ldu_link.toml -j $(JOBS) --out build/signoff/ldu_link || status=1; \
+	signoff run signoff/ldu_link.toml -j $(JOBS) --record --out build/signoff/ldu_link || status=1; \
 	$(MAKE) -j1 final-top || status=1; \
-	signoff run signoff/duddon_ldu.toml -j $(JOBS) --out build/signoff/duddon_ldu || status=1; \
-	$(MAKE) -k checks scan-stitch-check scan-sim mbist-sim MBIST_VIEW=final || status=1; \
+	signoff run signoff/duddon_ldu.toml -j $(JOBS) --record --out build/signoff/duddon_ldu || status=1; \
+	$(MAKE) -k check-floorplan checks scan-stitch-check scan-sim mbist-sim $(FINAL_CHECKS) || status=1; \
 	exit $$status
 
 # Layout picture of the README, from the top's latest database

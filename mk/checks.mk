@@ -3,10 +3,9 @@
 CHECK_JOBS ?= 4
 FOURSTATE_TOP ?= build/duddon_ldu/out/synth.v
 FOURSTATE_LINK ?= build/ldu_link/out/synth.v
-# Flat timing inputs: each level's routed netlist and its extraction. The top's ECO database (final.*)
-# did not route clean, so its routed database is timed until one does.
-FLAT_TOP_NETLIST ?= build/duddon_ldu/out/routed.v
-FLAT_TOP_SPEF ?= build/duddon_ldu/out/routed.spef
+# Flat timing inputs: each level's final netlist and its extraction
+FLAT_TOP_NETLIST ?= build/duddon_ldu/out/final.v
+FLAT_TOP_SPEF ?= build/duddon_ldu/out/final.spef
 FLAT_LINK_NETLIST ?= build/ldu_link/out/final.v
 FLAT_LINK_SPEF ?= build/ldu_link/out/final.spef
 FLAT_UNANNOTATED_LIMIT ?= 0
