@@ -154,6 +154,16 @@ short, long or swapped chain fails. Every ``scan_out`` bit from cycle L on
 is compared with the pattern delayed by L and inverted as the trace gives,
 and an unknown bit counts as wrong.
 
+The last cycles of that load shift in a pseudo-random pattern (``--seed``,
+default 1). The bench then takes one capture cycle as the capture mode has
+it: the clocks stop, ``scan_en`` falls, every clock pulses once with the same
+skew, and ``scan_en`` rises again for the unload. Half a nanosecond before
+each flop's own edge the bench reads its D and its loaded state; a flop whose
+clock pin rose expects D, and one behind a closed clock gate expects its
+loaded bit. Every unloaded bit is compared with that value, inverted as the
+trace gives, and a known bit that comes out wrong or unknown fails the run.
+Bits whose expected value is unknown are counted and named, not passed.
+
 Results
 -------
 
@@ -180,10 +190,20 @@ hops between neighbours  1.6 um mean, 1.2 um     2.0 um mean, 1.4 um median,
                          median, 144 um longest  85 um longest
 scan-sim, skew +2 ns     every bit as expected   every bit as expected
 scan-sim, skew -2 ns     every bit as expected   every bit as expected
+capture, both skews      5,452 bits, none wrong  52,286 bits, none wrong,
+                                                 256 unknown
 ======================== ======================= ==========================
 
 A flat shift of the top takes about 35 minutes in Icarus (3,354 cycles,
-both skews side by side), and one of ``ldu_link`` about 3 minutes.
+both skews side by side), and one of ``ldu_link`` about 3 minutes. With the
+capture cycle and its unload the top takes 72 minutes. The capture figures
+come from the routed databases of R1 and R2. The 256 unknown bits are
+``g_link[6]``'s ``u_slot_rx.fab_rx_data``, which loads the frame banks' read
+data, and the banks are not read in test mode. Only 507 of the partition's
+flops and about 8,340 of the top's change state in the capture, since the
+clock gates of the slices and skid entries stay closed for most of them.
+A flipped expected bit (``--inject-mismatch``) and a chain traced in reverse
+order both fail.
 
 The simulation fails as it should on broken netlists of ``ldu_link``:
 
@@ -198,5 +218,7 @@ both crossing latches open while clock high  chain 0 wrong  chain 0 wrong
 The second row shows why the runs are skewed both ways. Without its latch,
 the crossing into ``clk_ring`` only fails when ``clk_ring`` is late.
 
-What is not covered here: capture and pattern generation (ATPG), and timing
-of the shift paths, which sign-off checks in its shift mode.
+What is not covered here: pattern generation (ATPG) and fault coverage, the
+other inputs during capture (held at their shift values), and timing of the
+shift and capture paths, which sign-off checks in its shift and capture
+modes.
