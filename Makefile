@@ -57,14 +57,8 @@ signoff:
 	$(MAKE) -k check-floorplan checks scan-stitch-check scan-sim mbist-sim $(FINAL_CHECKS) || status=1; \
 	exit $$status
 
-# Layout picture of the README, from the top's latest database
-PICTURE_DB ?= $(firstword $(wildcard build/duddon_ldu/out/final.odb) build/duddon_ldu/out/placed.odb)
-
-picture:
-	printf 'read_db %s\nwrite_def %s\n' $(PICTURE_DB) build/duddon_ldu/picture.def > build/duddon_ldu/picture.tcl
-	openroad -exit -no_splash build/duddon_ldu/picture.tcl
-	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/layout_picture.py -rd def=build/duddon_ldu/picture.def \
-	  -rd lefs_extra=build/ldu_link/out/ldu_link.lef -rd png=doc/img/duddon_ldu.png -rd width=720
+# Layout pictures of the README, from each level's final GDS
+picture: picture-top picture-link
 
 # The test command of the README, run by CI on every landing
 ci: test-model
