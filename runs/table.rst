@@ -16,6 +16,7 @@ R5  89bd869  ldu_link   ECO 2, sign-off  +47.4    0        +2.8       0        0
 R2s cbf049b  duddon_ldu R2, sign-off     -7.5     -50.9    -9.3 (FF)  0        0   6,919             route_top.rst
 X1  0c74cd5  both       scan shift, R1+R2 --      --       --         --       --  --                verification.rst
 R6  33b33b2  duddon_ldu routed, sign-off -81.1    -287.4   -9.9 (FF)  0        0   6,853             route_top_r6.rst
+R7  828b63a  ldu_link   ECO 1+2, sign-off +50.5    0        +8.0       0        0   4,700             closure.rst
 === ======== ========== ================ ======== ======== ========== ======== === ================= ====================
 
 P1's flow is that of ef60ab0 with the edits committed later with the back end.

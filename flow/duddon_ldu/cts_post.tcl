@@ -90,6 +90,12 @@ estimate_parasitics -placement
 read_sdc $::env(LDU_FLOW_SDC)
 set_propagated_clock [all_clocks]
 
+# Slew limit on every pin, the partitions' inputs too, whose views carry none. Without it repair saw no
+# limit at a partition pin: link 0's mbist_address[5] ran 275 um of M2 unbuffered and reached its pin with
+# a 1,232 ps edge, which the partition's hold cell there turned into 479 ps (flat timing on R6, -120.3 ps
+# at SS). The flow writes this stage's SDC with the limit, and the global route's repair reads it.
+set_max_transition 320 [current_design]
+
 # Partition latency
 # The tree builder's own balancing finds no clock paths below the taps (CTS-0179), so the taps' register
 # trees are delayed here. The delay is in buffers, which scale with the corner as the partition's own
