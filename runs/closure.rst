@@ -109,3 +109,109 @@ arrival. Deriving those budgets from the top's flat timing, so that each
 boundary path is padded at one level only, changes the partition's
 constraints and so its whole flow from the clock tree on, and then the top's
 on the new views; that was not run.
+
+Top trial T1
+------------
+
+T1 took the top from its floorplan through the clock tree on R5's views
+(``make cts-top``, commit 1959af9's tree steps) to judge the balancing
+before spending a route on it. Its tree report at SS, placement
+parasitics::
+
+    clk_core top     8764 pins  latency mean  859.6  min  840.0  max  882.4  spread  42.4  slew max 67.7
+    clk_core links  insertion 316.8, registers at 860.8 858.4 856.7 857.0 856.8 857.3 855.8 855.3
+
+The step put 152 delay buffers in front of 37 early register groups (2 to 5
+each). The global route of T1 with M7 straps every 5.4 um had no overflow,
+and M7 carried 0.01% of the signal demand, so the denser straps cost no
+routing.
+
+Top run R8
+----------
+
+R8 is the top from its floorplan to its final database on R7's views
+(``make final-top``, commits up to 6cfaa67), with all the steps above, the
+scan latches into the partitions on their tap's ``clk_core``, a 320 ps
+transition limit on every pin from the post-tree step on, and the ECO in
+one corner a session. Detailed routing ended with 0 violations (3,451 s).
+The ECO's fast session listed 571 pins under 10 ps of hold (67 negative,
+WNS -6.1 ps at FF); the slow one put a cell in front of each, added 8
+``clk_ring`` pin buffers and 3 buffers for slow clock pins, and routed
+1,178 nets again to 0 violations::
+
+    before   setup WNS    -1.7 TNS      -2.6  hold WNS   21.5 TNS      0.0 (ps, SS)  slew misses 0  cap misses 0
+    before   setup WNS   225.4 TNS       0.0  hold WNS   -6.1 TNS   -136.8 (ps, FF)  slew misses 0  cap misses 0
+    repaired setup WNS     5.1 TNS       0.0  hold WNS   26.7 TNS      0.0 (ps, SS)  slew misses 0  cap misses 0
+
+======================================= ================== ==================
+figure (sign-off unless stated)         R6                 R8
+======================================= ================== ==================
+setup WNS at SS, func                   -81.1 ps           met
+hold WNS at FF                          -9.9 ps (154)      -10.8 ps (3)
+data pins over 320 ps at SS             129                0
+port skew at SS                         107.7 ps           29.6 ps
+clock-pin slew at TT                    79.6 ps            75.7 ps (clk_ring)
+static IR, VDD / VSS                    2.44% / 2.65%      2.01% / 1.98%
+delay cells (HB) in the top's netlist   12,792             7,727
+cells named for hold in the top         14,222             14,204
+ECO route                               296 violations     0 violations
+flat: MBIST broadcast into link 0, SS   -120.3 ps (R5)     +84.4 ps
+flat: skew across levels, SS / FF       -128.0 / -94.6 ps  -168.1 / -91.4 ps
+assembled standard cells                286,227            290,346
+======================================= ================== ==================
+
+The three hold misses are one ``clk_ring`` scan hop in the top's return
+pipeline, ``return_data[0][6]`` to ``return_data[0][5]``'s SI, -10.8 ps at
+FF. The ECO's ``clk_ring`` pin buffers moved that clock after the fast
+session had listed the misses, so the hop got no cell. The next step is a
+second ECO round at the top, as the partition has, on the first round's
+own extraction.
+
+IR fell by a fifth with the M7 straps at 5.4 um, but the top's share is
+1.8% and both supplies still drop about 2.0% at the partitions' M6 pins.
+The partition's M6 straps sit every 5.4 um as well, and the drop now lies
+in the M7 and M8 path from the bumps to the partitions' middles.
+
+The flat check's skew across levels, -168.1 ps at SS, pairs a top register
+with a partition's clock gate, whose CLK pin arrives a buffer level or more
+before the registers it gates. Its register-to-register figure is not
+reported separately.
+
+The whole sign-off run on R8 (``signoff run signoff/duddon_ldu.toml -j 7
+--record``, 4,314 s) read ``signoff/pending`` as it stood before R8's rows
+were written, so its verdict counts stale rows::
+
+    SIGNOFF FAIL duddon_ldu (not signed off): 23 passed; failed: electrical, goals, record;
+    open: ir, slack, clocks, levels; not applicable: frozen, antenna, rebuilt, faults
+
+Electrical and record failed only on rows under which nothing fails any
+more (the run itself wrote ``runs/signoff.csv``), and goals on the locked
+aspect goal. DRC, LVS, equivalence, RTL, gate-level simulation, routing,
+bench, mutants (27 of 30, 19 of 20) and coverage pass. The clock-pin slew
+miss is the top's ``clk_ring`` tree, 75.7 ps at TT on 15 pins of the return
+pipeline, whose tree spreads 132 ps at SS and is not balanced to the
+partitions' ``clk_ring`` pins.
+
+Checks on the final netlists of R7 and R8
+-----------------------------------------
+
+=============================== ============================================
+check                           result
+=============================== ============================================
+``make scan-sim``               partition: 4 chains, shift every bit as
+                                expected at +2 and -2 ns, capture 5,452 bits
+                                none wrong (258 s); top: 32 chains through
+                                the partitions, shift every bit as expected,
+                                capture 52,283 bits none wrong and 256
+                                unknown (frame-bank read data), 4,072 s
+``make mbist-sim``               March C- over all 48 macros through the
+                                TAP passes (final view); forced read bits in link 5 macro
+                                4 and link 2 macro 1 set fail bits 34 and 13
+                                exactly (326 s)
+``make fourstate-sim``          RTL passes; the netlists fail, ``scan_out``
+                                unknown after reset
+``make slvt-share``             7.6% of 290,346 standard cells
+``make flat-timing``            fails: skew across levels -168.1 ps (SS),
+                                setup -3.8 ps (SS), hold -10.8 ps (FF); 0 nets
+                                without parasitics (1,661 s)
+=============================== ============================================

@@ -17,6 +17,8 @@ R2s cbf049b  duddon_ldu R2, sign-off     -7.5     -50.9    -9.3 (FF)  0        0
 X1  0c74cd5  both       scan shift, R1+R2 --      --       --         --       --  --                verification.rst
 R6  33b33b2  duddon_ldu routed, sign-off -81.1    -287.4   -9.9 (FF)  0        0   6,853             route_top_r6.rst
 R7  828b63a  ldu_link   ECO 1+2, sign-off +50.5    0        +8.0       0        0   4,700             closure.rst
+T1  1959af9  duddon_ldu tree, R5 views   -1.4     -1.4     +8.7 (FF)  --       --  6,746             closure.rst
+R8  6cfaa67  duddon_ldu ECO, sign-off +8.0     0        -10.8 (FF) 0        0   6,817             closure.rst
 === ======== ========== ================ ======== ======== ========== ======== === ================= ====================
 
 P1's flow is that of ef60ab0 with the edits committed later with the back end.

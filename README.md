@@ -9,81 +9,116 @@ swaps the banks and enables the design clock of the fabric. It is built in
 ASAP7 at 1.0 GHz in two levels: the link partition `ldu_link`, hardened once
 and placed eight times, and the top `duddon_ldu`.
 
-![duddon_ldu placed](doc/img/duddon_ldu.png)
+![duddon_ldu routed](doc/img/duddon_ldu.png)
 
-*duddon_ldu after placement (run P2): the eight partitions along the south
-edge, the PLL keep-out at the south-west corner, the fabric slices above
-each partition and the cycle synchronizer between links 3 and 4. Written by
-`make picture` (`scripts/layout_picture.py`).*
+*duddon_ldu after routing and its ECO (run R8), with the ldu_link GDS of run R7
+merged into the eight partitions outlined in white. Macros are grey, the PLL
+keep-out in the south-west corner is red and the two placement fences are
+yellow. Standard-cell rows are slate, shaded from blue to cyan by the signal
+wiring on M2 to M7 in 2 um tiles. The thin magenta lines are the top's M7
+straps and its M8 and M9 mesh. Written by `make picture-top`
+(`scripts/layout_picture.py`) from `build/duddon_ldu/out/final.gds`.*
+
+![ldu_link routed](doc/img/ldu_link.png)
+
+*ldu_link after routing and its two ECO rounds (run R7), turned a quarter turn
+clockwise so that north is on the right. The four elastic buffers stand by the
+lane pins on the left and the two frame banks at the bottom right. Shading is
+as above, in 1 um tiles, and the magenta lines are the partition's M5 and M6
+straps. Written by `make picture-link` from `build/ldu_link/out/final.gds`.*
 
 ## Targets and results
 
-Figures below are from the runs named in `runs/table.rst`; commit hashes
-name the sources each run used.
+Figures come from the runs named in `runs/table.rst` and recorded in
+`runs/`; sign-off figures of the last whole runs are in `runs/signoff.csv`.
+R7 is the partition (commit 828b63a's flow on R5's routed database), R8 the
+top on R7's views (commit 6cfaa67's flow). Both were built stage by stage in
+one build folder, not by one `make signoff` from a clean checkout.
 
-| target (the specification's) | ldu_link | duddon_ldu | run, commit |
+| target (the specification's) | ldu_link | duddon_ldu | run |
 |---|---|---|---|
-| throughput, slot words per 66 cycles each way, at least 64 | 64.00 / 64.00 | 64.00 / 64.00 (minimum over 8 links) | bench `+test=workload`, 32248b7 |
-| supported one-way link delay | 12 cycles (64.00 at 12, 63.52 at 14) | same | bench `+test=workload +delay=12`, reference model sweep |
-| mutants caught, all / control (bars 26 of 30, 14 of 20) | 28 / 17 | 27 / 19 | `signoff --only mutants`, 32248b7 |
-| coverage, lines / branches (bar 90%) | 99.65% / 99.61% | 99.77% / 99.53% | `signoff --only coverage`, 32248b7 |
-| cells (planned 24,000 / 16,000 of own logic) | 23,928 at synthesis, `TX_SKID_DEPTH` 7 | 24,472 at synthesis | S1 1aa0c87, P2 31a4fdd |
-| SLVT at most 32% of cells | 14.1% synthesized, 8.9% routed | 1.1% routed; 7.5% of 286,227 cells assembled | `make slvt-share` on the routed databases |
-| outline about 1:2.5 at 53% / about 11:4 | core 78.2 x 194.4 um, 52.9% | die 741.7 x 270.0 um (2.75:1) | P1, P2 |
-| channels at most 12 um, 60 x 60 um keep-out | | 4.32 um channels, keep-out at the south-west | P2 |
-| placed WNS at SS in every mode, no worse than -50 ps | +185.5 ps (func, capture, mbist), +767.8 ps (shift) | +33.6 ps (func, capture, mbist), +227.6 ps (shift) | P1, P2 |
-| setup and hold at SS and FF after routing (sign-off), flat skew at most 100 ps | setup +47.4 ps SS, hold +2.8 ps (after two ECO rounds) | R2: setup -7.5 ps SS, hold -9.3 ps FF (21 and 348 endpoints); R6: setup -81.1 ps SS (scan lockups into the partitions, timed at 1 GHz), hold -9.9 ps FF (154 endpoints), before any ECO; flat timing: on R1 and R2, setup -227.2 ps SS, hold -4.9 ps FF, skew across levels 132.6 ps SS and 90.5 ps FF (3,094 nets without parasitics, not yet diagnosed) | R5 89bd869, R2 63e7a2d, R6 33b33b2, ECO 0c74cd5 |
-| static IR, 0.6% partition / 1.8% top | 0.48% | R2: VDD 2.43%, VSS 9.82% (first row above the partitions had no strap via); R6: VDD 2.44%, VSS 2.65%, both at partition centres | R5, R2, R6 |
-| scan chains balanced within 2%, lockups | 4 x 1,363 flops, 6 lockup latches | 32 chains of 1,630 to 1,653 flops (1.41%), 46 lockup latches | scan check at placement, 3274a9d |
-| scan shift through every chain, routed netlists | 4 chains, 2,746 cycles, every bit as expected at both clock skews | 32 chains through the partitions, 3,354 cycles, every bit as expected | X1 `make scan-sim` on R1 and R2 |
-| MBIST March C- through the TAP on the routed netlist | all 48 macros pass; a forced bit sets exactly its macro's fail bit (flat, both levels) | | M1, `make mbist-sim MBIST_VIEW=final`, d87ea59 |
-| sign-off (`signoff run`, whole) | OPEN: only clocks (port skew 54.2 ps against 50 at SS); 28 checks pass, DRC, LVS, IR, equivalence and RTL among them | R2 (whole): FAIL on slack, electrical, ir, clocks, levels, record; DRC, LVS, equivalence, RTL, gatesim, crossings pass. R6: on its routed database, all checks but DRC, bench, coverage, mutants and record: FAIL on clocks (port skew 107.7 ps at SS), open on slack, electrical, ir, levels; equivalence, RTL, LVS, gatesim, routing, crossings, sdc, constrained, exceptions pass | R5, R2, R6 |
+| throughput, slot words per 66 cycles each way, at least 64 | 64 / 64 | 64 / 64 (minimum over 8 links) | sign-off bench, R7, R8 |
+| lane word to its frame bank, at most 8 cycles | 7 cycles (`FIGURE lane_to_bank_cycles`) | | sign-off bench, R7 |
+| last token to the swap in all eight partitions, at most 4 cycles | | 3 cycles (`FIGURE token_to_swap_cycles`, from the ports less two stated latencies) | sign-off bench, R8 |
+| supported one-way link delay | 12 cycles (64.00 at 12, 63.52 at 14) | same | bench `+test=workload +delay=12` |
+| mutants caught, all / control (bars 85% / 70%) | 28 of 30 / 17 of 20 | 27 of 30 / 19 of 20 | sign-off, R7, R8 |
+| coverage, lines / branches (bar 90%) | 99.65% / 99.61% | 99.77% / 99.53% | sign-off, R7, R8 |
+| cells (planned 24,000 / 16,000 of own logic; 208,000 assembled as placed) | 23,928 synthesized, 22,344 logic cells, 30,179 as placed | 48,914 as placed; 202,045 logic cells over both levels (sign-off); 290,346 standard cells counted by `make slvt-share` | R7, R8, `make slvt-share` |
+| SLVT at most 32% of cells | 8.8% | 7.6% of the assembled cells | `make slvt-share` on R7 and R8 |
+| outline about 1:2.5 at 53% / about 11:4 | die 80.352 x 196.560 um (2.446:1), 15,794 um2 | die 741.744 x 270.000 um (2.747:1) | R7, R8 |
+| setup at SS and hold at FF after routing (sign-off) | setup +50.5 ps, hold +8.0 ps | setup met in every mode; hold -10.8 ps at FF on 3 scan-shift endpoints (`return_data[0][6]` to `[5]` SI) | R7, R8 |
+| data slew at most 320 ps | met | met at SS, TT and FF (129 pins over in R6) | R7, R8 |
+| port skew at most 50 ps at SS, TT and FF | 44.5 / 37.9 / 34.4 ps (54.2 in R5) | 29.6 / 27.2 / 27.0 ps (107.7 at SS in R6) | R7, R8 |
+| clock-pin slew at most 60 ps at TT | 45.7 ps | 75.7 ps on 15 `clk_ring` pins of the return pipeline | R7, R8 |
+| skew across levels at most 100 ps, flat timing | | -168.1 ps at SS and -91.4 ps at FF, both captured at a partition's clock-gate CLK pin; MBIST broadcast +84.4 ps at SS (-120.3 ps on R5 + R6); flat setup -3.8 ps at SS (`u_mbist_ctrl.fail` to the TAP's `dr_shift`, a `clk_core` to `tck` max delay), hold -10.8 ps at FF (the 3 scan-shift endpoints above) | `make flat-timing` on R7 + R8 |
+| static IR, 0.6% partition / 1.8% top | 0.48% | VDD 2.01%, VSS 1.98% (2.44% and 2.65% in R6) | R7, R8 |
+| DRC and LVS | clean | clean | R7, R8 |
+| scan shift through every chain and one capture cycle, final netlists | 4 chains, every bit as expected at both skews; capture 5,452 bits, none wrong | 32 chains through the partitions, every bit as expected at both skews; capture 52,283 bits, none wrong, 256 unknown (frame-bank read data) | `make scan-sim` on R7 + R8 |
+| MBIST March C- through the TAP, final netlists | all 48 macros pass; a forced read bit sets exactly its macro's fail bit (link 5 macro 4, link 2 macro 1) | same run, flat | `make mbist-sim MBIST_VIEW=final` on R7 + R8 |
+| no control output unknown after reset | RTL passes | netlist fails: `scan_out` is unknown after reset | `make fourstate-sim` on R7 + R8 |
+| sign-off (`signoff run`, whole) | OPEN: only the locked aspect goal, which names figures the command does not measure | FAIL (run started before `signoff/pending` was brought up to date, so the stale electrical and record rows and the missing aspect row fail): 23 checks pass, DRC, LVS, equivalence, RTL, gate-level simulation, routing, electrical, bench, mutants and coverage among them; open on slack (hold -10.8 ps), clocks (`clk_ring` pin slew), IR and levels | R7, R8 |
 
 ## Status
 
-The design is **not signed off**. What is closed and what is open, as of
-the commit that carries this README:
+The design is **not signed off**: neither level has SIGNOFF PASS. What is
+closed and what is open, as of the commit that carries this README:
 
 Closed
 - Specification (`doc/`), with the interface, register map, design review
-  (R1 to R8 and S1 to S5) and integration notes.
+  and integration notes, checked against the frozen RTL and the R5 to R8
+  databases.
 - Murphi models of the message protocol and the token-to-swap pipeline
-  (`make model`, nine runs, each under five minutes), Python reference
-  model and its two-chip analysis (`model/`).
+  (`make model`), Python reference model and its two-chip analysis
+  (`model/`).
 - RTL of both levels, frozen at commit 0071c68 (last RTL change b416b12).
-- Benches of both levels pass under the sign-off command, with 64.00 slot
-  words per 66 cycles each way; mutants and coverage meet their bars.
-- Constraints by mode for both levels; `signoff run --early` passes on the
-  placed partition and the synthesized top.
-- Both levels placed at full size at 1.0 GHz with positive setup slack at
-  SS in every mode (runs P1, P2).
-- Scan chains stitched in placement order with lockup latches, balanced
-  within 2% at both levels; shift simulation through every chain
-  (`make scan-sim`).
-- Four-state simulation with TCK parked and `trst_n` low
-  (`make fourstate-sim`), MBIST through the TAP on the routed netlists
-  (`make mbist-sim`, run M1), scan shift through every chain on the routed
-  netlists of both levels (run X1).
-- Both levels routed to GDS with no router violation, DRC and LVS clean
-  under the sign-off command, and a whole sign-off run at each level: the
-  partition after its two ECO rounds (run R5), the top on its first routed
-  database (run R2).
-- The partition's setup, hold, slew, IR, equivalence, RTL match and every
-  other check but one pass (run R5); its figures are in `runs/signoff.csv`.
+- Benches of both levels pass under the sign-off command, with 64 slot
+  words per 66 cycles each way and both latency figures within bounds;
+  mutants and coverage meet their bars.
+- The partition (R7): every sign-off check passes but the aspect goal,
+  port skew among them (44.5 ps at SS).
+- The top (R8): setup, data slew, port skew, equivalence, RTL, LVS,
+  gate-level simulation, routing and its ECO route clean (0 violations).
+- `make handoff` builds the hand-off views of both levels with a manifest.
 
 Open
-- Port skew in the partition: the first TX skid entry's gated clock branch
-  arrives 54.2 ps after the mean of the port registers at SS, against 50.
-  The fix belongs in the clock tree step.
-- Sign-off of the top. The whole run on R2 fails on slack (setup -7.5 ps
-  at SS, hold -9.3 ps at FF), data slew, IR (VSS 9.82%, VDD 2.43%), port
-  skew across gated and free branches (105 ps at SS) and the clock slew of
-  one partition's ring reset flops, and on levels and record because the
-  partition does not pass yet. Run R6 rebuilt the top with the grid halo
-  fixed, the TAP out of scan and an ECO on the partition's final views:
-  its routed database passes equivalence, RTL, LVS, gate-level simulation and routing, and IR fell to 2.65% (VSS), still over the top's share (1.6% then, 1.8% now). Its ECO (2,376 delay cells for hold, slew repair) left 296 router violations after 64 iterations of a full detailed route, so R6 was judged before its ECO, with hold -9.9 ps at FF and setup -81.1 ps on the scan paths from the lockup latches into the partitions, which func mode times at 1 GHz. Its port skew is 107.7 ps at SS, the gated slices against the free top registers. The top's DRC was judged on R2 only, and R6's goals check had no bench figure because the bench was left out of that run.
-- Cross-level skew in flat timing: run on R1 and R2, 132.6 ps at SS and 90.5 ps at FF against 100, and setup -227.2 ps at SS on a partition input whose hold cell reads 1,032 ps in the flat session, where 3,094 nets have no parasitics; not yet run on R5 and R6.
+- Sign-off of the top (R8): hold -10.8 ps at FF on one `clk_ring` scan hop
+  (3 endpoints), which the ECO's ring pin buffers moved after its hold
+  list; clock-pin slew 75.7 ps at TT on 15 `clk_ring` pins of the return
+  pipeline, whose tree is not balanced to the partitions; static IR 2.01%
+  (VDD) and 1.98% (VSS) against 1.8%; levels, while the partition is OPEN.
+- Both locked aspect goals error, because they divide figures the sign-off
+  command does not measure; the measured aspects are inside their bounds.
+- Flat timing (R7 + R8): skew across levels -168.1 ps at SS into a
+  partition clock gate's CLK pin, setup -3.8 ps on a `clk_core` to `tck`
+  path into the TAP, and the hold miss above.
+- Four-state simulation fails on the final netlists: `scan_out` is unknown
+  after reset, since each chain ends on a latch behind unreset flops.
+- The partition's port budgets are still its own `-min 0`, so boundary
+  paths are padded at both levels (3,547 delay cells in the partition,
+  7,727 in the top).
+- One `make signoff` from a clean checkout, `make handoff` on a clean
+  checkout and Release 1.0 have not been run.
 - The items of `signoff/pending`, each with its figure.
+
+## Known weaknesses
+
+- A ring read of COUNT or STATUS can return a torn value, since its four
+  bytes leave the node in four `clk_ring` cycles while the snapshot reloads
+  every six; software reads twice (register map, torn reads).
+- The top bench's `token_to_swap_cycles` is measured between ports and
+  takes off two stated latencies (7 cycles lane to bank, 2 cycles swap to
+  fabric port), because the sign-off bench may not probe inside the design.
+- Top mutant 7 (MBIST element 4 data) survives: it inverts the March
+  background in every element, which no port shows (`runs/verification.rst`).
+- In the top's GDS, 165 library and via cells shared with `ldu_link` hold
+  every shape twice, from the flow's merge of the partition's GDS.
+- `flow/read_libs.tcl` reads two SIMPLE_RVT FF libraries of the kit (dated
+  211120 and 250407) at the fast corner, which warns that the cells exist
+  already.
+- The partition's ECO round 1 reads the SDC before the extraction, as every
+  session did before commit 828b63a, so its port budgets count from a
+  different reference register than sign-off's; round 2 and the views read
+  them in sign-off's order.
 
 ## Using the repository
 
@@ -104,8 +139,10 @@ the placed partition and the synthesized top.
 | `make eco-link`, `eco2-link`, `final-link`, `views-link` | the two ECO rounds, final database and GDS, timing views one corner a session |
 | `make synth-top`, `floorplan-top`, `place-top` | top flow, outputs in `build/duddon_ldu/out/` |
 | `make cts-top`, `route-top`, `gds-top`, `eco-top`, `final-top` | top clock tree to final database, on the partition's views |
-| `make signoff` | every level to GDS, the sign-off command on each, then the project's checks |
-| `make checks`, `scan-sim`, `mbist-sim` | four-state simulation, flat timing, SLVT share; scan shift; MBIST through the TAP |
+| `make signoff` | every level to GDS, the sign-off command on each (figures recorded in `runs/signoff.csv`), then the floorplan check, four-state simulation, flat timing, SLVT share, scan and MBIST simulations on the final netlists |
+| `make handoff` | GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode for both levels, from the final databases, into `build/handoff/` with `manifest.json` and `manifest.txt` (level, corner or mode, size, sha256, commit); fails when a view is missing or older than its database |
+| `make picture`, `picture-top`, `picture-link` | the layout pictures in `doc/img/`, from each level's final GDS |
+| `make checks`, `scan-sim`, `mbist-sim` | four-state simulation, flat timing, SLVT share; scan shift and one capture cycle; MBIST through the TAP |
 | `make bench-link`, `bench-top` | benches and mutants under the sign-off command |
 | `make model` | Murphi models of the protocol (needs Debian's `rumur`; outside CI) |
 | `make test-model` | reference model self-test |
