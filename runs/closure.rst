@@ -204,10 +204,10 @@ check                           result
                                 the partitions, shift every bit as expected,
                                 capture 52,283 bits none wrong and 256
                                 unknown (frame-bank read data), 4,072 s
-``make mbist-sim``               March C- over all 48 macros through the
-                                TAP passes (final view); forced read bits in link 5 macro
-                                4 and link 2 macro 1 set fail bits 34 and 13
-                                exactly (326 s)
+``make mbist-sim``              March C- over all 48 macros through the
+                                TAP passes (final view); forced read bits in
+                                link 5 macro 4 and link 2 macro 1 set fail
+                                bits 34 and 13 exactly (326 s)
 ``make fourstate-sim``          RTL passes; the netlists fail, ``scan_out``
                                 unknown after reset
 ``make slvt-share``             7.6% of 290,346 standard cells
