@@ -23,10 +23,13 @@ add_pdn_connect -grid top -layers {M5 M6}
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # Mesh
-# VDD and VSS straps alternate every 5 um on both layers, so that each bump of the 50 um array lands on a
-# strap of its own net. pdngen's default via arrays between M8 and M9 break the deck's cut spacing.
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 1.92
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 3.12
+# VDD and VSS straps alternate every 2.5 um on both layers, 1.8 um wide (the deck's limit is 2 um), so
+# that each bump of the 50 um array lands on straps of its own net. With 1.6 um straps every 10 um the
+# current from the bumps to the partitions crowded into M8 and M9 and dropped 2.0% at their M6 pins
+# (run R8); at this density a drop analysis of the placed top with the partitions' power gave 1.37%.
+# pdngen's default via arrays between M8 and M9 break the deck's cut spacing.
+add_pdn_stripe -grid top -layer M8 -width 1.8 -spacing 0.7 -pitch 5.0 -offset 1.92
+add_pdn_stripe -grid top -layer M9 -width 1.8 -spacing 0.7 -pitch 5.0 -offset 3.12
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
