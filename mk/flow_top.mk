@@ -86,7 +86,7 @@ place-top: floorplan-top
 $(LINK_OUT)/ldu_link.lef: views-link ;
 
 # Clock tree, routing, GDS, ECO and final database of duddon_ldu, each stage keyed on the one before
-.PHONY: cts-top route-top gds-top eco-top final-top
+.PHONY: cts-top route-top gds-top eco-top eco2-top final-top
 
 TOP_ECO_RESULTS := $(TOP_BUILD)/results/asap7/duddon_ldu/eco
 TOP_LINK_LIB_FF := $(wildcard $(TOP_LINK_VIEWS)/ldu_link_ff.lib)
@@ -154,17 +154,39 @@ TOP_ECO = mkdir -p $(TOP_ECO_RESULTS) && \
 eco-top: gds-top
 	$(call keyed,$(TOP_STAMPS)/eco,$(TOP_STAMPS)/gds flow/duddon_ldu/eco.tcl flow/eco_route.tcl flow/read_libs.tcl $(TOP_SDC),$(TOP_ECO))
 
-TOP_FINAL = cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc && \
-            $(ORFS_TOP_LATE) FLOW_VARIANT=eco do-6_report do-gds && \
-            for kind in odb gds v spef; do cp $(TOP_ECO_RESULTS)/6_final.$$kind $(TOP_OUT)/final.$$kind || exit 1; done && \
+# Second round, the same two sessions on the first round's database with its own extraction, written as the
+# flow variant eco2. The first round's clock edits (clk_ring pin buffers, slow clock pins) come after its
+# fast session has listed the hold misses, so the hops behind them are repaired here (-10.8 ps at FF on one
+# clk_ring scan hop in run R8).
+TOP_ECO2_RESULTS := $(TOP_BUILD)/results/asap7/duddon_ldu/eco2
+TOP_ECO2 = mkdir -p $(TOP_ECO2_RESULTS) && \
+           $(FLOW_ENV_TOP) DATABASE=$(TOP_ECO_RESULTS)/6_1_fill.odb SPEF=$(TOP_ECO2_RESULTS)/eco1.spef \
+             $(OPENROAD) -exit -no_splash -threads $(FLOW_CORES) flow/eco_extract.tcl \
+             > $(TOP_OUT)/eco_extract.log 2>&1 || { tail -30 $(TOP_OUT)/eco_extract.log; exit 1; }; \
+           $(FLOW_ENV_TOP) DATABASE=$(TOP_ECO_RESULTS)/6_1_fill.odb SPEF=$(TOP_ECO2_RESULTS)/eco1.spef ECO_PREFIX=eco2 \
+             LIB_CORNER=FF MACRO_LIBS=$(abspath $(TOP_LINK_LIB_FF)) HOLD_MISSES_OUT=$(TOP_OUT)/eco2_hold_misses.txt \
+             $(OPENROAD) -exit -no_splash -threads $(FLOW_CORES) flow/duddon_ldu/eco.tcl \
+             > $(TOP_OUT)/eco2_fast.log 2>&1 || { tail -30 $(TOP_OUT)/eco2_fast.log; exit 1; }; \
+           $(FLOW_ENV_TOP) DATABASE=$(TOP_ECO_RESULTS)/6_1_fill.odb SPEF=$(TOP_ECO2_RESULTS)/eco1.spef ECO_PREFIX=eco2 \
+             LIB_CORNER=SS MACRO_LIBS=$(abspath $(TOP_LINK_LIB)) HOLD_MISSES=$(TOP_OUT)/eco2_hold_misses.txt \
+             ECO_OUTPUT=$(TOP_ECO2_RESULTS)/6_1_fill ECO_REPORT=$(TOP_OUT)/eco2.txt \
+             $(OPENROAD) -exit -no_splash -threads $(FLOW_CORES) flow/duddon_ldu/eco.tcl \
+             > $(TOP_OUT)/eco2.log 2>&1 || { tail -30 $(TOP_OUT)/eco2.log; exit 1; }; cat $(TOP_OUT)/eco2.txt
+
+eco2-top: eco-top
+	$(call keyed,$(TOP_STAMPS)/eco2,$(TOP_STAMPS)/eco flow/eco_extract.tcl flow/duddon_ldu/eco.tcl flow/eco_route.tcl flow/read_libs.tcl $(TOP_SDC),$(TOP_ECO2))
+
+TOP_FINAL = cp $(TOP_ECO2_RESULTS)/6_1_fill.sdc $(TOP_ECO2_RESULTS)/6_final.sdc && \
+            $(ORFS_TOP_LATE) FLOW_VARIANT=eco2 do-6_report do-gds && \
+            for kind in odb gds v spef; do cp $(TOP_ECO2_RESULTS)/6_final.$$kind $(TOP_OUT)/final.$$kind || exit 1; done && \
             $(OPENROAD) -exit -no_splash -python scripts/scan_check.py $(TOP_OUT)/final.odb --chains 32 \
               --partition $(TOP_LINK_SCAN_DB) --json $(TOP_OUT)/chains_final.json \
               > $(TOP_OUT)/chains_final.log 2>&1 || { tail -20 $(TOP_OUT)/chains_final.log; exit 1; }; \
             tail -3 $(TOP_OUT)/chains_final.log && \
             $(call top_tree_timing,$(TOP_OUT)/final.odb,$(TOP_OUT)/final.spef,final)
 
-final-top: eco-top
-	$(call keyed,$(TOP_STAMPS)/final,$(TOP_STAMPS)/eco flow/duddon_ldu/clock_report.tcl flow/placed_timing.tcl $(wildcard constraints/duddon_ldu/*.sdc),$(TOP_FINAL))
+final-top: eco2-top
+	$(call keyed,$(TOP_STAMPS)/final,$(TOP_STAMPS)/eco2 flow/duddon_ldu/clock_report.tcl flow/placed_timing.tcl $(wildcard constraints/duddon_ldu/*.sdc),$(TOP_FINAL))
 
 $(TOP_OUT)/final.odb $(TOP_OUT)/final.gds: final-top ;
 

@@ -1,12 +1,15 @@
 # ECO on the routed top, one corner a session: the fast session (HOLD_MISSES_OUT) lists the hold misses,
 # the slow one repairs setup and slew, puts delay cells where the fast session found misses, routes the
-# changes and writes the fill stage of the flow variant eco, even when nothing is repaired.
+# changes and writes the fill stage of its flow variant, even when nothing is repaired. The second round
+# runs the same script on the first round's database and its own extraction, with ECO_PREFIX naming its
+# cells apart; its clock edits find nothing left to do unless the extraction shows a slow clock pin.
 # Environment: DATABASE, SPEF, FLOW_SDC, MACRO_LIBS, LIB_CORNER, PLATFORM_DIR, and HOLD_MISSES_OUT or
-# HOLD_MISSES, ECO_OUTPUT, ECO_REPORT
+# HOLD_MISSES, ECO_OUTPUT, ECO_REPORT, ECO_PREFIX (default eco)
 
 # A session with both corners loaded gave the partition's fast view slow delays: hold WNS -21.7 ps where
 # sign-off found -9.9 ps, and 2,376 delay cells that did not route (run R6).
 source [file join [file dirname [file normalize [info script]]] .. read_libs.tcl]
+set prefix [expr { [info exists ::env(ECO_PREFIX)] ? $::env(ECO_PREFIX) : "eco" }]
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
 set ::clock_tree_built 1
@@ -173,37 +176,61 @@ set ::eco_cells 0
 # of up to 200 ps at SS. A buffer beside each pin gives the pin a sharp edge.
 set ring_buffers 0
 foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getName] == "ldu_link" } {
-    eco_chain $block [$inst findITerm clk_ring] BUFx12f_ASAP7_75t_L eco_ring
-    incr ring_buffers
+  if { [[$inst getMaster] getName] != "ldu_link" } {
+    continue
   }
+  set pin [$inst findITerm clk_ring]
+  set driver [[$pin getNet] getFirstOutput]
+  if { $driver != "NULL" && [regexp {^eco[0-9]*_ring_[0-9]+$} [[$driver getInst] getName]] } {
+    continue
+  }
+  eco_chain $block $pin BUFx12f_ASAP7_75t_L ${prefix}_ring
+  incr ring_buffers
 }
 
 set dbu [$block getDbUnitsPerMicron]
 # Clock pins with a slow edge, from sinks far from their leaf buffer (the ring reset pipeline beside each
-# partition, 79.6 ps at TT in run R6): a buffer beside them on the same net. The limit is 60 ps at TT, and
-# SS edges are about a fifth slower.
+# partition, 79.6 ps at TT in run R6): a buffer beside each group of them on the same net. The limit is
+# 60 ps at TT, and these edges are 6 to 10% slower at SS, so pins over 60 ps at SS take one. Pins are
+# grouped within 20 um: one buffer at the middle of a leaf's slow pins 150 um apart left its far pins at
+# 75.7 ps at TT (run R8).
 set slow_clock_pins {}
 foreach pin [get_pins -of_objects [all_registers] -filter "is_clock"] {
-  if { [get_property $pin slew_max] > 70 } {
-    dict lappend slow_clock_pins [get_full_name [get_nets -of_objects $pin]] $pin
+  if { [get_property $pin slew_max] > 60 } {
+    set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+    set x [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
+    set y [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
+    dict lappend slow_clock_pins [get_full_name [get_nets -of_objects $pin]] [list $pin $x $y]
   }
 }
 set clock_buffers 0
-dict for {net_name pins} $slow_clock_pins {
-  set xs {}
-  set ys {}
-  foreach pin $pins {
-    set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
-    lappend xs [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
-    lappend ys [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
+dict for {net_name entries} $slow_clock_pins {
+  set groups {}
+  foreach entry [lsort -real -index 1 $entries] {
+    lassign $entry pin x y
+    set placed 0
+    for { set index 0 } { $index < [llength $groups] } { incr index } {
+      lassign [lindex $groups $index] x0 y0 members
+      if { abs($x - $x0) <= 20.0 && abs($y - $y0) <= 20.0 } {
+        lset groups $index 2 [concat $members [list $entry]]
+        set placed 1
+        break
+      }
+    }
+    if { !$placed } {
+      lappend groups [list $x $y [list $entry]]
+    }
   }
-  set x [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] }]
-  set y [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] }]
-  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $pins -location [list $x $y] \
-    -buffer_name eco_clkbuf_$clock_buffers -net_name eco_clknet_$clock_buffers
-  [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
-  incr clock_buffers
+  foreach group $groups {
+    set members [lindex $group 2]
+    set pins [lmap member $members { lindex $member 0 }]
+    set x [expr { [tcl::mathop::+ {*}[lmap member $members { lindex $member 1 }]] / [llength $members] }]
+    set y [expr { [tcl::mathop::+ {*}[lmap member $members { lindex $member 2 }]] / [llength $members] }]
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $pins -location [list $x $y] \
+      -buffer_name ${prefix}_clkbuf_$clock_buffers -net_name ${prefix}_clknet_$clock_buffers
+    [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
+    incr clock_buffers
+  }
 }
 puts "eco: $clock_buffers clock buffers for slow clock pins"
 
@@ -254,7 +281,7 @@ foreach miss $misses {
   lassign $miss pin slack setup
   set cells [hold_cells [expr { $hold_target - $slack }] [expr { $setup - 20.0 }]]
   if { [llength $cells] > 0 } {
-    eco_chain $block [sta::sta_to_db_pin $pin] $cells eco_hold
+    eco_chain $block [sta::sta_to_db_pin $pin] $cells ${prefix}_hold
     incr inserted [llength $cells]
   }
 }
