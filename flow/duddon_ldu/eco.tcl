@@ -189,6 +189,116 @@ foreach inst [$block getInsts] {
 }
 
 set dbu [$block getDbUnitsPerMicron]
+
+# clk_ring across levels: the tree builder reaches the top's ring registers 50 to 115 ps before the
+# partitions' ring registers that they exchange data with (at SS on R8's final database: the ring node's
+# ring_out registers at 385 ps against link 0's at 479, return_valid[0][0] at 336 against link 7's at 452;
+# flat timing gave -105.6 ps). Such a register gets buffers in front of its clock pin, one level at a time
+# for the registers of a leaf net that still need it, until it is within 25 ps of the mean of those
+# partitions. A partition's arrival is its pin's plus the view's insertion delay, as the clock report
+# counts it. Hold on the hops behind them is left to the second round.
+proc view_insertion { path pin } {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  set start [string first "pin(\"$pin\")" $text]
+  set sum 0.0
+  foreach arc {min_clock_tree_path max_clock_tree_path} {
+    set at [string first $arc $text $start]
+    if { $start < 0 || $at < 0 } {
+      utl::error FLW 952 "$path has no $arc on $pin"
+    }
+    regexp -start $at {cell_rise[^"]*"([0-9.]+)"[^"]*cell_fall[^"]*"([0-9.]+)"} $text -> rise fall
+    set sum [expr { $sum + $rise + $fall }]
+  }
+  return [expr { $sum / 4.0 }]
+}
+
+# Top register clock pins on the clk_ring tree, through buffers and inverters from the port
+proc ring_sinks { block } {
+  set sinks {}
+  set queue [list [[$block findBTerm clk_ring] getNet]]
+  while { [llength $queue] > 0 } {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if { [regexp {^(BUF|INV)} $master] } {
+        set output [[$inst findITerm Y] getNet]
+        if { $output != "NULL" } {
+          lappend queue $output
+        }
+      } elseif { [regexp {^(SDF|DFF|DLL|DHL)} $master] && [[$iterm getMTerm] getName] == "CLK" } {
+        lappend sinks [$inst getName]
+      }
+    }
+  }
+  return $sinks
+}
+
+set insertion [view_insertion [lindex $::env(MACRO_LIBS) 0] clk_ring]
+for { set link 0 } { $link < 8 } { incr link } {
+  set link_arrival($link) [expr { [get_property [get_pins "g_link\\\[$link\\\].u_link/clk_ring"] arrival_max_rise] + $insertion }]
+}
+set sinks [ring_sinks $block]
+set ring_links {}
+foreach path [find_timing_paths -through [get_pins {g_link*/ring_* g_link*/rst_ring_n}] -path_delay min \
+                -group_path_count 10000 -endpoint_path_count 1] {
+  set start [get_full_name [[[$path path] start_path] pin]]
+  set end [get_full_name [$path pin]]
+  if { [regexp {^g_link\[([0-7])\]\.u_link/} $start -> link] } {
+    set register [file dirname $end]
+  } elseif { [regexp {^g_link\[([0-7])\]\.u_link/} $end -> link] } {
+    set register [file dirname $start]
+  } else {
+    continue
+  }
+  dict lappend ring_links $register $link
+}
+set ring_targets {}
+foreach name $sinks {
+  set register [string map {\\ ""} $name]
+  if { ![dict exists $ring_links $register] } {
+    continue
+  }
+  set links [lsort -unique [dict get $ring_links $register]]
+  dict set ring_targets $name [expr { [tcl::mathop::+ {*}[lmap link $links { set link_arrival($link) }]] / [llength $links] }]
+}
+puts "eco: [dict size $ring_targets] top clk_ring registers exchange data with a partition"
+
+set ring_levels 0
+set ring_delay_buffers 0
+while { $ring_levels < 6 } {
+  set groups {}
+  set worst 0.0
+  dict for {name target} $ring_targets {
+    set pin [get_pins $name/CLK]
+    set need [expr { $target - [get_property $pin arrival_max_rise] }]
+    set worst [expr { max($worst, $need) }]
+    if { $need > 25.0 } {
+      dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+  }
+  puts [format "eco: clk_ring level %d, top registers up to %.1f ps before their partitions, %d leaf nets to delay" \
+    $ring_levels $worst [dict size $groups]]
+  if { [dict size $groups] == 0 } {
+    break
+  }
+  dict for {net_name pins} $groups {
+    set xs [lmap pin $pins { set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]; expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu } }]
+    set ys [lmap pin $pins { set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]; expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu } }]
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $pins \
+      -location [list [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] }] [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] }]] \
+      -buffer_name ${prefix}_ringdelay_$ring_delay_buffers -net_name ${prefix}_ringdelay_net_$ring_delay_buffers
+    [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
+    incr ring_delay_buffers
+  }
+  incr ring_levels
+}
+
 # Clock pins with a slow edge, from sinks far from their leaf buffer (the ring reset pipeline beside each
 # partition, 79.6 ps at TT in run R6): a buffer beside each group of them on the same net. The limit is
 # 60 ps at TT, and these edges are 6 to 10% slower at SS, so pins over 60 ps at SS take one. Pins are
@@ -308,7 +418,7 @@ eco_fill
 write_db $::env(ECO_OUTPUT).odb
 write_sdc $::env(ECO_OUTPUT).sdc
 
-lappend summary "$tap_flops TAP scan enables tied low, $latches_moved scan latches clocked earlier, $ring_buffers clk_ring pin buffers, $clock_buffers clock buffers for slow clock pins, $inserted hold buffers by hand, [dict size $touched] nets routed again ($routing detailed route)"
+lappend summary "$tap_flops TAP scan enables tied low, $latches_moved scan latches clocked earlier, $ring_buffers clk_ring pin buffers, $ring_delay_buffers clk_ring delay buffers in $ring_levels levels, $clock_buffers clock buffers for slow clock pins, $inserted hold buffers by hand, [dict size $touched] nets routed again ($routing detailed route)"
 set report [open $::env(ECO_REPORT) w]
 puts $report [join $summary \n]
 close $report
