@@ -108,6 +108,8 @@ patterns = {
     "setup": r"flat: setup wns (\S+) tns (\S+)",
     "hold": r"flat: hold wns (\S+) tns (\S+)",
     "skew": r"flat: skew paths (\d+) worst (\S+) ?(.*)",
+    "gate_skew": r"flat: gate skew paths (\d+) worst (\S+) ?(.*)",
+    "clock_skew": r"flat: clock skew (\S+) paths (\d+) worst (\S+) ?(.*)",
     "ideal": r"flat: skew not measured with ideal clocks",
     "clock_slew": r"flat: clock_slew worst (\S+) limit (\S+) ?(.*)",
     "end": r"flat: end",
@@ -151,6 +153,12 @@ for (mode, corner), (status, log) in results.items():
         details.append("%s: parasitics missing on %s nets, partial on %s, %s outputs drive nothing" % (
             label, *found["annotation"][0]))
         details.extend("%s: no parasitics at %s" % (label, name) for name, in found.get("unannotated", []))
+    for clock, count, clock_skew, path in found.get("clock_skew", []):
+        details.append("%s: skew across levels on %s, %s register paths, worst %s ps, %s" % (
+            label, clock, count, clock_skew, path))
+    for count, gate_skew, path in found.get("gate_skew", []):
+        details.append("%s: clock arrival at %s partition clock gates against their top launch registers, "
+                       "worst %s ps, %s (timed by slack, not judged as skew)" % (label, count, gate_skew, path))
     for check, slack, path in found.get("boundary", []):
         details.append("%s: worst %s across levels %s ps, %s" % (label, check, slack, path))
     arrivals = {}

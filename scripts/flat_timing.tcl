@@ -163,9 +163,14 @@ foreach side {max min} {
 # Skew is taken on the worst setup and hold path into every endpoint behind a partition's edge, between
 # registers of different levels on one clock. Ideal clocks have no skew to measure, and OpenSTA's arrivals
 # on their pins are not the ones it times with. Each search frees the path ends of the one before.
+# A clock gate's CLK pin sits one or more buffer levels above the registers that it gates, so its arrival
+# is no register's: paths that end on one are timed by their slack, and their skew is reported apart.
 set worst 0.0
 set worst_path ""
 set count 0
+set gate_worst 0.0
+set gate_path ""
+set gate_count 0
 foreach side {max min} check {setup hold} {
   set boundary_slack ""
   foreach path_end [find_timing_paths -through $boundary -path_delay $side -group_path_count 1000000 \
@@ -198,10 +203,23 @@ foreach side {max min} check {setup hold} {
       }
     }
     set skew [expr { 1e12 * ($arrival($clock,$capture) - $arrival($clock,$launch($start))) }]
+    if { [string match ICG* [get_property [$capture instance] ref_name]] } {
+      incr gate_count
+      if { abs($skew) >= abs($gate_worst) } {
+        set gate_worst $skew
+        set gate_path "[get_full_name $launch($start)] -> [get_full_name $capture]"
+      }
+      continue
+    }
     incr count
     if { abs($skew) >= abs($worst) } {
       set worst $skew
       set worst_path "[get_full_name $launch($start)] -> [get_full_name $capture]"
+    }
+    incr clock_count($clock)
+    if { ![info exists clock_worst($clock)] || abs($skew) >= abs($clock_worst($clock)) } {
+      set clock_worst($clock) $skew
+      set clock_path($clock) "[get_full_name $launch($start)] -> [get_full_name $capture]"
     }
   }
   if { $boundary_slack eq "" } {
@@ -214,6 +232,11 @@ if { !$::env(PROPAGATE) } {
   puts "flat: skew not measured with ideal clocks"
 } else {
   puts [format "flat: skew paths %d worst %.1f %s" $count $worst $worst_path]
+  puts [format "flat: gate skew paths %d worst %.1f %s" $gate_count $gate_worst $gate_path]
+  foreach clock [lsort [array names clock_worst]] {
+    puts [format "flat: clock skew %s paths %d worst %.1f %s" $clock $clock_count($clock) $clock_worst($clock) \
+            $clock_path($clock)]
+  }
 
   # Mean clock arrival at the registers of those paths, by clock and level
   foreach key [array names arrival] {
