@@ -154,20 +154,20 @@ TOP_ECO = mkdir -p $(TOP_ECO_RESULTS) && \
 eco-top: gds-top
 	$(call keyed,$(TOP_STAMPS)/eco,$(TOP_STAMPS)/gds flow/duddon_ldu/eco.tcl flow/eco_route.tcl flow/read_libs.tcl $(TOP_SDC),$(TOP_ECO))
 
-# Second round, the same two sessions on the first round's database with its own extraction, written as the
-# flow variant eco2. The first round's clock edits (clk_ring pin buffers, slow clock pins) come after its
-# fast session has listed the hold misses, so the hops behind them are repaired here (-10.8 ps at FF on one
-# clk_ring scan hop in run R8).
+# Second round, the same two sessions on the first round's database with its own extraction and no clock
+# edits, written as the flow variant eco2. The first round's clock edits (clk_ring pin and delay buffers,
+# slow clock pins) come after its fast session has listed the hold misses, so the hops behind them are
+# repaired here (-10.8 ps at FF on one clk_ring scan hop in run R8).
 TOP_ECO2_RESULTS := $(TOP_BUILD)/results/asap7/duddon_ldu/eco2
 TOP_ECO2 = mkdir -p $(TOP_ECO2_RESULTS) && \
            $(FLOW_ENV_TOP) DATABASE=$(TOP_ECO_RESULTS)/6_1_fill.odb SPEF=$(TOP_ECO2_RESULTS)/eco1.spef \
              $(OPENROAD) -exit -no_splash -threads $(FLOW_CORES) flow/eco_extract.tcl \
              > $(TOP_OUT)/eco_extract.log 2>&1 || { tail -30 $(TOP_OUT)/eco_extract.log; exit 1; }; \
-           $(FLOW_ENV_TOP) DATABASE=$(TOP_ECO_RESULTS)/6_1_fill.odb SPEF=$(TOP_ECO2_RESULTS)/eco1.spef ECO_PREFIX=eco2 \
+           $(FLOW_ENV_TOP) DATABASE=$(TOP_ECO_RESULTS)/6_1_fill.odb SPEF=$(TOP_ECO2_RESULTS)/eco1.spef ECO_PREFIX=eco2 ECO_CLOCK_EDITS=0 \
              LIB_CORNER=FF MACRO_LIBS=$(abspath $(TOP_LINK_LIB_FF)) HOLD_MISSES_OUT=$(TOP_OUT)/eco2_hold_misses.txt \
              $(OPENROAD) -exit -no_splash -threads $(FLOW_CORES) flow/duddon_ldu/eco.tcl \
              > $(TOP_OUT)/eco2_fast.log 2>&1 || { tail -30 $(TOP_OUT)/eco2_fast.log; exit 1; }; \
-           $(FLOW_ENV_TOP) DATABASE=$(TOP_ECO_RESULTS)/6_1_fill.odb SPEF=$(TOP_ECO2_RESULTS)/eco1.spef ECO_PREFIX=eco2 \
+           $(FLOW_ENV_TOP) DATABASE=$(TOP_ECO_RESULTS)/6_1_fill.odb SPEF=$(TOP_ECO2_RESULTS)/eco1.spef ECO_PREFIX=eco2 ECO_CLOCK_EDITS=0 \
              LIB_CORNER=SS MACRO_LIBS=$(abspath $(TOP_LINK_LIB)) HOLD_MISSES=$(TOP_OUT)/eco2_hold_misses.txt \
              ECO_OUTPUT=$(TOP_ECO2_RESULTS)/6_1_fill ECO_REPORT=$(TOP_OUT)/eco2.txt \
              $(OPENROAD) -exit -no_splash -threads $(FLOW_CORES) flow/duddon_ldu/eco.tcl \

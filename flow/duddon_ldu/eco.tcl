@@ -2,9 +2,9 @@
 # the slow one repairs setup and slew, puts delay cells where the fast session found misses, routes the
 # changes and writes the fill stage of its flow variant, even when nothing is repaired. The second round
 # runs the same script on the first round's database and its own extraction, with ECO_PREFIX naming its
-# cells apart; its clock edits find nothing left to do unless the extraction shows a slow clock pin.
+# cells apart and ECO_CLOCK_EDITS=0.
 # Environment: DATABASE, SPEF, FLOW_SDC, MACRO_LIBS, LIB_CORNER, PLATFORM_DIR, and HOLD_MISSES_OUT or
-# HOLD_MISSES, ECO_OUTPUT, ECO_REPORT, ECO_PREFIX (default eco)
+# HOLD_MISSES, ECO_OUTPUT, ECO_REPORT, ECO_PREFIX (default eco), ECO_CLOCK_EDITS (default 1)
 
 # A session with both corners loaded gave the partition's fast view slow delays: hold WNS -21.7 ps where
 # sign-off found -9.9 ps, and 2,376 delay cells that did not route (run R6).
@@ -92,60 +92,6 @@ foreach inst [$block getInsts] {
 }
 puts "eco: scan enable of $tap_flops TAP flops tied low"
 
-# Scan latches into the partitions: a latch whose half cycle into scan_in is short of 10 ps takes its
-# clock from higher up its tap's tree, at most 90 ps earlier, so that the skew across levels stays within
-# 100 ps. The partition pads scan_in for its own hold, and that delay counts in the half cycle at 1 GHz.
-set latches_moved 0
-foreach inst [$block getInsts] {
-  if { ![string match scan_lockup_* [$inst getName]] } {
-    continue
-  }
-  set output [[$inst findITerm Q] getNet]
-  if { $output == "NULL" } {
-    continue
-  }
-  set feeds_partition 0
-  foreach iterm [$output getITerms] {
-    if { [[$iterm getInst] isBlock] } {
-      set feeds_partition 1
-    }
-  }
-  set slack [get_property [get_pins [$inst getName]/Q] slack_max]
-  if { !$feeds_partition || $slack >= 10.0 } {
-    continue
-  }
-  set clock_pin [$inst findITerm CLK]
-  set here [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
-  set net [$clock_pin getNet]
-  set target ""
-  set gain 0.0
-  while { 1 } {
-    set driver [$net getFirstOutput]
-    if { $driver == "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
-      break
-    }
-    set arrival [get_property [get_pins [[$driver getInst] getName]/A] arrival_max_rise]
-    if { $here - $arrival > 90.0 } {
-      break
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-    set target $net
-    set gain [expr { $here - $arrival }]
-    if { $gain >= 25.0 - $slack } {
-      break
-    }
-  }
-  if { $target == "" } {
-    continue
-  }
-  dict set rerouted [[$clock_pin getNet] getName] [$clock_pin getNet]
-  dict set rerouted [$target getName] $target
-  $clock_pin disconnect
-  $clock_pin connect $target
-  puts [format "eco: %s clocked from %s, %.1f ps earlier (setup slack %.1f ps)" [$inst getName] [$target getName] $gain $slack]
-  incr latches_moved
-}
-
 # Cells in front of a load pin, placed at the pin (beside it for a partition's west pins), each on a new net
 proc eco_chain { block iterm cells prefix } {
   set master [[ord::get_db] findMaster [lindex $cells 0]]
@@ -172,177 +118,236 @@ proc eco_chain { block iterm cells prefix } {
 }
 set ::eco_cells 0
 
-# Partition clk_ring pins: the tree builder reaches them in clusters of four spread over 400 um, with edges
-# of up to 200 ps at SS. A buffer beside each pin gives the pin a sharp edge.
+# Clock edits, in the first round only: the second round's hold list comes before its edits, so clock
+# edits there would leave the hops behind them unrepaired, as R8's first round did.
+set clock_edits [expr { ![info exists ::env(ECO_CLOCK_EDITS)] || $::env(ECO_CLOCK_EDITS) }]
+set latches_moved 0
 set ring_buffers 0
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getName] != "ldu_link" } {
-    continue
-  }
-  set pin [$inst findITerm clk_ring]
-  set driver [[$pin getNet] getFirstOutput]
-  if { $driver != "NULL" && [regexp {^eco[0-9]*_ring_[0-9]+$} [[$driver getInst] getName]] } {
-    continue
-  }
-  eco_chain $block $pin BUFx12f_ASAP7_75t_L ${prefix}_ring
-  incr ring_buffers
-}
-
-set dbu [$block getDbUnitsPerMicron]
-
-# clk_ring across levels: the tree builder reaches the top's ring registers 50 to 115 ps before the
-# partitions' ring registers that they exchange data with (at SS on R8's final database: the ring node's
-# ring_out registers at 385 ps against link 0's at 479, return_valid[0][0] at 336 against link 7's at 452;
-# flat timing gave -105.6 ps). Such a register gets buffers in front of its clock pin, one level at a time
-# for the registers of a leaf net that still need it, until it is within 25 ps of the mean of those
-# partitions. A partition's arrival is its pin's plus the view's insertion delay, as the clock report
-# counts it. Hold on the hops behind them is left to the second round.
-proc view_insertion { path pin } {
-  set file [open $path]
-  set text [read $file]
-  close $file
-  set start [string first "pin(\"$pin\")" $text]
-  set sum 0.0
-  foreach arc {min_clock_tree_path max_clock_tree_path} {
-    set at [string first $arc $text $start]
-    if { $start < 0 || $at < 0 } {
-      utl::error FLW 952 "$path has no $arc on $pin"
-    }
-    regexp -start $at {cell_rise[^"]*"([0-9.]+)"[^"]*cell_fall[^"]*"([0-9.]+)"} $text -> rise fall
-    set sum [expr { $sum + $rise + $fall }]
-  }
-  return [expr { $sum / 4.0 }]
-}
-
-# Top register clock pins on the clk_ring tree, through buffers and inverters from the port
-proc ring_sinks { block } {
-  set sinks {}
-  set queue [list [[$block findBTerm clk_ring] getNet]]
-  while { [llength $queue] > 0 } {
-    set queue [lassign $queue net]
-    foreach iterm [$net getITerms] {
-      if { ![$iterm isInputSignal] } {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if { [regexp {^(BUF|INV)} $master] } {
-        set output [[$inst findITerm Y] getNet]
-        if { $output != "NULL" } {
-          lappend queue $output
-        }
-      } elseif { [regexp {^(SDF|DFF|DLL|DHL)} $master] && [[$iterm getMTerm] getName] == "CLK" } {
-        lappend sinks [$inst getName]
-      }
-    }
-  }
-  return $sinks
-}
-
-set insertion [view_insertion [lindex $::env(MACRO_LIBS) 0] clk_ring]
-for { set link 0 } { $link < 8 } { incr link } {
-  set link_arrival($link) [expr { [get_property [get_pins "g_link\\\[$link\\\].u_link/clk_ring"] arrival_max_rise] + $insertion }]
-}
-set sinks [ring_sinks $block]
-set ring_links {}
-foreach path [find_timing_paths -through [get_pins {g_link*/ring_* g_link*/rst_ring_n}] -path_delay min \
-                -group_path_count 10000 -endpoint_path_count 1] {
-  set start [get_full_name [[[$path path] start_path] pin]]
-  set end [get_full_name [$path pin]]
-  if { [regexp {^g_link\[([0-7])\]\.u_link/} $start -> link] } {
-    set register [file dirname $end]
-  } elseif { [regexp {^g_link\[([0-7])\]\.u_link/} $end -> link] } {
-    set register [file dirname $start]
-  } else {
-    continue
-  }
-  dict lappend ring_links $register $link
-}
-set ring_targets {}
-foreach name $sinks {
-  set register [string map {\\ ""} $name]
-  if { ![dict exists $ring_links $register] } {
-    continue
-  }
-  set links [lsort -unique [dict get $ring_links $register]]
-  dict set ring_targets $name [expr { [tcl::mathop::+ {*}[lmap link $links { set link_arrival($link) }]] / [llength $links] }]
-}
-puts "eco: [dict size $ring_targets] top clk_ring registers exchange data with a partition"
-
 set ring_levels 0
 set ring_delay_buffers 0
-while { $ring_levels < 6 } {
-  set groups {}
-  set worst 0.0
-  dict for {name target} $ring_targets {
-    set pin [get_pins $name/CLK]
-    set need [expr { $target - [get_property $pin arrival_max_rise] }]
-    set worst [expr { max($worst, $need) }]
-    if { $need > 25.0 } {
-      dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin
-    }
-  }
-  puts [format "eco: clk_ring level %d, top registers up to %.1f ps before their partitions, %d leaf nets to delay" \
-    $ring_levels $worst [dict size $groups]]
-  if { [dict size $groups] == 0 } {
-    break
-  }
-  dict for {net_name pins} $groups {
-    set xs [lmap pin $pins { set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]; expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu } }]
-    set ys [lmap pin $pins { set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]; expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu } }]
-    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $pins \
-      -location [list [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] }] [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] }]] \
-      -buffer_name ${prefix}_ringdelay_$ring_delay_buffers -net_name ${prefix}_ringdelay_net_$ring_delay_buffers
-    [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
-    incr ring_delay_buffers
-  }
-  incr ring_levels
-}
-
-# Clock pins with a slow edge, from sinks far from their leaf buffer (the ring reset pipeline beside each
-# partition, 79.6 ps at TT in run R6): a buffer beside each group of them on the same net. The limit is
-# 60 ps at TT, and these edges are 6 to 10% slower at SS, so pins over 60 ps at SS take one. Pins are
-# grouped within 20 um: one buffer at the middle of a leaf's slow pins 150 um apart left its far pins at
-# 75.7 ps at TT (run R8).
-set slow_clock_pins {}
-foreach pin [get_pins -of_objects [all_registers] -filter "is_clock"] {
-  if { [get_property $pin slew_max] > 60 } {
-    set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
-    set x [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
-    set y [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
-    dict lappend slow_clock_pins [get_full_name [get_nets -of_objects $pin]] [list $pin $x $y]
-  }
-}
 set clock_buffers 0
-dict for {net_name entries} $slow_clock_pins {
-  set groups {}
-  foreach entry [lsort -real -index 1 $entries] {
-    lassign $entry pin x y
-    set placed 0
-    for { set index 0 } { $index < [llength $groups] } { incr index } {
-      lassign [lindex $groups $index] x0 y0 members
-      if { abs($x - $x0) <= 20.0 && abs($y - $y0) <= 20.0 } {
-        lset groups $index 2 [concat $members [list $entry]]
-        set placed 1
+set dbu [$block getDbUnitsPerMicron]
+if { $clock_edits } {
+  # Scan latches into the partitions: a latch whose half cycle into scan_in is short of 10 ps takes its
+  # clock from higher up its tap's tree, at most 90 ps earlier, so that the skew across levels stays within
+  # 100 ps. The partition pads scan_in for its own hold, and that delay counts in the half cycle at 1 GHz.
+  foreach inst [$block getInsts] {
+    if { ![string match scan_lockup_* [$inst getName]] } {
+      continue
+    }
+    set output [[$inst findITerm Q] getNet]
+    if { $output == "NULL" } {
+      continue
+    }
+    set feeds_partition 0
+    foreach iterm [$output getITerms] {
+      if { [[$iterm getInst] isBlock] } {
+        set feeds_partition 1
+      }
+    }
+    set slack [get_property [get_pins [$inst getName]/Q] slack_max]
+    if { !$feeds_partition || $slack >= 10.0 } {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    set here [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+    set net [$clock_pin getNet]
+    set target ""
+    set gain 0.0
+    while { 1 } {
+      set driver [$net getFirstOutput]
+      if { $driver == "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+        break
+      }
+      set arrival [get_property [get_pins [[$driver getInst] getName]/A] arrival_max_rise]
+      if { $here - $arrival > 90.0 } {
+        break
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+      set target $net
+      set gain [expr { $here - $arrival }]
+      if { $gain >= 25.0 - $slack } {
         break
       }
     }
-    if { !$placed } {
-      lappend groups [list $x $y [list $entry]]
+    if { $target == "" } {
+      continue
+    }
+    dict set rerouted [[$clock_pin getNet] getName] [$clock_pin getNet]
+    dict set rerouted [$target getName] $target
+    $clock_pin disconnect
+    $clock_pin connect $target
+    puts [format "eco: %s clocked from %s, %.1f ps earlier (setup slack %.1f ps)" [$inst getName] [$target getName] $gain $slack]
+    incr latches_moved
+  }
+
+  # Partition clk_ring pins: the tree builder reaches them in clusters of four spread over 400 um, with edges
+  # of up to 200 ps at SS. A buffer beside each pin gives the pin a sharp edge.
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] != "ldu_link" } {
+      continue
+    }
+    set pin [$inst findITerm clk_ring]
+    set driver [[$pin getNet] getFirstOutput]
+    if { $driver != "NULL" && [regexp {^eco[0-9]*_ring_[0-9]+$} [[$driver getInst] getName]] } {
+      continue
+    }
+    eco_chain $block $pin BUFx12f_ASAP7_75t_L ${prefix}_ring
+    incr ring_buffers
+  }
+
+
+  # clk_ring across levels: the tree builder reaches the top's ring registers 50 to 115 ps before the
+  # partitions' ring registers that they exchange data with (at SS on R8's final database: the ring node's
+  # ring_out registers at 385 ps against link 0's at 479, return_valid[0][0] at 336 against link 7's at 452;
+  # flat timing gave -105.6 ps). Such a register gets buffers in front of its clock pin, one level at a time
+  # for the registers of a leaf net that still need it, until it is within 25 ps of the mean of those
+  # partitions. A partition's arrival is its pin's plus the view's insertion delay, as the clock report
+  # counts it. Hold on the hops behind them is left to the second round.
+  proc view_insertion { path pin } {
+    set file [open $path]
+    set text [read $file]
+    close $file
+    set start [string first "pin(\"$pin\")" $text]
+    set sum 0.0
+    foreach arc {min_clock_tree_path max_clock_tree_path} {
+      set at [string first $arc $text $start]
+      if { $start < 0 || $at < 0 } {
+        utl::error FLW 952 "$path has no $arc on $pin"
+      }
+      regexp -start $at {cell_rise[^"]*"([0-9.]+)"[^"]*cell_fall[^"]*"([0-9.]+)"} $text -> rise fall
+      set sum [expr { $sum + $rise + $fall }]
+    }
+    return [expr { $sum / 4.0 }]
+  }
+
+  # Top register clock pins on the clk_ring tree, through buffers and inverters from the port
+  proc ring_sinks { block } {
+    set sinks {}
+    set queue [list [[$block findBTerm clk_ring] getNet]]
+    while { [llength $queue] > 0 } {
+      set queue [lassign $queue net]
+      foreach iterm [$net getITerms] {
+        if { ![$iterm isInputSignal] } {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if { [regexp {^(BUF|INV)} $master] } {
+          set output [[$inst findITerm Y] getNet]
+          if { $output != "NULL" } {
+            lappend queue $output
+          }
+        } elseif { [regexp {^(SDF|DFF|DLL|DHL)} $master] && [[$iterm getMTerm] getName] == "CLK" } {
+          lappend sinks [$inst getName]
+        }
+      }
+    }
+    return $sinks
+  }
+
+  set insertion [view_insertion [lindex $::env(MACRO_LIBS) 0] clk_ring]
+  for { set link 0 } { $link < 8 } { incr link } {
+    set link_arrival($link) [expr { [get_property [get_pins "g_link\\\[$link\\\].u_link/clk_ring"] arrival_max_rise] + $insertion }]
+  }
+  set sinks [ring_sinks $block]
+  set ring_links {}
+  foreach path [find_timing_paths -through [get_pins {g_link*/ring_* g_link*/rst_ring_n}] -path_delay min \
+                  -group_path_count 10000 -endpoint_path_count 1] {
+    set start [get_full_name [[[$path path] start_path] pin]]
+    set end [get_full_name [$path pin]]
+    if { [regexp {^g_link\[([0-7])\]\.u_link/} $start -> link] } {
+      set register [file dirname $end]
+    } elseif { [regexp {^g_link\[([0-7])\]\.u_link/} $end -> link] } {
+      set register [file dirname $start]
+    } else {
+      continue
+    }
+    dict lappend ring_links $register $link
+  }
+  set ring_targets {}
+  foreach name $sinks {
+    set register [string map {\\ ""} $name]
+    if { ![dict exists $ring_links $register] } {
+      continue
+    }
+    set links [lsort -unique [dict get $ring_links $register]]
+    dict set ring_targets $name [expr { [tcl::mathop::+ {*}[lmap link $links { set link_arrival($link) }]] / [llength $links] }]
+  }
+  puts "eco: [dict size $ring_targets] top clk_ring registers exchange data with a partition"
+
+  while { $ring_levels < 6 } {
+    set groups {}
+    set worst 0.0
+    dict for {name target} $ring_targets {
+      set pin [get_pins $name/CLK]
+      set need [expr { $target - [get_property $pin arrival_max_rise] }]
+      set worst [expr { max($worst, $need) }]
+      if { $need > 25.0 } {
+        dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin
+      }
+    }
+    puts [format "eco: clk_ring level %d, top registers up to %.1f ps before their partitions, %d leaf nets to delay" \
+      $ring_levels $worst [dict size $groups]]
+    if { [dict size $groups] == 0 } {
+      break
+    }
+    dict for {net_name pins} $groups {
+      set xs [lmap pin $pins { set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]; expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu } }]
+      set ys [lmap pin $pins { set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]; expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu } }]
+      insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $pins \
+        -location [list [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] }] [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] }]] \
+        -buffer_name ${prefix}_ringdelay_$ring_delay_buffers -net_name ${prefix}_ringdelay_net_$ring_delay_buffers
+      [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
+      incr ring_delay_buffers
+    }
+    incr ring_levels
+  }
+
+  # Clock pins with a slow edge, from sinks far from their leaf buffer (the ring reset pipeline beside each
+  # partition, 79.6 ps at TT in run R6): a buffer beside each group of them on the same net. The limit is
+  # 60 ps at TT, and these edges are 6 to 10% slower at SS, so pins over 60 ps at SS take one. Pins are
+  # grouped within 20 um: one buffer at the middle of a leaf's slow pins 150 um apart left its far pins at
+  # 75.7 ps at TT (run R8).
+  set slow_clock_pins {}
+  foreach pin [get_pins -of_objects [all_registers] -filter "is_clock"] {
+    if { [get_property $pin slew_max] > 60 } {
+      set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+      set x [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
+      set y [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
+      dict lappend slow_clock_pins [get_full_name [get_nets -of_objects $pin]] [list $pin $x $y]
     }
   }
-  foreach group $groups {
-    set members [lindex $group 2]
-    set pins [lmap member $members { lindex $member 0 }]
-    set x [expr { [tcl::mathop::+ {*}[lmap member $members { lindex $member 1 }]] / [llength $members] }]
-    set y [expr { [tcl::mathop::+ {*}[lmap member $members { lindex $member 2 }]] / [llength $members] }]
-    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $pins -location [list $x $y] \
-      -buffer_name ${prefix}_clkbuf_$clock_buffers -net_name ${prefix}_clknet_$clock_buffers
-    [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
-    incr clock_buffers
+  dict for {net_name entries} $slow_clock_pins {
+    set groups {}
+    foreach entry [lsort -real -index 1 $entries] {
+      lassign $entry pin x y
+      set placed 0
+      for { set index 0 } { $index < [llength $groups] } { incr index } {
+        lassign [lindex $groups $index] x0 y0 members
+        if { abs($x - $x0) <= 20.0 && abs($y - $y0) <= 20.0 } {
+          lset groups $index 2 [concat $members [list $entry]]
+          set placed 1
+          break
+        }
+      }
+      if { !$placed } {
+        lappend groups [list $x $y [list $entry]]
+      }
+    }
+    foreach group $groups {
+      set members [lindex $group 2]
+      set pins [lmap member $members { lindex $member 0 }]
+      set x [expr { [tcl::mathop::+ {*}[lmap member $members { lindex $member 1 }]] / [llength $members] }]
+      set y [expr { [tcl::mathop::+ {*}[lmap member $members { lindex $member 2 }]] / [llength $members] }]
+      insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $pins -location [list $x $y] \
+        -buffer_name ${prefix}_clkbuf_$clock_buffers -net_name ${prefix}_clknet_$clock_buffers
+      [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
+      incr clock_buffers
+    }
   }
+  puts "eco: $clock_buffers clock buffers for slow clock pins"
 }
-puts "eco: $clock_buffers clock buffers for slow clock pins"
 
 # Slow session: delay cells in front of the pins that the fast session listed, enough for 10 ps there
 set inserted 0
