@@ -16,9 +16,11 @@ R5  89bd869  ldu_link   ECO 2, sign-off  +47.4    0        +2.8       0        0
 R2s cbf049b  duddon_ldu R2, sign-off     -7.5     -50.9    -9.3 (FF)  0        0   6,919             route_top.rst
 X1  0c74cd5  both       scan shift, R1+R2 --      --       --         --       --  --                verification.rst
 R6  33b33b2  duddon_ldu routed, sign-off -81.1    -287.4   -9.9 (FF)  0        0   6,853             route_top_r6.rst
-R7  828b63a  ldu_link   ECO 1+2, sign-off +50.5    0        +8.0       0        0   4,700             closure.rst
+R7  828b63a  ldu_link   ECO 1+2 sign-off +50.5    0        +8.0       0        0   4,700             closure.rst
 T1  1959af9  duddon_ldu tree, R5 views   -1.4     -1.4     +8.7 (FF)  --       --  6,746             closure.rst
-R8  6cfaa67  duddon_ldu ECO, sign-off +8.0     0        -10.8 (FF) 0        0   6,817             closure.rst
+R8  6cfaa67  duddon_ldu ECO, sign-off    +8.0     0        -10.8 (FF) 0        0   6,817             closure.rst
+T2  ce67645  duddon_ldu IR trial         --       --       --         --       --  --                closure_r9.rst
+R9  487226c  duddon_ldu ECO 1, sign-off  +7.8     0        -6.9 (FF)  0        0   6,819             closure_r9.rst
 === ======== ========== ================ ======== ======== ========== ======== === ================= ====================
 
 P1's flow is that of ef60ab0 with the edits committed later with the back end.
@@ -28,3 +30,8 @@ is at FF in every mode. R3 to R5 start from R1's routed database; their
 WNS and hold are sign-off's where the stage reads "sign-off", else the
 flow's final report. R6's flow through GDS is that of 33b33b2 on the
 partition views of R1; its ECO is that of 0c74cd5 on R5's views.
+
+R9's flow through GDS is that of ce67645 on R7's views; its final database
+is the first ECO round's (487226c), made by hand as the flow's final stages
+before the second round was added, because that round was stopped.
+

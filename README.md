@@ -31,9 +31,13 @@ straps. Written by `make picture-link` from `build/ldu_link/out/final.gds`.*
 
 Figures come from the runs named in `runs/table.rst` and recorded in
 `runs/`; sign-off figures of the last whole runs are in `runs/signoff.csv`.
-R7 is the partition (commit 828b63a's flow on R5's routed database), R8 the
-top on R7's views (commit 6cfaa67's flow). Both were built stage by stage in
-one build folder, not by one `make signoff` from a clean checkout.
+R7 is the partition (commit 828b63a's flow on R5's routed database). R8 is
+the top on R7's views (commit 6cfaa67's flow), and R9 the top again from its
+floorplan on R7's views with the denser power mesh and the ECO's clock edits
+(commit 487226c's flow; its final database is that of the first ECO round,
+since the second was stopped). Where a cell gives R9 alone, R8 is in
+`runs/closure_r9.rst`. All were built stage by stage in one build folder,
+not by one `make signoff` from a clean checkout.
 
 | target (the specification's) | ldu_link | duddon_ldu | run |
 |---|---|---|---|
@@ -43,20 +47,20 @@ one build folder, not by one `make signoff` from a clean checkout.
 | supported one-way link delay | 12 cycles (64.00 at 12, 63.52 at 14) | same | bench `+test=workload +delay=12` |
 | mutants caught, all / control (bars 85% / 70%) | 28 of 30 / 17 of 20 | 27 of 30 / 19 of 20 | sign-off, R7, R8 |
 | coverage, lines / branches (bar 90%) | 99.65% / 99.61% | 99.77% / 99.53% | sign-off, R7, R8 |
-| cells (planned 24,000 / 16,000 of own logic; 208,000 assembled as placed) | 23,928 synthesized, 22,344 logic cells, 30,179 as placed | 48,914 as placed; 202,045 logic cells over both levels (sign-off); 290,346 standard cells counted by `make slvt-share` | R7, R8, `make slvt-share` |
-| SLVT at most 32% of cells | 8.8% | 7.6% of the assembled cells | `make slvt-share` on R7 and R8 |
-| outline about 1:2.5 at 53% / about 11:4 | die 80.352 x 196.560 um (2.446:1), 15,794 um2 | die 741.744 x 270.000 um (2.747:1) | R7, R8 |
-| setup at SS and hold at FF after routing (sign-off) | setup +50.5 ps, hold +8.0 ps | setup met in every mode; hold -10.8 ps at FF on 3 scan-shift endpoints (`return_data[0][6]` to `[5]` SI) | R7, R8 |
-| data slew at most 320 ps | met | met at SS, TT and FF (129 pins over in R6) | R7, R8 |
-| port skew at most 50 ps at SS, TT and FF | 44.5 / 37.9 / 34.4 ps (54.2 in R5) | 29.6 / 27.2 / 27.0 ps (107.7 at SS in R6) | R7, R8 |
-| clock-pin slew at most 60 ps at TT | 45.7 ps | 75.7 ps on 15 `clk_ring` pins of the return pipeline | R7, R8 |
-| skew across levels at most 100 ps, flat timing | | -168.1 ps at SS and -91.4 ps at FF, both captured at a partition's clock-gate CLK pin; MBIST broadcast +84.4 ps at SS (-120.3 ps on R5 + R6); flat setup -3.8 ps at SS (`u_mbist_ctrl.fail` to the TAP's `dr_shift`, a `clk_core` to `tck` max delay), hold -10.8 ps at FF (the 3 scan-shift endpoints above) | `make flat-timing` on R7 + R8 |
-| static IR, 0.6% partition / 1.8% top | 0.48% | VDD 2.01%, VSS 1.98% (2.44% and 2.65% in R6) | R7, R8 |
-| DRC and LVS | clean | clean | R7, R8 |
-| scan shift through every chain and one capture cycle, final netlists | 4 chains, every bit as expected at both skews; capture 5,452 bits, none wrong | 32 chains through the partitions, every bit as expected at both skews; capture 52,283 bits, none wrong, 256 unknown (frame-bank read data) | `make scan-sim` on R7 + R8 |
-| MBIST March C- through the TAP, final netlists | all 48 macros pass; a forced read bit sets exactly its macro's fail bit (link 5 macro 4, link 2 macro 1) | same run, flat | `make mbist-sim MBIST_VIEW=final` on R7 + R8 |
-| no control output unknown after reset | RTL passes | netlist fails: `scan_out` is unknown after reset | `make fourstate-sim` on R7 + R8 |
-| sign-off (`signoff run`, whole) | OPEN: only the locked aspect goal, which names figures the command does not measure | FAIL (run started before `signoff/pending` was brought up to date, so the stale electrical and record rows and the missing aspect row fail): 23 checks pass, DRC, LVS, equivalence, RTL, gate-level simulation, routing, electrical, bench, mutants and coverage among them; open on slack (hold -10.8 ps), clocks (`clk_ring` pin slew), IR and levels | R7, R8 |
+| cells (planned 24,000 / 16,000 of own logic; 208,000 assembled as placed) | 23,928 synthesized, 22,344 logic cells, 30,179 as placed | 48,902 as placed; 202,045 logic cells over both levels (sign-off); 290,334 standard cells counted by `make slvt-share` | R7, R9, `make slvt-share` |
+| SLVT at most 32% of cells | 8.8% | 7.6% of the assembled cells | `make slvt-share` on R7 and R9 |
+| outline about 1:2.5 at 53% / about 11:4 | die 80.352 x 196.560 um (2.446:1), 15,794 um2 | die 741.744 x 270.000 um (2.747:1), 200,271 um2 | R7, R9 |
+| setup at SS and hold at FF after routing (sign-off) | setup +50.5 ps, hold +8.0 ps | setup +7.8 ps, met in every mode; hold -6.9 ps at FF on 3 endpoints of one scan hop (`g_link[4].ring_reset_q[0]` to `[2]` SI; -10.8 ps in R8) | R7, R9 |
+| data slew at most 320 ps | met | met at SS, TT and FF (129 pins over in R6) | R7, R9 |
+| port skew at most 50 ps at SS, TT and FF | 44.5 / 37.9 / 34.4 ps (54.2 in R5) | 26.5 / 21.4 / 20.9 ps (107.7 at SS in R6) | R7, R9 |
+| clock-pin slew at most 60 ps at TT | 45.7 ps | 74.5 ps on 3 `clk_ring` pins (link 6's `ring_reset_q` flops); R8 had 75.7 ps on 15 | R7, R9 |
+| skew across levels at most 100 ps, flat timing | | between registers 61.2 ps at SS and 58.4 ps at FF (`clk_core`; `clk_ring` 60.3 and 44.1 ps); paths into a partition clock gate's CLK pin, timed by their slack, -168.3 ps at SS; flat setup -1.9 ps at SS on one top input port (`fab_tx_data[70]`), hold -6.9 ps at FF (the 3 endpoints above) | `make flat-timing` on R7 + R9 |
+| static IR, 0.6% partition / 1.8% top | 0.48% | VDD 1.37%, VSS 1.27% (2.01% and 1.98% in R8) | R7, R9 |
+| DRC, LVS and routing | clean | clean | R7, R9 |
+| scan shift through every chain and one capture cycle, final netlists | 4 chains, every bit as expected at both skews; capture 5,452 bits, none wrong | 32 chains through the partitions, every bit as expected at both skews; capture 52,283 bits, none wrong, 256 unknown (frame-bank read data) | `make scan-sim` on R7, `make scan-sim-top` on R7 + R9 |
+| MBIST March C- through the TAP, final netlists | all 48 macros pass; a forced read bit sets exactly its macro's fail bit (link 5 macro 4, link 2 macro 1) | same run, flat | `make mbist-sim` on R7 + R9 |
+| no control output unknown after reset | RTL passes | netlist fails: `scan_out` is unknown after reset | `make fourstate-sim` on R7 + R9 |
+| sign-off (`signoff run`, whole) | OPEN: only the locked aspect goal, which names figures the command does not measure | FAIL only on its stale IR row (the run read R8's pending rows; IR now passes): 24 checks pass, DRC, LVS, routing, IR, equivalence, RTL, gate-level simulation, electrical, bench, mutants and coverage among them; open on slack (hold -6.9 ps), clocks (3 pins' slew), levels and the aspect goal | R7, R9 |
 
 ## Status
 
@@ -76,28 +80,31 @@ Closed
   mutants and coverage meet their bars.
 - The partition (R7): every sign-off check passes but the aspect goal,
   port skew among them (44.5 ps at SS).
-- The top (R8): setup, data slew, port skew, equivalence, RTL, LVS,
-  gate-level simulation, routing and its ECO route clean (0 violations).
+- The top (R9): setup, data slew, port skew, static IR (1.37% against
+  1.8%), equivalence, RTL, DRC, LVS, gate-level simulation and routing.
+- Skew across levels between registers, flat on R7 + R9: 61.2 ps at SS
+  and 58.4 ps at FF.
 - `make handoff` builds the hand-off views of both levels with a manifest.
 
 Open
-- Sign-off of the top (R8): hold -10.8 ps at FF on one `clk_ring` scan hop
-  (3 endpoints), which the ECO's ring pin buffers moved after its hold
-  list; clock-pin slew 75.7 ps at TT on 15 `clk_ring` pins of the return
-  pipeline, whose tree is not balanced to the partitions; static IR 2.01%
-  (VDD) and 1.98% (VSS) against 1.8%; levels, while the partition is OPEN.
+- Sign-off of the top (R9): hold -6.9 ps at FF on one `clk_ring` scan hop
+  (3 endpoints), behind the first ECO round's `clk_ring` delay buffers,
+  which the second round repairs but was not completed in R9; clock-pin
+  slew 74.5 ps at TT on 3 pins of link 6's `ring_reset_q` flops; levels,
+  while the partition is OPEN.
 - Both locked aspect goals error, because they divide figures the sign-off
   command does not measure; the measured aspects are inside their bounds.
-- Flat timing (R7 + R8): skew across levels -168.1 ps at SS into a
-  partition clock gate's CLK pin, setup -3.8 ps on a `clk_core` to `tck`
-  path into the TAP, and the hold miss above.
+- Flat timing (R7 + R9): setup -1.9 ps at SS on one top input port, whose
+  budget the flat session counts from a reference register of both levels,
+  and the hold miss above.
 - Four-state simulation fails on the final netlists: `scan_out` is unknown
   after reset, since each chain ends on a latch behind unreset flops.
 - The partition's port budgets are still its own `-min 0`, so boundary
   paths are padded at both levels (3,547 delay cells in the partition,
   7,727 in the top).
-- One `make signoff` from a clean checkout, `make handoff` on a clean
-  checkout and Release 1.0 have not been run.
+- One `make signoff` from a clean checkout and Release 1.0 have not been
+  run. The flow as committed (second ECO round without clock edits) has
+  not been run to its final database.
 - The items of `signoff/pending`, each with its figure.
 
 ## Known weaknesses
@@ -115,6 +122,13 @@ Open
 - `flow/read_libs.tcl` reads two SIMPLE_RVT FF libraries of the kit (dated
   211120 and 250407) at the fast corner, which warns that the cells exist
   already.
+- When the top ECO's incremental detailed route stops on a pin without an
+  access point (DRT-1231), the script removes every signal wire and routes
+  the whole top again: about 80 minutes in R9, against 20 for an
+  incremental route.
+- The top ECO judges its `clk_ring` delay buffers on estimated parasitics:
+  in R9 it stopped at 24.5 ps from the partitions, and the extraction
+  afterwards read up to 65 ps.
 - The partition's ECO round 1 reads the SDC before the extraction, as every
   session did before commit 828b63a, so its port budgets count from a
   different reference register than sign-off's; round 2 and the views read
@@ -138,7 +152,7 @@ the placed partition and the synthesized top.
 | `make cts-link`, `route-link`, `gds-link` | partition clock tree, routing, GDS of the routed database |
 | `make eco-link`, `eco2-link`, `final-link`, `views-link` | the two ECO rounds, final database and GDS, timing views one corner a session |
 | `make synth-top`, `floorplan-top`, `place-top` | top flow, outputs in `build/duddon_ldu/out/` |
-| `make cts-top`, `route-top`, `gds-top`, `eco-top`, `final-top` | top clock tree to final database, on the partition's views |
+| `make cts-top`, `route-top`, `gds-top`, `eco-top`, `eco2-top`, `final-top` | top clock tree to final database, on the partition's views, with two ECO rounds |
 | `make signoff` | every level to GDS, the sign-off command on each (figures recorded in `runs/signoff.csv`), then the floorplan check, four-state simulation, flat timing, SLVT share, scan and MBIST simulations on the final netlists |
 | `make handoff` | GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode for both levels, from the final databases, into `build/handoff/` with `manifest.json` and `manifest.txt` (level, corner or mode, size, sha256, commit); fails when a view is missing or older than its database |
 | `make picture`, `picture-top`, `picture-link` | the layout pictures in `doc/img/`, from each level's final GDS |
