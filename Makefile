@@ -42,19 +42,31 @@ ci-layout:
 	$(MAKE) -j1 early-top
 
 # Every level from the sources to GDS, then the sign-off command on each, recording its figures in
-# runs/signoff.csv, and the project's checks on the final databases and netlists. The partition runs whole
-# before the top, whose check of levels reads the partition's run. Takes hours: outside CI.
+# runs/signoff.csv, and the project's checks on the final databases and netlists. Work that does not wait
+# on another runs beside it: the top's synthesis beside the partition's flow, the partition's sign-off
+# (4 threads) beside the top's flow, and the project's checks (CHECK_JOBS=2) beside the top's sign-off.
+# The partition's run ends before the top's starts, since the top's check of levels reads it. Logs of the
+# parts that run beside others are in build/logs/. Takes hours: outside CI.
 FINAL_CHECKS = FOURSTATE_TOP=build/duddon_ldu/out/final.v FOURSTATE_LINK=build/ldu_link/out/final.v \
                SCAN_LINK_PLACED=build/ldu_link/out/final.odb SCAN_TOP_PLACED=build/duddon_ldu/out/final.odb \
                MBIST_VIEW=final
+# $(1) name, $(2) command: run in the background, log and exit status in build/logs/
+beside = ( $(2) > build/logs/$(1).log 2>&1; echo $$? > build/logs/$(1).rc ) &
+# $(1) name: the exit status of a background part, 1 when it left none
+beside_status = echo "$(1): exit $$(cat build/logs/$(1).rc 2>/dev/null || echo missing)"; \
+                [ "$$(cat build/logs/$(1).rc 2>/dev/null)" = 0 ] || status=1
 
 signoff:
-	status=0; \
+	@mkdir -p build/logs; rm -f build/logs/*.rc; status=0; \
+	$(call beside,synth-top,$(MAKE) -j1 synth-top) \
 	$(MAKE) -j1 final-link views-link || status=1; \
-	signoff run signoff/ldu_link.toml -j $(JOBS) --record --out build/signoff/ldu_link || status=1; \
+	wait; $(call beside_status,synth-top); \
+	$(call beside,signoff-ldu_link,signoff run signoff/ldu_link.toml -j 4 --record --out build/signoff/ldu_link) \
 	$(MAKE) -j1 final-top || status=1; \
+	wait; tail -2 build/logs/signoff-ldu_link.log; $(call beside_status,signoff-ldu_link); \
+	$(call beside,checks,$(MAKE) -k -j3 CHECK_JOBS=2 check-floorplan checks scan-stitch-check scan-sim mbist-sim $(FINAL_CHECKS)) \
 	signoff run signoff/duddon_ldu.toml -j $(JOBS) --record --out build/signoff/duddon_ldu || status=1; \
-	$(MAKE) -k check-floorplan checks scan-stitch-check scan-sim mbist-sim $(FINAL_CHECKS) || status=1; \
+	wait; $(call beside_status,checks); \
 	exit $$status
 
 # Layout pictures of the README, from each level's final GDS

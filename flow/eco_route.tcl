@@ -52,7 +52,8 @@ proc eco_touched_nets { block before extra } {
 # The touched nets lose their wires and are routed again. The incremental detailed route can stop on a pin
 # without an access point (DRT-1231), on a cell that the ECO did not touch; the route then runs once more
 # with every signal wire removed and the global routing guides kept, which recomputes pin access for all
-# cells. Returns "incremental" or "full".
+# cells. Before that, the nets on the cell that the message names lose their wires and the incremental
+# route runs again, up to twice. Returns "none", "incremental", "incremental after N retries" or "full".
 proc eco_route { block touched drc_report } {
   dict for {name net} $touched {
     set wire [$net getWire]
@@ -65,8 +66,32 @@ proc eco_route { block touched drc_report } {
   if { [dict size $touched] == 0 } {
     return "none"
   }
-  if { ![catch { detailed_route -output_drc $drc_report -verbose 1 } message] } {
-    return "incremental"
+  # A pin without an access point (DRT-1231) names its cell: the nets on that cell lose their wires too,
+  # and the incremental route runs again, at most twice, before the full route below.
+  for { set attempt 0 } { $attempt < 3 } { incr attempt } {
+    if { ![catch { detailed_route -output_drc $drc_report -verbose 1 } message] } {
+      return [expr { $attempt == 0 ? "incremental" : "incremental after $attempt retries" }]
+    }
+    if { $attempt == 2 || ![regexp {Pin (\S+)/[^/\s]+ does not have access point} $message -> inst_name] } {
+      break
+    }
+    set inst [$block findInst $inst_name]
+    if { $inst == "NULL" } {
+      set inst [$block findInst [string map {\\ ""} $inst_name]]
+    }
+    if { $inst == "NULL" } {
+      puts "eco: no cell $inst_name in the database"
+      break
+    }
+    set cleared 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+    puts "eco: incremental detailed route stopped ($message); $cleared nets on $inst_name lose their wires, route again"
   }
   puts "eco: incremental detailed route stopped ($message); every signal wire removed, full detailed route"
   set removed 0

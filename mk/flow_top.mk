@@ -26,9 +26,12 @@ TOP_LINK_SCAN_DB := $(firstword $(wildcard $(LINK_OUT)/final.odb) $(LINK_OUT)/pl
 TOP_LINK_GDS := $(wildcard $(LINK_OUT)/final.gds)
 TOP_SCAN_LENGTHS = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(str(c["flops"]) for c in json.load(open(sys.argv[1]))["chains"]))' $(TOP_LINK_CHAINS) 2>/dev/null)
 
-ORFS_TOP = $(ORFS) DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) WORK_HOME=$(TOP_BUILD) \
-           VERILOG_FILES='$(call synth_files,$(TOP_RTL))' SDC_FILE=$(abspath $(TOP_SDC)) \
-           LINK_LEF=$(abspath $(TOP_LINK_LEF)) LDU_FLOW_SDC=$(abspath $(TOP_SDC)) \
+# Synthesis takes nothing of the partition, so that its key stays the same before and after the partition
+# is built (make signoff synthesizes the top beside the partition's flow)
+ORFS_TOP_SYNTH = $(ORFS) DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) WORK_HOME=$(TOP_BUILD) \
+                 VERILOG_FILES='$(call synth_files,$(TOP_RTL))' SDC_FILE=$(abspath $(TOP_SDC)) \
+                 LDU_FLOW_SDC=$(abspath $(TOP_SDC))
+ORFS_TOP = $(ORFS_TOP_SYNTH) LINK_LEF=$(abspath $(TOP_LINK_LEF)) \
            SCAN_PARTITION_LENGTHS='$(TOP_SCAN_LENGTHS)' LINK_GDS='$(TOP_LINK_GDS)'
 
 # Synthesis
@@ -37,8 +40,8 @@ ORFS_TOP = $(ORFS) DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) WORK_HOME=$(TOP_BUILD) 
 # cell from it and then reject the parameters that the black box keeps on every instance, before
 # flow/duddon_ldu/synth_blackbox.tcl can strip them.
 TOP_SYNTH_INPUTS = $(TOP_RTL) flow/ldu_clock_gate_icg.v flow/duddon_ldu/synth_blackbox.tcl $(TOP_CONFIG) $(TOP_SDC)
-TOP_SYNTH = $(ORFS_TOP) LINK_LEF= LINK_LIB= clean_synth && \
-            $(ORFS_TOP) LINK_LEF= LINK_LIB= $(TOP_RESULTS)/1_2_yosys.v && mkdir -p $(TOP_OUT) && \
+TOP_SYNTH = $(ORFS_TOP_SYNTH) LINK_LEF= LINK_LIB= clean_synth && \
+            $(ORFS_TOP_SYNTH) LINK_LEF= LINK_LIB= $(TOP_RESULTS)/1_2_yosys.v && mkdir -p $(TOP_OUT) && \
             cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_OUT)/synth.v && \
             $(PYTHON) flow/synth_cells.py $(TOP_REPORTS)/synth_stat.txt | tee $(TOP_OUT)/synth_cells.txt
 

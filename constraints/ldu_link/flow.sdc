@@ -34,13 +34,15 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_64x256 */fak
 # Every input is driven by a top buffer (lane port buffers, repeaters, the neighbour's ring output).
 # Clock pins see a BUFx8 leaf of the top's tree.
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
-set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports clk_ring]
 
-# Timing views are written with LDU_TIMING_VIEW = 1 in the environment and no driver on clk_core, because
-# the top's tree balances against the partition's own insertion delay and brings its own driver.
+# Timing views are written with LDU_TIMING_VIEW = 1 in the environment and no driver on either clock port,
+# because the top's tree balances against the partition's own insertion delay and brings its own driver:
+# write_timing_model counts a clock port's driving cell into every arc of the view, so a driver on clk_ring
+# made the view's ring insertion about 25 ps later than the partition's, the top's ECO delayed its ring
+# registers to match it, and flat timing then found them late against the partitions.
 set timing_view [expr {[info exists ::env(LDU_TIMING_VIEW)] && $::env(LDU_TIMING_VIEW) eq "1"}]
 if {!$timing_view} {
-  set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports clk_core]
+  set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports {clk_core clk_ring}]
 }
 
 # Loads

@@ -118,6 +118,39 @@ proc eco_chain { block iterm cells prefix } {
 }
 set ::eco_cells 0
 
+# Pins of one net in groups whose members lie within 20 um of the group's first pin (in x order), each
+# group with the mean of its members' places: a buffer for such a group drives at most 20 um of wire.
+# Entries are {pin x y}; groups are {x y pins}.
+proc near_groups { entries } {
+  set groups {}
+  foreach entry [lsort -real -index 1 $entries] {
+    lassign $entry pin x y
+    set placed 0
+    for { set index 0 } { $index < [llength $groups] } { incr index } {
+      lassign [lindex $groups $index] x0 y0 members
+      if { abs($x - $x0) <= 20.0 && abs($y - $y0) <= 20.0 } {
+        lset groups $index 2 [concat $members [list $entry]]
+        set placed 1
+        break
+      }
+    }
+    if { !$placed } {
+      lappend groups [list $x $y [list $entry]]
+    }
+  }
+  return [lmap group $groups {
+    set members [lindex $group 2]
+    list [expr { [tcl::mathop::+ {*}[lmap member $members { lindex $member 1 }]] / [llength $members] }] \
+         [expr { [tcl::mathop::+ {*}[lmap member $members { lindex $member 2 }]] / [llength $members] }] \
+         [lmap member $members { lindex $member 0 }]
+  }]
+}
+
+proc pin_place { pin dbu } {
+  set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }] [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]]
+}
+
 # Clock edits, in the first round only: the second round's hold list comes before its edits, so clock
 # edits there would leave the hops behind them unrepaired, as R8's first round did.
 set clock_edits [expr { ![info exists ::env(ECO_CLOCK_EDITS)] || $::env(ECO_CLOCK_EDITS) }]
@@ -292,14 +325,17 @@ if { $clock_edits } {
     if { [dict size $groups] == 0 } {
       break
     }
+    # One buffer for each group of a leaf's pins within 20 um: in run R9 one buffer at the middle of a leaf's
+    # pins spread along link 6 gave its far ring_reset_q pins a 74.5 ps edge at TT, which the slow-pin test
+    # below did not see, since the new nets have no parasitics in this session.
     dict for {net_name pins} $groups {
-      set xs [lmap pin $pins { set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]; expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu } }]
-      set ys [lmap pin $pins { set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]; expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu } }]
-      insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $pins \
-        -location [list [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] }] [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] }]] \
-        -buffer_name ${prefix}_ringdelay_$ring_delay_buffers -net_name ${prefix}_ringdelay_net_$ring_delay_buffers
-      [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
-      incr ring_delay_buffers
+      foreach group [near_groups [lmap pin $pins { list $pin {*}[pin_place $pin $dbu] }]] {
+        lassign $group x y members
+        insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $members -location [list $x $y] \
+          -buffer_name ${prefix}_ringdelay_$ring_delay_buffers -net_name ${prefix}_ringdelay_net_$ring_delay_buffers
+        [[sta::sta_to_db_pin [lindex $members 0]] getNet] setSigType CLOCK
+        incr ring_delay_buffers
+      }
     }
     incr ring_levels
   }
@@ -312,34 +348,12 @@ if { $clock_edits } {
   set slow_clock_pins {}
   foreach pin [get_pins -of_objects [all_registers] -filter "is_clock"] {
     if { [get_property $pin slew_max] > 60 } {
-      set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
-      set x [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
-      set y [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
-      dict lappend slow_clock_pins [get_full_name [get_nets -of_objects $pin]] [list $pin $x $y]
+      dict lappend slow_clock_pins [get_full_name [get_nets -of_objects $pin]] [list $pin {*}[pin_place $pin $dbu]]
     }
   }
   dict for {net_name entries} $slow_clock_pins {
-    set groups {}
-    foreach entry [lsort -real -index 1 $entries] {
-      lassign $entry pin x y
-      set placed 0
-      for { set index 0 } { $index < [llength $groups] } { incr index } {
-        lassign [lindex $groups $index] x0 y0 members
-        if { abs($x - $x0) <= 20.0 && abs($y - $y0) <= 20.0 } {
-          lset groups $index 2 [concat $members [list $entry]]
-          set placed 1
-          break
-        }
-      }
-      if { !$placed } {
-        lappend groups [list $x $y [list $entry]]
-      }
-    }
-    foreach group $groups {
-      set members [lindex $group 2]
-      set pins [lmap member $members { lindex $member 0 }]
-      set x [expr { [tcl::mathop::+ {*}[lmap member $members { lindex $member 1 }]] / [llength $members] }]
-      set y [expr { [tcl::mathop::+ {*}[lmap member $members { lindex $member 2 }]] / [llength $members] }]
+    foreach group [near_groups $entries] {
+      lassign $group x y pins
       insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $pins -location [list $x $y] \
         -buffer_name ${prefix}_clkbuf_$clock_buffers -net_name ${prefix}_clknet_$clock_buffers
       [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
