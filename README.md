@@ -153,7 +153,7 @@ the placed partition and the synthesized top.
 | `make eco-link`, `eco2-link`, `final-link`, `views-link` | the two ECO rounds, final database and GDS, timing views one corner a session |
 | `make synth-top`, `floorplan-top`, `place-top` | top flow, outputs in `build/duddon_ldu/out/` |
 | `make cts-top`, `route-top`, `gds-top`, `eco-top`, `eco2-top`, `final-top` | top clock tree to final database, on the partition's views, with two ECO rounds |
-| `make signoff` | every level to GDS, the sign-off command on each (figures recorded in `runs/signoff.csv`), then the floorplan check, four-state simulation, flat timing, SLVT share, scan and MBIST simulations on the final netlists |
+| `make signoff` | every level to GDS, the sign-off command on each (figures recorded in `runs/signoff.csv`), and the floorplan check, four-state simulation, flat timing, SLVT share, scan and MBIST simulations on the final netlists; the top's synthesis runs beside the partition's flow, the partition's sign-off beside the top's flow and the checks beside the top's sign-off, with their logs in `build/logs/` |
 | `make handoff` | GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode for both levels, from the final databases, into `build/handoff/` with `manifest.json` and `manifest.txt` (level, corner or mode, size, sha256, commit); fails when a view is missing or older than its database |
 | `make picture`, `picture-top`, `picture-link` | the layout pictures in `doc/img/`, from each level's final GDS |
 | `make checks`, `scan-sim`, `mbist-sim` | four-state simulation, flat timing, SLVT share; scan shift and one capture cycle; MBIST through the TAP |
