@@ -31,7 +31,9 @@ TARGETS = {
         "aspect": 4 / 11,
         "utilization": (0.50, 0.85),
         "max_layer": "M7",
-        "supply_layer": "M7",
+        # The top's supply pins are its M9 mesh straps, fed from the bumps (specification, Power;
+        # the sign-off limits' top supply layer). M7 is its top signal layer, not its supply pins' layer.
+        "supply_layer": "M9",
         "sides": [
             (r"lane_(rx|tx)_\w+(\[\d+\])?", "south"),
             (r"fab_\w+(\[\d+\])?|scan_(in|out)\[\d+\]", "north"),
