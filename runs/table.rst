@@ -21,6 +21,8 @@ T1  1959af9  duddon_ldu tree, R5 views   -1.4     -1.4     +8.7 (FF)  --       -
 R8  6cfaa67  duddon_ldu ECO, sign-off    +8.0     0        -10.8 (FF) 0        0   6,817             closure.rst
 T2  ce67645  duddon_ldu IR trial         --       --       --         --       --  --                closure_r9.rst
 R9  487226c  duddon_ldu ECO 1, sign-off  +7.8     0        -6.9 (FF)  0        0   6,819             closure_r9.rst
+R10 fc1dad5  ldu_link   make signoff     +50.5    0        +8.0       0        0   4,700             signoff_r10.rst
+R11 fc1dad5  duddon_ldu make signoff     +4.8     0        +8.9 (FF)  0        0   6,825             signoff_r10.rst
 === ======== ========== ================ ======== ======== ========== ======== === ================= ====================
 
 P1's flow is that of ef60ab0 with the edits committed later with the back end.
@@ -35,3 +37,7 @@ R9's flow through GDS is that of ce67645 on R7's views; its final database
 is the first ECO round's (487226c), made by hand as the flow's final stages
 before the second round was added, because that round was stopped.
 
+R10 and R11 are one ``make signoff`` on a clean clone: its first attempt on
+e2f36d7 built the partition and the top through GDS, and the second, on
+fc1dad5, kept those stages (their inputs' content unchanged) and built the
+top's ECO rounds, final database and every sign-off and check.

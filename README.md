@@ -11,61 +11,63 @@ and placed eight times, and the top `duddon_ldu`.
 
 ![duddon_ldu routed](doc/img/duddon_ldu.png)
 
-*duddon_ldu after routing and its ECO (run R8), with the ldu_link GDS of run R7
-merged into the eight partitions outlined in white. Macros are grey, the PLL
-keep-out in the south-west corner is red and the two placement fences are
-yellow. Standard-cell rows are slate, shaded from blue to cyan by the signal
-wiring on M2 to M7 in 2 um tiles. The thin magenta lines are the top's M7
-straps and its M8 and M9 mesh. Written by `make picture-top`
-(`scripts/layout_picture.py`) from `build/duddon_ldu/out/final.gds`.*
+*duddon_ldu after routing and its two ECO rounds (run R11), with the
+ldu_link GDS of run R10 merged into the eight partitions outlined in white.
+Macros are grey, the PLL keep-out in the south-west corner is red and the
+two placement fences are yellow. Standard-cell rows are slate, shaded from
+blue to cyan by the signal wiring on M2 to M7 in 2 um tiles. The thin
+magenta lines are the top's M7 straps and its M8 and M9 mesh. Written by
+`make picture-top` (`scripts/layout_picture.py`) from
+`build/duddon_ldu/out/final.gds`.*
 
 ![ldu_link routed](doc/img/ldu_link.png)
 
-*ldu_link after routing and its two ECO rounds (run R7), turned a quarter turn
-clockwise so that north is on the right. The four elastic buffers stand by the
-lane pins on the left and the two frame banks at the bottom right. Shading is
-as above, in 1 um tiles, and the magenta lines are the partition's M5 and M6
-straps. Written by `make picture-link` from `build/ldu_link/out/final.gds`.*
+*ldu_link after routing and its two ECO rounds (run R10), turned a quarter
+turn clockwise so that north is on the right. The four elastic buffers
+stand by the lane pins on the left and the two frame banks at the bottom
+right. Shading is as above, in 1 um tiles, and the magenta lines are the
+partition's M5 and M6 straps. Written by `make picture-link` from
+`build/ldu_link/out/final.gds`.*
 
 ## Targets and results
 
-Figures come from the runs named in `runs/table.rst` and recorded in
-`runs/`; sign-off figures of the last whole runs are in `runs/signoff.csv`.
-R7 is the partition (commit 828b63a's flow on R5's routed database). R8 is
-the top on R7's views (commit 6cfaa67's flow), and R9 the top again from its
-floorplan on R7's views with the denser power mesh and the ECO's clock edits
-(commit 487226c's flow; its final database is that of the first ECO round,
-since the second was stopped). Where a cell gives R9 alone, R8 is in
-`runs/closure_r9.rst`. All were built stage by stage in one build folder,
-not by one `make signoff` from a clean checkout.
+Figures come from runs R10 (the partition) and R11 (the top): one
+`make signoff` on a clean clone, whose first attempt on commit e2f36d7
+built both levels through GDS and whose second, on commit fc1dad5, kept
+those stages (the content of their inputs unchanged) and built the top's
+ECO rounds, its final database, both levels' sign-off runs and the
+project's checks (`runs/signoff_r10.rst`, `runs/table.rst`). Sign-off
+figures are in `runs/signoff.csv`. Earlier runs are in `runs/`.
 
 | target (the specification's) | ldu_link | duddon_ldu | run |
 |---|---|---|---|
-| throughput, slot words per 66 cycles each way, at least 64 | 64 / 64 | 64 / 64 (minimum over 8 links) | sign-off bench, R7, R8 |
-| lane word to its frame bank, at most 8 cycles | 7 cycles (`FIGURE lane_to_bank_cycles`) | | sign-off bench, R7 |
-| last token to the swap in all eight partitions, at most 4 cycles | | 3 cycles (`FIGURE token_to_swap_cycles`, from the ports less two stated latencies) | sign-off bench, R8 |
-| supported one-way link delay | 12 cycles (64.00 at 12, 63.52 at 14) | same | bench `+test=workload +delay=12` |
-| mutants caught, all / control (bars 85% / 70%) | 28 of 30 / 17 of 20 | 27 of 30 / 19 of 20 | sign-off, R7, R8 |
-| coverage, lines / branches (bar 90%) | 99.65% / 99.61% | 99.77% / 99.53% | sign-off, R7, R8 |
-| cells (planned 24,000 / 16,000 of own logic; 208,000 assembled as placed) | 23,928 synthesized, 22,344 logic cells, 30,179 as placed | 48,902 as placed; 202,045 logic cells over both levels (sign-off); 290,334 standard cells counted by `make slvt-share` | R7, R9, `make slvt-share` |
-| SLVT at most 32% of cells | 8.8% | 7.6% of the assembled cells | `make slvt-share` on R7 and R9 |
-| outline about 1:2.5 at 53% / about 11:4 | die 80.352 x 196.560 um (2.446:1), 15,794 um2 | die 741.744 x 270.000 um (2.747:1), 200,271 um2 | R7, R9 |
-| setup at SS and hold at FF after routing (sign-off) | setup +50.5 ps, hold +8.0 ps | setup +7.8 ps, met in every mode; hold -6.9 ps at FF on 3 endpoints of one scan hop (`g_link[4].ring_reset_q[0]` to `[2]` SI; -10.8 ps in R8) | R7, R9 |
-| data slew at most 320 ps | met | met at SS, TT and FF (129 pins over in R6) | R7, R9 |
-| port skew at most 50 ps at SS, TT and FF | 44.5 / 37.9 / 34.4 ps (54.2 in R5) | 26.5 / 21.4 / 20.9 ps (107.7 at SS in R6) | R7, R9 |
-| clock-pin slew at most 60 ps at TT | 45.7 ps | 74.5 ps on 3 `clk_ring` pins (link 6's `ring_reset_q` flops); R8 had 75.7 ps on 15 | R7, R9 |
-| skew across levels at most 100 ps, flat timing | | between registers 61.2 ps at SS and 58.4 ps at FF (`clk_core`; `clk_ring` 60.3 and 44.1 ps); paths into a partition clock gate's CLK pin, timed by their slack, -168.3 ps at SS; flat setup -1.9 ps at SS on one top input port (`fab_tx_data[70]`), hold -6.9 ps at FF (the 3 endpoints above) | `make flat-timing` on R7 + R9 |
-| static IR, 0.6% partition / 1.8% top | 0.48% | VDD 1.37%, VSS 1.27% (2.01% and 1.98% in R8) | R7, R9 |
-| DRC, LVS and routing | clean | clean | R7, R9 |
-| scan shift through every chain and one capture cycle, final netlists | 4 chains, every bit as expected at both skews; capture 5,452 bits, none wrong | 32 chains through the partitions, every bit as expected at both skews; capture 52,283 bits, none wrong, 256 unknown (frame-bank read data) | `make scan-sim` on R7, `make scan-sim-top` on R7 + R9 |
-| MBIST March C- through the TAP, final netlists | all 48 macros pass; a forced read bit sets exactly its macro's fail bit (link 5 macro 4, link 2 macro 1) | same run, flat | `make mbist-sim` on R7 + R9 |
-| no control output unknown after reset | RTL passes | netlist fails: `scan_out` is unknown after reset | `make fourstate-sim` on R7 + R9 |
-| sign-off (`signoff run`, whole) | OPEN: only the locked aspect goal, which names figures the command does not measure | FAIL only on its stale IR row (the run read R8's pending rows; IR now passes): 24 checks pass, DRC, LVS, routing, IR, equivalence, RTL, gate-level simulation, electrical, bench, mutants and coverage among them; open on slack (hold -6.9 ps), clocks (3 pins' slew), levels and the aspect goal | R7, R9 |
+| throughput, slot words per 66 cycles each way, at least 64 | 64 / 64 | 64 / 64 (minimum over 8 links) | sign-off bench, R10, R11 |
+| lane word to its frame bank, at most 8 cycles | 7 cycles (`FIGURE lane_to_bank_cycles`) | | sign-off bench, R10 |
+| last token to the swap in all eight partitions, at most 4 cycles | | 3 cycles (`FIGURE token_to_swap_cycles`, from the ports less two stated latencies) | sign-off bench, R11 |
+| supported one-way link delay | 12 cycles (64.00 at 12, 63.52 at 14) | same | bench `+test=workload +delay=12` (earlier runs, `runs/verification.rst`) |
+| mutants caught, all / control (bars 85% / 70%) | 93.3% / 85.0% (survivors 2, 6, 98, 101, 108) | 90.0% / 95.0% (survivors 7, 16, 31, 102) | sign-off, R10, R11 |
+| coverage, lines / branches (bar 90%) | 99.65% / 99.61% | 99.77% / 99.53% | sign-off, R10, R11 |
+| cells (planned 24,000 / 16,000 of own logic; 208,000 assembled as placed) | 23,928 synthesized, 22,344 logic cells, 30,179 as placed | 48,998 placed in the top; 202,045 logic cells over both levels (sign-off); 290,430 standard cells counted by `make slvt-share` | R10, R11 |
+| SLVT at most 32% of cells | 7.8% | 7.6% of the assembled cells | `make slvt-share`, R10 + R11 |
+| outline about 1:2.5 at 53% / about 11:4 | die 80.352 x 196.560 um (2.446:1), 15,794 um2 | die 741.744 x 270.000 um (2.747:1), 200,271 um2 | R10, R11 |
+| setup at SS and hold at FF after routing (sign-off) | setup +50.5 ps, hold +8.0 ps | setup +4.8 ps, hold +8.9 ps, met in every mode (R9: hold -6.9 ps) | R10, R11 |
+| data slew at most 320 ps | met | met at SS, TT and FF | R10, R11 |
+| port skew at most 50 ps at SS, TT and FF | 44.5 / 37.9 / 34.4 ps | 28.9 / 26.2 / 26.0 ps | R10, R11 |
+| clock-pin slew at most 60 ps at TT | 45.7 ps | 62.5 ps on 2 of 9,043 pins (`scan_lockup_24_1/CLK`, on `clk_ring` behind link 6's `ring_reset_q` flops); R9 had 74.5 ps on 3 | R10, R11 |
+| skew across levels at most 100 ps, flat timing | | between registers 60.0 ps (`clk_core`) and 86.7 ps (`clk_ring`) at SS, 57.7 and 60.6 ps at FF; flat hold +2.8 ps at FF; flat setup -2.6 ps at SS on one top input port (`fab_tx_data[1162]`) | `make flat-timing`, R10 + R11 |
+| static IR, 0.6% partition / 1.8% top | VDD 0.43%, VSS 0.48% | VDD 1.37%, VSS 1.27% | R10, R11 |
+| DRC, LVS and routing | clean | clean | R10, R11 |
+| scan shift through every chain and one capture cycle, final netlists | 4 chains, every bit as expected at both skews; capture 5,452 bits, none wrong | 32 chains through the partitions, every bit as expected at both skews; capture 52,283 bits, none wrong, 256 unknown (frame-bank read data) | `make scan-sim`, R10 + R11 |
+| MBIST March C- through the TAP, final netlists | all 48 macros pass; a forced read bit sets exactly its macro's fail bit (link 5 macro 4, link 2 macro 1) | same run, flat | `make mbist-sim`, R10 + R11 |
+| no control output unknown after reset | RTL passes | netlist fails: `scan_out` is unknown after reset | `make fourstate-sim`, R10 + R11 |
+| floorplan targets (outline, utilization, pins, chains) | pass | pass after the check's target for the supply pins was set to the top's M9 mesh (it failed in the run on M7) | `make check-floorplan`, R10, R11 |
+| sign-off (`signoff run`, whole) | OPEN: only the locked aspect goal, which names figures the command does not measure; `--release`: FAIL on the same goal alone | FAIL only on its stale slack row (setup and hold are met; the row is gone, and `--only slack` on the same database then passes, 72 of 72 items); 25 checks pass, DRC, LVS, routing, IR, equivalence, RTL, gate-level simulation, electrical, bench, mutants and coverage among them; open on clocks (2 pins' slew), levels and the aspect goal | R10, R11 |
 
 ## Status
 
-The design is **not signed off**: neither level has SIGNOFF PASS. What is
-closed and what is open, as of the commit that carries this README:
+The design is **not signed off**: neither level has SIGNOFF PASS, and
+Release 1.0 is not marked. What is closed and what is open, as of the
+commit that carries this README:
 
 Closed
 - Specification (`doc/`), with the interface, register map, design review
@@ -78,33 +80,36 @@ Closed
 - Benches of both levels pass under the sign-off command, with 64 slot
   words per 66 cycles each way and both latency figures within bounds;
   mutants and coverage meet their bars.
-- The partition (R7): every sign-off check passes but the aspect goal,
-  port skew among them (44.5 ps at SS).
-- The top (R9): setup, data slew, port skew, static IR (1.37% against
-  1.8%), equivalence, RTL, DRC, LVS, gate-level simulation and routing.
-- Skew across levels between registers, flat on R7 + R9: 61.2 ps at SS
-  and 58.4 ps at FF.
-- `make handoff` builds the hand-off views of both levels with a manifest.
+- One `make signoff` from a clean checkout builds both levels and runs
+  every sign-off and check (R10, R11): about 3 hours through both levels'
+  GDS, and 3.2 hours from the top's ECO rounds through its sign-off.
+- The partition (R10): every sign-off check passes but the aspect goal.
+- The top (R11): setup and hold in every mode, data slew, port skew,
+  static IR (1.37% against 1.8%), equivalence, RTL, DRC, LVS, gate-level
+  simulation and routing; its ECO rounds end with 0 router violations.
+- Skew across levels between registers, flat on R10 + R11: 60.0 and
+  86.7 ps at SS, within 100 ps.
+- `make handoff` on the clean clone builds all 26 hand-off views of both
+  levels with a manifest in 261 s (`runs/signoff_r10.rst`).
 
 Open
-- Sign-off of the top (R9): hold -6.9 ps at FF on one `clk_ring` scan hop
-  (3 endpoints), behind the first ECO round's `clk_ring` delay buffers,
-  which the second round repairs but was not completed in R9; clock-pin
-  slew 74.5 ps at TT on 3 pins of link 6's `ring_reset_q` flops; levels,
-  while the partition is OPEN.
+- Clock-pin slew at the top: 62.5 ps at TT against 60 on 2 pins, the
+  lockup latch behind link 6's `ring_reset_q` flops.
 - Both locked aspect goals error, because they divide figures the sign-off
   command does not measure; the measured aspects are inside their bounds.
-- Flat timing (R7 + R9): setup -1.9 ps at SS on one top input port, whose
-  budget the flat session counts from a reference register of both levels,
-  and the hold miss above.
+  The top's levels check cannot pass while the partition is OPEN.
+- The top's whole run reads FAIL because its pending list still had the
+  slack row, which nothing fails under any more; the row is gone.
+- Flat timing (R10 + R11): setup -2.6 ps at SS on one top input port,
+  whose budget the flat session counts from a reference register of both
+  levels.
 - Four-state simulation fails on the final netlists: `scan_out` is unknown
   after reset, since each chain ends on a latch behind unreset flops.
 - The partition's port budgets are still its own `-min 0`, so boundary
-  paths are padded at both levels (3,547 delay cells in the partition,
-  7,727 in the top).
-- One `make signoff` from a clean checkout and Release 1.0 have not been
-  run. The flow as committed (second ECO round without clock edits) has
-  not been run to its final database.
+  paths are padded at both levels (the flat setup miss above sits behind
+  two hold cells on a top input port).
+- `signoff run --release` on the top was not run (the partition's was, and
+  fails on its aspect goal alone); Release 1.0 is not marked.
 - The items of `signoff/pending`, each with its figure.
 
 ## Known weaknesses
@@ -122,13 +127,21 @@ Open
 - `flow/read_libs.tcl` reads two SIMPLE_RVT FF libraries of the kit (dated
   211120 and 250407) at the fast corner, which warns that the cells exist
   already.
-- When the top ECO's incremental detailed route stops on a pin without an
-  access point (DRT-1231), the script removes every signal wire and routes
-  the whole top again: about 80 minutes in R9, against 20 for an
-  incremental route.
+- When an ECO's incremental detailed route stops on a pin without an
+  access point (DRT-1231), the nets of the named cell lose their wires and
+  the route runs again, up to twice, before a full reroute. Only the top's
+  ECO reads the pin (commit fc1dad5 wraps `detailed_route` there, since its
+  Tcl error holds only the code); the partition's ECO, which has not met
+  DRT-1231, would go straight to the full reroute. In R11 the retry ended
+  with 189 router violations after 64 iterations; the second round's route
+  ended with none.
 - The top ECO judges its `clk_ring` delay buffers on estimated parasitics:
-  in R9 it stopped at 24.5 ps from the partitions, and the extraction
-  afterwards read up to 65 ps.
+  in R9 and R11 it stopped at 24.5 ps from the partitions, and the
+  extraction afterwards read up to 65 ps in R9.
+- The hand-off SDC files count port budgets from the mean clock arrival
+  through the sign-off command's own SDC procedures, so a reader of the
+  hand-off needs those procedures too, or the budgets written as fixed
+  delays (the manifest says so).
 - The partition's ECO round 1 reads the SDC before the extraction, as every
   session did before commit 828b63a, so its port budgets count from a
   different reference register than sign-off's; round 2 and the views read
