@@ -250,6 +250,10 @@ mean arrival at SS), and meets the path. The two hold cells are the
 boundary padding that the partition's own ``-min 0`` budgets cause at both
 levels, which is still open.
 
+``make signoff`` itself exited 1: the top's verdict was FAIL, and the
+checks exited 2 on ``check-floorplan`` (before its fix), ``fourstate-sim``
+and ``flat-timing``.
+
 Left open
 ---------
 
