@@ -108,6 +108,10 @@ Open
 - The partition's port budgets are still its own `-min 0`, so boundary
   paths are padded at both levels (the flat setup miss above sits behind
   two hold cells on a top input port).
+- The integration notes give clock insertion delays and other as-built
+  figures from runs R5 and R6, each named there; they have not been
+  updated to R10 and R11 (sign-off's mean `clk_core` arrival at the top's
+  registers is 776.3 ps at SS in R11, against R6's 794.0).
 - `signoff run --release` on the top was not run (the partition's was, and
   fails on its aspect goal alone); Release 1.0 is not marked.
 - The items of `signoff/pending`, each with its figure.
