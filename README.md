@@ -110,8 +110,9 @@ Open
   two hold cells on a top input port).
 - The integration notes give clock insertion delays and other as-built
   figures from runs R5 and R6, each named there; they have not been
-  updated to R10 and R11 (sign-off's mean `clk_core` arrival at the top's
-  registers is 776.3 ps at SS in R11, against R6's 794.0).
+  updated to R10 and R11 (in R11 the flow's clock report gives the top's
+  8,764 `clk_core` pins a mean latency of 831.3 ps at SS, and the
+  partition's views an insertion of 311.9 ps).
 - `signoff run --release` on the top was not run (the partition's was, and
   fails on its aspect goal alone); Release 1.0 is not marked.
 - The items of `signoff/pending`, each with its figure.
