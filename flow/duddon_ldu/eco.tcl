@@ -176,6 +176,7 @@ set ring_buffers 0
 set ring_levels 0
 set ring_delay_buffers 0
 set clock_buffers 0
+set joined_pins 0
 set dbu [$block getDbUnitsPerMicron]
 if { $clock_edits } {
   # Scan latches into the partitions: a latch whose half cycle into scan_in is short of 10 ps takes its
@@ -362,10 +363,48 @@ if { $clock_edits } {
   # 60 ps at TT, and these edges are 6 to 10% slower at SS, so pins over 60 ps at SS take one. Pins are
   # grouped within 20 um: one buffer at the middle of a leaf's slow pins 150 um apart left its far pins at
   # 75.7 ps at TT (run R8).
+  # The new buffers' inputs load the wire at the slow pins' end, which slows the pins on the way there, and
+  # the new nets have no parasitics in this session, so the test below does not see it: link 6's lockup
+  # latch and last ring_reset_q flop, 36 um from their leaf buffer and 15 um short of the slow pins, were at
+  # 53.1 ps at SS before the ECO and 62.5 ps at TT after it (run R11). A pin over 45 ps at SS on a net that
+  # takes buffers joins the groups when it lies nearer to one of the net's slow pins than the net's driver.
   set slow_clock_pins {}
+  set near_limit_pins {}
   foreach pin [get_pins -of_objects [all_registers] -filter "is_clock"] {
-    if { [get_property $pin slew_max] > 60 } {
-      dict lappend slow_clock_pins [get_full_name [get_nets -of_objects $pin]] [list $pin {*}[pin_place $pin $dbu]]
+    set slew [get_property $pin slew_max]
+    if { $slew > 45 } {
+      set entry [list $pin {*}[pin_place $pin $dbu]]
+      set net_name [get_full_name [get_nets -of_objects $pin]]
+      if { $slew > 60 } {
+        dict lappend slow_clock_pins $net_name $entry
+      } else {
+        dict lappend near_limit_pins $net_name $entry
+      }
+    }
+  }
+  set joined_pins 0
+  dict for {net_name entries} $slow_clock_pins {
+    if { ![dict exists $near_limit_pins $net_name] } {
+      continue
+    }
+    set driver [[[sta::sta_to_db_pin [lindex $entries 0 0]] getNet] getFirstOutput]
+    if { $driver == "NULL" } {
+      continue
+    }
+    set box [[$driver getInst] getBBox]
+    set driver_x [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
+    set driver_y [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
+    foreach entry [dict get $near_limit_pins $net_name] {
+      lassign $entry pin x y
+      foreach slow $entries {
+        lassign $slow slow_pin slow_x slow_y
+        if { abs($x - $slow_x) + abs($y - $slow_y) < abs($driver_x - $slow_x) + abs($driver_y - $slow_y) } {
+          dict lappend slow_clock_pins $net_name $entry
+          puts [format "eco: %s joins the slow pins of %s" [get_full_name $pin] $net_name]
+          incr joined_pins
+          break
+        }
+      }
     }
   }
   dict for {net_name entries} $slow_clock_pins {
@@ -377,7 +416,7 @@ if { $clock_edits } {
       incr clock_buffers
     }
   }
-  puts "eco: $clock_buffers clock buffers for slow clock pins"
+  puts "eco: $clock_buffers clock buffers for slow clock pins ($joined_pins pins on the way to them joined)"
 }
 
 # Slow session: delay cells in front of the pins that the fast session listed, enough for 10 ps there
@@ -454,7 +493,7 @@ eco_fill
 write_db $::env(ECO_OUTPUT).odb
 write_sdc $::env(ECO_OUTPUT).sdc
 
-lappend summary "$tap_flops TAP scan enables tied low, $latches_moved scan latches clocked earlier, $ring_buffers clk_ring pin buffers, $ring_delay_buffers clk_ring delay buffers in $ring_levels levels, $clock_buffers clock buffers for slow clock pins, $inserted hold buffers by hand, [dict size $touched] nets routed again ($routing detailed route)"
+lappend summary "$tap_flops TAP scan enables tied low, $latches_moved scan latches clocked earlier, $ring_buffers clk_ring pin buffers, $ring_delay_buffers clk_ring delay buffers in $ring_levels levels, $clock_buffers clock buffers for slow clock pins ($joined_pins pins joined on the way), $inserted hold buffers by hand, [dict size $touched] nets routed again ($routing detailed route)"
 set report [open $::env(ECO_REPORT) w]
 puts $report [join $summary \n]
 close $report
