@@ -20,9 +20,9 @@ or above the partition pin that it serves, on the same M5 track. The band
 north of the partitions holds each link's fabric slices above it, with the
 cycle synchronizer and the MBIST controller between links 3 and 4. The
 column above the keep-out holds the TAP, the top's ring node and the reset
-synchronizers. The figures below are those of the routed databases of R5
-and R6, which the floorplan scripts of both levels derive from the
-synthesized netlists.
+synchronizers. The figures below are those of the final databases of R10
+and R11, which the floorplan scripts of both levels derive
+from the synthesized netlists.
 
 ==================================== ==========================================
 item                                 value (um)
@@ -118,11 +118,11 @@ Port timing, count from these arrivals.
 ============ ============ ====== ========= ========= =========
 level        clock        run    SS (ps)   TT (ps)   FF (ps)
 ============ ============ ====== ========= ========= =========
-duddon_ldu   ``clk_core`` R6     794.0     624.1     526.1
-duddon_ldu   ``clk_ring`` R6     382.2     316.6     281.6
-duddon_ldu   ``tck``      R6     111.5     85.8      72.2
-ldu_link     ``clk_core`` R5     316.3     242.9     202.0
-ldu_link     ``clk_ring`` R5     77.6      59.4      49.6
+duddon_ldu   ``clk_core`` R11    776.3     609.3     512.9
+duddon_ldu   ``clk_ring`` R11    396.8     329.5     293.7
+duddon_ldu   ``tck``      R11    121.7     93.5      78.3
+ldu_link     ``clk_core`` R10    314.2     241.1     200.3
+ldu_link     ``clk_ring`` R10    77.5      59.4      49.6
 ============ ============ ====== ========= ========= =========
 
 Resets
@@ -193,10 +193,11 @@ outside this budget.
 ============================================ ================= =====
 figure                                       value             run
 ============================================ ================= =====
-static IR drop in the partition              0.48%             R5
-static IR drop in the top (M7 every 10.8 um) VDD 2.44%,        R6
-                                             VSS 2.65%
-power at TT on the full-rate workload        521.1 mW, of      R6
+static IR drop in the partition              VDD 0.43%,        R10
+                                             VSS 0.48%
+static IR drop in the top (M7 every 5.4 um)  VDD 1.37%,        R11
+                                             VSS 1.27%
+power at TT on the full-rate workload        522.5 mW, of      R11
                                              which 62.2 mW in
                                              each partition
 ============================================ ================= =====
@@ -255,7 +256,7 @@ on the following rising edge, which at 50 MHz with an even duty cycle comes
 10 ns after the falling one, so a chain that relies on the guaranteed figure
 has no time left for its wire and the next device's setup. Either use the
 measured figure (falling edge at the ``tck`` pin to ``tdo``, 0.42 ns at SS in
-run R6), or run ``tck`` slower. At 40 MHz the low phase is 12.5 ns, which
+run R11), or run ``tck`` slower. At 40 MHz the low phase is 12.5 ns, which
 leaves 2.5 ns. ``tms`` and ``tdi`` get 10 ns from the rising edge.
 
 MBIST through the TAP
@@ -301,9 +302,11 @@ sign-off), ``rst_core_n`` high and ``trst_n`` high:
    all eight links run again.
 6. Optionally shift ``2'b10`` into MBIST_CTRL to clear done.
 
-The record *MBIST through the TAP on the routed netlists* (run M1) runs this
-procedure on the routed netlists of R1 and R2, with two faulty macros that
-set exactly their own fail bits. It has not been repeated on R5 and R6.
+``make mbist-sim`` runs this procedure on the final netlists of both levels.
+On those of R10 and R11 March C- over all 48 macros passed in 2,400
+``clk_core`` cycles, and forced read bits in link 5 macro 4 and link 2
+macro 1 set exactly fail bits 34 and 13 (*One make signoff from a clean
+checkout (runs R10, R11)*, Checks on the final netlists of R10 and R11).
 
 Scan test
 ---------
@@ -342,6 +345,7 @@ it requests no MBIST while the chains shift.
 ``test_mode`` holds the macros' functional enables low, but each collar's
 own enable register is on a chain. A pattern that loads it with 1 lets the
 scan-loaded MBIST command registers drive the macros during capture, so
-patterns should load it with 0. The scan shift simulation ran on the
-routed netlists of R1 and R2 (run X1) and has not been repeated on R5 and
-R6. Capture and pattern generation are not covered by this repository.
+patterns should load it with 0. The scan shift and capture
+simulation ran on the final netlists of R10 and R11 (*One make signoff from a clean
+checkout (runs R10, R11)*, Checks on the final netlists of R10 and R11). Pattern generation is not covered by this
+repository.

@@ -190,14 +190,17 @@ hops between neighbours  1.6 um mean, 1.2 um     2.0 um mean, 1.4 um median,
                          median, 144 um longest  85 um longest
 scan-sim, skew +2 ns     every bit as expected   every bit as expected
 scan-sim, skew -2 ns     every bit as expected   every bit as expected
-capture, both skews      5,452 bits, none wrong  52,286 bits, none wrong,
+capture, both skews      5,452 bits, none wrong  52,283 bits, none wrong,
                                                  256 unknown
 ======================== ======================= ==========================
 
 A flat shift of the top takes about 35 minutes in Icarus (3,354 cycles,
 both skews side by side), and one of ``ldu_link`` about 3 minutes. With the
-capture cycle and its unload the top takes 72 minutes. The capture figures
-come from the routed databases of R1 and R2. The 256 unknown bits are
+capture cycle and its unload the top took 4,079 s of simulation on the
+final netlists of R10 and R11, where the table's scan-sim and capture rows
+come from
+(*One make signoff from a clean checkout (runs R10, R11)*, Checks on the
+final netlists of R10 and R11). The 256 unknown bits are
 ``g_link[6]``'s ``u_slot_rx.fab_rx_data``, which loads the frame banks' read
 data, and the banks are not read in test mode. Only 507 of the partition's
 flops and about 8,340 of the top's change state in the capture, since the
