@@ -44,6 +44,18 @@ the same side (the partition's scan pins are all on its north edge) and odd
 otherwise (the top's ``scan_in`` ports are on the north edge and the
 partitions' pins below the band), so the last flop lies near the chain's end.
 
+At ``ldu_link`` (``SCAN_GATE_ORDER = 1`` in its flow configuration) the
+flops behind one clock gate stay together. The gates take turns in the
+order in which they first show in the strip's serpentine, and each gate's
+flops run a serpentine of their own from where the gate before ended. A hop
+between flops of different gates crosses two branches of the clock tree and
+needs a hold cell for their skew; in the placement order nearly half of
+the partition's hops did, and 2,107 of its 3,091 hold cells sat on them
+(*Hold cells on scan hops, and scan order by clock gate (trial T3)*). The
+gate order leaves 46 such hops and doubles the mean hop, to 3.2 um. The top
+keeps the plain serpentine. Every figure of Results is from databases
+stitched in the plain order.
+
 Clock domains and lockup latches
 --------------------------------
 

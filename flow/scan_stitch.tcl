@@ -1,4 +1,5 @@
-# Scan chain stitching by placement, between global and detailed placement
+# Scan chain stitching by placement, between global and detailed placement. With SCAN_GATE_ORDER = 1 the
+# flops of one clock gate stay together along a chain.
 #
 # Sourced as POST_GLOBAL_PLACE_TCL, or run alone:
 #   SCAN_STITCH_INPUT=in.odb SCAN_STITCH_OUTPUT=out.odb openroad -exit flow/scan_stitch.tcl
@@ -68,6 +69,63 @@ proc scan_clock_source { net } {
 proc scan_center { object } {
   set box [$object getBBox]
   list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]
+}
+
+# Clock gate behind a clock net: the first ICG on the way to the clock port, through buffers and
+# inverters, or the port itself for an ungated flop
+proc scan_gate_of { net } {
+  for { set depth 0 } { $depth < 100 } { incr depth } {
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getIoType] == "INPUT" } {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+        break
+      }
+    }
+    if { $driver == "" } {
+      return "undriven"
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if { [regexp {^ICG} $master] } {
+      return [$inst getName]
+    }
+    if { ![regexp {^(BUF|HB[0-9]|CKINV|INV)} $master] } {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+    if { $net == "NULL" } {
+      return "open"
+    }
+  }
+  return "deep"
+}
+
+# Serpentine order kept per clock gate: the gates take turns in the order in which they first show in
+# the serpentine of the whole chain, and each runs its own serpentine from where the last one ended.
+# Hops between flops of one gate share the gate's branch of the tree; hops between gates cross branches.
+proc scan_gate_order { items start end } {
+  set order [scan_serpentine $items $start $end]
+  set groups [dict create]
+  foreach item $order {
+    dict lappend groups [lindex $item 5] $item
+  }
+  if { [dict size $groups] < 2 } {
+    return $order
+  }
+  set result {}
+  set from $start
+  dict for {gate members} $groups {
+    set part [scan_serpentine $members $from $end]
+    lappend result {*}$part
+    set from [lrange [lindex $part end] 1 2]
+  }
+  return $result
 }
 
 # Port driving a net, through port buffers
@@ -240,7 +298,7 @@ foreach inst [$block getInsts] {
     set source "$source falling"
   }
   lassign [scan_center $inst] x y
-  lappend flops [list $inst $x $y $source [regexp {stage1_q} $name]]
+  lappend flops [list $inst $x $y $source [regexp {stage1_q} $name] [scan_gate_of [[$inst findITerm CLK] getNet]]]
 }
 set flop_count [llength $flops]
 
@@ -445,6 +503,9 @@ if { $lockup_master == "NULL" } {
   utl::error FLW 915 "lockup latch $lockup_name not found"
 }
 
+# Order: SCAN_GATE_ORDER = 1 keeps each clock gate's flops together along the serpentine (scan_gate_order)
+set gate_order [expr { [info exists ::env(SCAN_GATE_ORDER)] && $::env(SCAN_GATE_ORDER) == "1" }]
+
 # Stitch
 set tie_nets {}
 set latches 0
@@ -464,7 +525,11 @@ foreach chain $chains {
     }
   }
   set end_point [scan_center [expr { $sink != "" ? $sink : [$block findBTerm "scan_out\[$chain\]"] }]]
-  set order [scan_serpentine [dict get $assigned $chain] [scan_center $start] $end_point]
+  if { $gate_order } {
+    set order [scan_gate_order [dict get $assigned $chain] [scan_center $start] $end_point]
+  } else {
+    set order [scan_serpentine [dict get $assigned $chain] [scan_center $start] $end_point]
+  }
 
   set segment_index 0
   set domains {}

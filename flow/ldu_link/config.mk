@@ -43,6 +43,10 @@ export PDN_TCL = $(PROJECT_DIR)/flow/ldu_link/pdn.tcl
 # Scan chains, stitched by placement before legalization
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export SCAN_CHAINS = 4
+# Each clock gate's flops stay together in a chain, so that few hops cross from one branch of the tree to
+# another: on R14's tree 2,107 of the 3,091 hold cells sat on such hops, and with this order (trial T3)
+# the cells after global routing fell from 3,117 to 1,376.
+export SCAN_GATE_ORDER = 1
 
 # Corners
 # Repair sees the slow and the fast corner, macros in both, so that hold is fixed where it binds.
