@@ -104,8 +104,24 @@ database after the clock tree) passed at both skews: 4 chains of 1,363
 flops, every bit as expected, capture 5,452 bits with none wrong or
 unknown. The project's chain check passed (6 lockup latches, as in R14).
 
-T3 was not detail-routed, and its timing after routing, its ECO rounds and
-its sign-off were not run.
+T3 then went on with the flow's detailed routing (``make final-link``,
+4 threads, 6,001 s beside R14 and R15), which ended with 0 violations:
+
+=========================================== ============= =============
+detailed route                              R14           T3
+=========================================== ============= =============
+violations                                  0             0
+wire length (um)                            317,134       329,509
+vias                                        337,338       343,501
+=========================================== ============= =============
+
+Its ECO rounds were still running when this record was written.
+
+The committed form of the change (the order behind ``SCAN_GATE_ORDER``,
+which the partition's configuration sets) was checked against T3's: a
+partition global placement with it gave every SI pin the same driver as
+T3's, and a top placement with it (the top leaves the switch off) gave
+every SI pin the same driver as R15's.
 
 The top
 -------

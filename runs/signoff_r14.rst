@@ -1,0 +1,91 @@
+``make signoff`` on a clean checkout of 23db078 (runs R12 to R15)
+==================================================================
+
+Commit 23db078 is the candidate for Release 1.0: the flow of R10 and R11
+with one change in the top's ECO (pins over 45 ps at SS on the way to a
+leaf's slow clock pins join that leaf's buffer groups), aimed at the
+clock-pin slew that R11 left on two top pins. The release needs one
+``make signoff`` on a clean checkout of its commit and ``signoff run
+--release`` at both levels.
+
+Runs R12 and R13: the first attempt, lost
+-----------------------------------------
+
+R12 (the partition) and R13 (the top) were ``make signoff`` in a clean
+clone of 23db078 whose ``build/`` still held R10's and R11's stages, so
+every stage whose inputs' content had not changed was kept: the partition
+whole and the top through GDS, which R10 and R11 had built from an empty
+folder on e2f36d7. The figures below are as the run printed them; its build
+folder and logs were lost when the machine was replaced before the top's
+sign-off began, so none of it can be read again.
+
+* Partition R12, whole run: SIGNOFF OPEN on the locked aspect goal alone,
+  every figure equal to R10's. ``signoff run --release -j 3``: SIGNOFF
+  FAIL, 28 passed, failed: goals (the aspect goal alone), 1,654 s.
+* Top R13, first ECO round, 5,383 s: the same figures as R11's first round
+  (setup -1.6 ps at SS and hold -6.3 ps at FF before it; 8 ``clk_ring``
+  pin buffers, 6 ``clk_ring`` delay buffers in 3 levels, 553 hold
+  buffers), with 8 buffers for slow clock pins, of which two groups took
+  the new change's pins (``g_link[6].ring_reset_q[2]`` and
+  ``scan_lockup_24_1``); its detailed route ended with 189 violations
+  after the retry on DRT-1231, as in R11.
+* Top R13, second ECO round, 2,870 s: setup +7.4 ps at SS and hold
+  +5.4 ps at FF before it, 97 hold buffers, 194 nets routed again,
+  0 violations. The final stage ended; the top's sign-off did not run.
+
+Runs R14 and R15: ``make signoff`` from an empty build folder
+-------------------------------------------------------------
+
+R14 (the partition) and R15 (the top) are ``make signoff`` in a clean
+clone of 23db078 with ``build/`` an empty folder, started at 13:14 UTC on
+2026-12-25, 8 threads a stage.
+
+Partition, run R14
+~~~~~~~~~~~~~~~~~~
+
+Stage times (8 threads; the partition's global-routing trial and route of
+T3, 4 to 6 threads, ran beside it, see *Hold cells on scan hops, and scan
+order by clock gate (trial T3)*)::
+
+    synth 56 s, floorplan 51 s, global_place 98 s, place 46 s,
+    placed_timing 43 s, cts 79 s, cts_timing 118 s, route 2276 s, gds 151 s,
+    eco 1802 s, eco2 1782 s, final 419 s, views 102 s
+
+The ECO rounds printed the same lines as R10's, to the picosecond::
+
+    before   setup WNS   -14.2 TNS     -14.6  hold WNS   -7.8 TNS   -138.3  slew misses 112
+    repaired setup WNS    51.0 TNS       0.0  hold WNS    8.0 TNS      0.0  slew misses 14 (new nets without parasitics)
+    7 clock split buffers taken out, 1 clock gates moved to an earlier leaf, 2 clock buffers for slow clock pins,
+    0 hold buffers by hand, 1114 nets routed again (incremental detailed route)
+    before   setup WNS    45.8 TNS       0.0  hold WNS  -25.4 TNS    -40.2  slew misses 11
+    repaired setup WNS    49.0 TNS       0.0  hold WNS    8.0 TNS      0.0  slew misses 0
+    4 output port buffers, 87 nets routed again (incremental detailed route)
+
+The final stage's figures (72,289 standard cells, 7.8% SLVT, 10,306 um2;
+setup +50.5 ps at SS and hold +8.0 ps at FF in func) equal R10's.
+
+Its sign-off (``signoff run signoff/ldu_link.toml -j 4 --record``, beside
+the top's flow, 1,253 s) passed every check but the locked aspect goal,
+and wrote ``runs/signoff.csv`` with the same 17 figures as R10 (the file
+did not change)::
+
+    OPEN  goals        3 of 4 items passed, 0 s
+            error aspect_height_to_width: this run measured no figure height_um; it has all_levels_cells, ...
+    SIGNOFF OPEN ldu_link (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The figures that the goal would need are in the report as
+``die_height_um`` = 196.56 and ``die_width_um`` = 80.352 (2.446).
+
+The release run on the same database (``signoff run
+signoff/ldu_link.toml --release -j 3 --out build/signoff/ldu_link.release``,
+1,916 s, beside the top's flow) ran the same checks, judged the record
+against the figures just written (19 of 19 pass) and made the goal an
+error::
+
+    ERROR goals        3 of 4 items passed, 0 s
+    SIGNOFF FAIL ldu_link (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Top, run R15
+~~~~~~~~~~~~
+
+The top had reached its detailed route when this record was written.

@@ -39,6 +39,16 @@ ECO rounds, its final database, both levels' sign-off runs and the
 project's checks (`runs/signoff_r10.rst`, `runs/table.rst`). Sign-off
 figures are in `runs/signoff.csv`. Earlier runs are in `runs/`.
 
+Release 1.0's candidate is commit 23db078 (R10's flow with one change in
+the top's ECO, for clock-pin slew). Its `make signoff` on a clean checkout
+with an empty `build/` gave R14 for the partition, equal to R10 in every
+figure: SIGNOFF OPEN on the locked aspect goal alone, and `--release`
+SIGNOFF FAIL on that goal alone. Its top, R15, had not ended when this
+README was written (`runs/signoff_r14.rst`). A first attempt (R12, R13)
+was lost with its machine before the top's sign-off. The flow has changed
+since 23db078: the partition's scan chains keep each clock gate's flops
+together (`runs/scan_order.rst`), which no `make signoff` has run yet.
+
 | target (the specification's) | ldu_link | duddon_ldu | run |
 |---|---|---|---|
 | throughput, slot words per 66 cycles each way, at least 64 | 64 / 64 | 64 / 64 (minimum over 8 links) | sign-off bench, R10, R11 |
@@ -91,10 +101,14 @@ Closed
   86.7 ps at SS, within 100 ps.
 - `make handoff` on the clean clone builds all 26 hand-off views of both
   levels with a manifest in 261 s (`runs/signoff_r10.rst`).
+- The integration notes and the scan chapter give the as-built figures of
+  R10 and R11: clock arrivals, IR drop, power, the TDO delay, and the scan
+  and MBIST simulations on the final netlists.
 
 Open
 - Clock-pin slew at the top: 62.5 ps at TT against 60 on 2 pins, the
-  lockup latch behind link 6's `ring_reset_q` flops.
+  lockup latch behind link 6's `ring_reset_q` flops (R11). Commit 23db078
+  lets the ECO's buffers take those pins; R15 is its first sign-off.
 - Both locked aspect goals error, because they divide figures the sign-off
   command does not measure; the measured aspects are inside their bounds.
   The top's levels check cannot pass while the partition is OPEN.
@@ -105,16 +119,23 @@ Open
   levels.
 - Four-state simulation fails on the final netlists: `scan_out` is unknown
   after reset, since each chain ends on a latch behind unreset flops.
-- The partition's port budgets are still its own `-min 0`, so boundary
-  paths are padded at both levels (the flat setup miss above sits behind
-  two hold cells on a top input port).
-- The integration notes give clock insertion delays and other as-built
-  figures from runs R5 and R6, each named there; they have not been
-  updated to R10 and R11 (in R11 the flow's clock report gives the top's
-  8,764 `clk_core` pins a mean latency of 831.3 ps at SS, and the
-  partition's views an insertion of 311.9 ps).
-- `signoff run --release` on the top was not run (the partition's was, and
-  fails on its aspect goal alone); Release 1.0 is not marked.
+- Hold padding. Traced on R14 and R15 after the clock tree
+  (`runs/scan_order.rst`): 2,146 of the partition's 3,091 delay cells sit
+  on scan hops, nearly all between flops of different clock gates, and 320
+  on its input paths; three in four of the top's 13,730 pad its input
+  paths, whose locked `-min 0` budgets count from a reference register on
+  another branch of its tree, and 2,919 sit on its scan hops. Lane inputs
+  are padded at both levels (818 cells at the top, 320 in each partition).
+  The partition's chains now keep each clock gate's flops together: in a
+  trial to detailed routing (T3) its delay cells after global routing fell
+  from 3,117 to 1,376, with 0 routing violations, but no `make signoff`
+  has run on it. The port budgets of the partition are still its own
+  `-min 0`, and the flat setup miss above sits behind two hold cells on a
+  top input port.
+- `signoff run --release` on the top has not run; Release 1.0 is not
+  marked. Its candidate's partition (R14) is OPEN whole and FAIL under
+  `--release` on the aspect goal alone; its top (R15) had not ended when
+  this README was written.
 - The items of `signoff/pending`, each with its figure.
 
 ## Known weaknesses
