@@ -155,7 +155,10 @@ Three in four of the top's cells pad its input paths, whose locked
 the top's tree (paths of R6 read in *Closure of both levels (runs R7, T1, R8)*,
 Causes read from the paths; not read again here); lane inputs that pass straight into a partition are padded
 at the top (818 cells) and again inside the partition against its own
-``-min 0`` budgets (320 cells a partition). On the top's deeper tree (about
+``-min 0`` budgets (264 cells a partition, of its 324 on input paths:
+256 on ``lane_rx_data``, 8 on the lane controls, 43 on ``fab_tx_data``,
+11 on the MBIST inputs, 4 on ``scan_in``, 1 on ``rst_core_n`` and 1 on
+``fab_rx_ready``). On the top's deeper tree (about
 800 ps at SS) a scan hop needs a cell even between two leaves of one clock
 gate, which an order fixed at global placement, before the leaves exist,
 cannot see; the gate order would reach at most the 1,254 cells of the

@@ -125,7 +125,7 @@ Open
   on its input paths; three in four of the top's 13,730 pad its input
   paths, whose locked `-min 0` budgets count from a reference register on
   another branch of its tree, and 2,919 sit on its scan hops. Lane inputs
-  are padded at both levels (818 cells at the top, 320 in each partition).
+  are padded at both levels (818 cells at the top, 264 in each partition).
   The partition's chains now keep each clock gate's flops together: in a
   trial to detailed routing (T3) its delay cells after global routing fell
   from 3,117 to 1,376, with 0 routing violations, but no `make signoff`
