@@ -1,5 +1,5 @@
 # Scan chain stitching by placement, between global and detailed placement. With SCAN_GATE_ORDER = 1 the
-# flops of one clock gate stay together along a chain.
+# flops of one clock gate stay together along a chain. A chain that ends at a scan_out port ends on a reset flop.
 #
 # Sourced as POST_GLOBAL_PLACE_TCL, or run alone:
 #   SCAN_STITCH_INPUT=in.odb SCAN_STITCH_OUTPUT=out.odb openroad -exit flow/scan_stitch.tcl
@@ -261,6 +261,43 @@ proc scan_segments { order port_domain } {
     lappend result $members
   }
   return $result
+}
+
+# A chain that ends at a scan_out port ends on a flop that reset sets, so that the port is known once the
+# block is out of reset: a synchronously or asynchronously reset flop on the ungated scan-port clock, not
+# a synchronizer's first stage, the one of the last segment nearest the chain's end, so that both new hops
+# stay short. Without it the port showed the unknown state of a data flop until the first shift.
+proc scan_reset_end { segments port_domain end_point } {
+  set members [lindex $segments end]
+  if { [lindex $members 0 3] != $port_domain } {
+    utl::warn FLW 920 "a chain ends in [lindex $members 0 3], not on a reset flop of $port_domain"
+    return $segments
+  }
+  set best -1
+  set best_distance 0
+  for { set index 0 } { $index < [llength $members] } { incr index } {
+    set item [lindex $members $index]
+    set name [[lindex $item 0] getName]
+    if { [regexp {\$_(SDFF|SDFFE|SDFFCE|DFF_P[NP][01]|DFFE_P[NP][01]P)_} $name] && ![lindex $item 4] && \
+         [lindex $item 5] == $port_domain } {
+      set distance [expr { abs([lindex $item 1] - [lindex $end_point 0]) + abs([lindex $item 2] - [lindex $end_point 1]) }]
+      if { $best < 0 || $distance < $best_distance } {
+        set best $index
+        set best_distance $distance
+      }
+    }
+  }
+  if { $best < 0 } {
+    utl::warn FLW 920 "no reset flop of $port_domain to end a chain on"
+    return $segments
+  }
+  set item [lindex $members $best]
+  set members [lreplace $members $best $best]
+  lappend members $item
+  utl::info FLW 921 [format "chain ends on %s, %d places from the end, %.1f um from the chain's end" \
+    [[lindex $item 0] getName] [expr { [llength $members] - 1 - $best }] \
+    [expr { double($best_distance) / [[ord::get_db_block] getDbUnitsPerMicron] }]]
+  return [lreplace $segments end end $members]
 }
 
 # Net on an output pin, created when the pin is open
@@ -533,7 +570,11 @@ foreach chain $chains {
 
   set segment_index 0
   set domains {}
-  foreach segment [scan_segments $order $port_domain] {
+  set segments [scan_segments $order $port_domain]
+  if { $sink == "" } {
+    set segments [scan_reset_end $segments $port_domain $end_point]
+  }
+  foreach segment $segments {
     foreach item $segment {
       set inst [lindex $item 0]
       set scan_input [$inst findITerm SI]
