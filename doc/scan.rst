@@ -56,6 +56,13 @@ gate order leaves 46 such hops and doubles the mean hop, to 3.2 um. The top
 keeps the plain serpentine. Every figure of Results is from databases
 stitched in the plain order.
 
+A chain that ends at a ``scan_out`` port (every partition chain) ends on a
+flop that reset sets, on the ungated ``clk_core``: of the last segment's
+reset flops, the one nearest the chain's end moves to the end. ``scan_out``
+then shows that flop's reset state once the block is out of reset, where
+it had shown the unknown state of a data flop until the first shift
+(*scan_out known after reset (trial T4)*).
+
 Clock domains and lockup latches
 --------------------------------
 

@@ -115,7 +115,30 @@ wire length (um)                            317,134       329,509
 vias                                        337,338       343,501
 =========================================== ============= =============
 
-Its ECO rounds were still running when this record was written.
+Its first ECO round, on T3's own extraction, printed (R14's lines in
+*make signoff on a clean checkout of 23db078 (runs R12 to R15)*)::
+
+    before   setup WNS   -28.1 TNS     -28.1  hold WNS   -8.3 TNS   -104.4 (ps, both corners)  slew misses 174
+    3 clock gates moved to an earlier leaf, 5 clock split buffers taken out, 3 clock buffers for slow clock pins,
+    0 hold buffers by hand
+    repaired setup WNS     0.8 TNS       0.0  hold WNS    8.1 TNS      0.0 (ps, both corners)  slew misses 30
+    [ERROR DRT-1231] Pin u_slot_rx.bank_write_data\[114\]$_DFF_P_/SE does not have access point
+    eco: incremental detailed route stopped (DRT-1231); every signal wire removed, full detailed route
+
+Setup before the round was -28.1 ps (R14: -14.2 ps), on a functional path
+of the transmit framer (``read_index[1]`` to ``lane_tx_data[211]``, launch
+clock 310.3 ps, capture 274.7 ps), and the repair left +0.8 ps where R14's
+left +51.0 ps. The path has no scan pin on it; the tree under the framer's
+clock gates came out differently, and the round moved three of their gates
+to earlier leaves. Whether the order by clock gate costs setup margin
+after the ECO rounds was not settled: the first round's incremental route
+stopped on a pin without an access point, the partition's ECO has no retry
+on the named cell (the top's has), and the full reroute, the second round
+and the final stage were still running when this record was written.
+
+A top trial to the clock tree with the order switched on was started and
+stopped after its synthesis, once the tracing below showed that at most
+1,254 of the top's cells could go.
 
 The committed form of the change (the order behind ``SCAN_GATE_ORDER``,
 which the partition's configuration sets) was checked against T3's: a

@@ -47,7 +47,9 @@ SIGNOFF FAIL on that goal alone. Its top, R15, had not ended when this
 README was written (`runs/signoff_r14.rst`). A first attempt (R12, R13)
 was lost with its machine before the top's sign-off. The flow has changed
 since 23db078: the partition's scan chains keep each clock gate's flops
-together (`runs/scan_order.rst`), which no `make signoff` has run yet.
+together (`runs/scan_order.rst`), and its chains that end at `scan_out`
+end on a reset flop (`runs/scan_out_reset.rst`); no `make signoff` has
+run on either yet.
 
 | target (the specification's) | ldu_link | duddon_ldu | run |
 |---|---|---|---|
@@ -118,7 +120,10 @@ Open
   whose budget the flat session counts from a reference register of both
   levels.
 - Four-state simulation fails on the final netlists: `scan_out` is unknown
-  after reset, since each chain ends on a latch behind unreset flops.
+  after reset, since each chain ends on a latch behind unreset flops. The
+  partition's chains now end on a reset flop, and the check passes on a
+  global-placed netlist with that change (trial T4,
+  `runs/scan_out_reset.rst`); no `make signoff` has run on it.
 - Hold padding. Traced on R14 and R15 after the clock tree
   (`runs/scan_order.rst`): 2,146 of the partition's 3,091 delay cells sit
   on scan hops, nearly all between flops of different clock gates, and 320
@@ -157,8 +162,9 @@ Open
   access point (DRT-1231), the nets of the named cell lose their wires and
   the route runs again, up to twice, before a full reroute. Only the top's
   ECO reads the pin (commit fc1dad5 wraps `detailed_route` there, since its
-  Tcl error holds only the code); the partition's ECO, which has not met
-  DRT-1231, would go straight to the full reroute. In R11 the retry ended
+  Tcl error holds only the code); the partition's ECO goes straight to the
+  full reroute, as it did in trial T3 on `u_slot_rx.bank_write_data[114]`'s
+  SE pin. In R11 the retry ended
   with 189 router violations after 64 iterations; the second round's route
   ended with none.
 - The top ECO judges its `clk_ring` delay buffers on estimated parasitics:
