@@ -133,8 +133,9 @@ clock gates came out differently, and the round moved three of their gates
 to earlier leaves. Whether the order by clock gate costs setup margin
 after the ECO rounds was not settled: the first round's incremental route
 stopped on a pin without an access point, the partition's ECO has no retry
-on the named cell (the top's has), and the full reroute, the second round
-and the final stage were still running when this record was written.
+on the named cell (the top's has), and T3 was stopped during the full reroute,
+so that R15's first ECO round had the machine; its second round, final
+stage and sign-off were not run.
 
 A top trial to the clock tree with the order switched on was started and
 stopped after its synthesis, once the tracing below showed that at most

@@ -88,4 +88,25 @@ error::
 Top, run R15
 ~~~~~~~~~~~~
 
-The top had reached its detailed route when this record was written.
+The top's synthesis ran beside the partition's flow, and its stages then
+ran on R14's views beside the partition's sign-off and release runs and
+trials T3 and T4 (4 to 8 threads), which slowed them against R11's::
+
+    synth 19 s, floorplan 125 s, place 764 s, placed_timing 96 s, cts 299 s,
+    cts_timing 371 s, route 5042 s (0 violations, 499,036 um of wire)
+
+Its GDS stage took 758 s. The first ECO round was running when this record
+was written, and the run was then stopped: the top's ECO rounds, final
+database, sign-off, checks and ``--release`` run are still to come. Another
+``make signoff`` in the same clone keeps every stage whose inputs' content
+is unchanged (the partition whole, the top through GDS) and goes on from
+the first ECO round.
+
+Left open
+---------
+
+* Release 1.0 is not marked: the top's run (R15) has not ended, and the
+  top's ``--release`` run has not run.
+* The partition's verdict is OPEN (whole) and FAIL (``--release``) on the
+  locked aspect goal alone, which divides figures that the command does
+  not measure.

@@ -24,10 +24,11 @@ R9  487226c  duddon_ldu ECO 1, sign-off  +7.8     0        -6.9 (FF)  0        0
 R10 fc1dad5  ldu_link   make signoff     +50.5    0        +8.0       0        0   4,700             signoff_r10.rst
 R11 fc1dad5  duddon_ldu make signoff     +4.8     0        +8.9 (FF)  0        0   6,825             signoff_r10.rst
 R12 23db078  ldu_link   make signoff     +50.5    0        +8.0       0        0   4,700             signoff_r14.rst
-R13 23db078  duddon_ldu ECO 2 (lost)     --       --       --         --       --  --                signoff_r14.rst
+R13 23db078  duddon_ldu final (lost)     --       --       --         --       --  --                signoff_r14.rst
 R14 23db078  ldu_link   make signoff     +50.5    0        +8.0       0        0   4,700             signoff_r14.rst
-R15 23db078  duddon_ldu @R15STAGE@ --       --       --         --       --  --                signoff_r14.rst
-T3  23db078+ ldu_link   @T3STAGE@ +82.8    0        +8.0 (FF)  0        --  @T3AREA@ scan_order.rst
+R15 23db078  duddon_ldu routed, ECO 1    --       --       --         --       --  --                signoff_r14.rst
+T3  23db078+ ldu_link   ECO 1 (stopped) +82.8    0        +8.0 (FF)  0        --  4,379 (tree)      scan_order.rst
+T4  064749d+ ldu_link   global place     --       --       --         --       --  --                scan_out_reset.rst
 === ======== ========== ================ ======== ======== ========== ======== === ================= ====================
 
 P1's flow is that of ef60ab0 with the edits committed later with the back end.
@@ -52,4 +53,7 @@ R10's and R11's stages, lost with its machine before the top's sign-off
 (figures as printed). R14 and R15 are ``make signoff`` on a clean clone of
 23db078 from an empty build folder. T3 is 23db078 with the partition's
 scan order by clock gate; its WNS and hold are the flow's after the clock
-tree, its cell area the flow's after the clock tree.
+tree, its cell area the flow's after the clock tree. T4 is 064749d with
+the partition's chains ending on a reset flop, to global placement and the
+checks on its netlist. R15 had reached the stage named when the table was
+last written.
