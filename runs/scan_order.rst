@@ -157,8 +157,9 @@ counts 13,730 cells named for hold or of a delay master (8,297 HB4xp67 and
 =============================================== =========
 cells by path                                   cells
 =============================================== =========
-input port to a flop D (fabric inputs)          5,194
-logic to a flop D (behind fabric inputs)        4,708
+input port to a flop D                          5,194
+a gate fed by an input port, to a flop D        4,609
+other logic to a flop D                         99
 scan hops                                       2,919
 input port to a partition pin (lanes)           818
 ``scan_in`` port to the first SI                78
@@ -174,7 +175,8 @@ under different clock gates or      1,505   1,254
 branches
 =================================== ======= ===============
 
-Three in four of the top's cells pad its input paths, whose locked
+Three in four of the top's cells pad its input paths (the gate row counts
+cells behind a gate that has an input port among its inputs), whose locked
 ``-min 0`` budgets count from a reference register on another branch of
 the top's tree (paths of R6 read in *Closure of both levels (runs R7, T1, R8)*,
 Causes read from the paths; not read again here); lane inputs that pass straight into a partition are padded
