@@ -95,8 +95,20 @@ trials T3 and T4 (4 to 8 threads), which slowed them against R11's::
     synth 19 s, floorplan 125 s, place 764 s, placed_timing 96 s, cts 299 s,
     cts_timing 371 s, route 5042 s (0 violations, 499,036 um of wire)
 
-Its GDS stage took 758 s. The first ECO round was running when this record
-was written, and the run was then stopped: the top's ECO rounds, final
+Its GDS stage took 758 s. The first ECO round printed the lines of R11's and
+R13's first rounds, to the picosecond, with the change of 23db078 taking two
+pins into its buffer groups::
+
+    before   setup WNS    -1.6 TNS      -1.7  hold WNS   22.1 TNS      0.0 (ps, SS)  slew misses 0  cap misses 0
+    eco: clk_ring level 0, top registers up to 58.1 ps before their partitions, 2 leaf nets to delay
+    eco: clk_ring level 3, top registers up to 24.5 ps before their partitions, 0 leaf nets to delay
+    eco: g_link[6].ring_reset_q[2]$_DFF_P_/CLK joins the slow pins of clknet_leaf_7_clk_ring_regs
+    eco: scan_lockup_24_1/CLK joins the slow pins of clknet_leaf_7_clk_ring_regs
+    eco: 8 clock buffers for slow clock pins (2 pins on the way to them joined)
+    eco: 553 hold buffers inserted by hand
+
+It was in its incremental detailed route when this record was written, and
+the run was then stopped: the top's ECO rounds, final
 database, sign-off, checks and ``--release`` run are still to come. Another
 ``make signoff`` in the same clone keeps every stage whose inputs' content
 is unchanged (the partition whole, the top through GDS) and goes on from
