@@ -107,12 +107,16 @@ pins into its buffer groups::
     eco: 8 clock buffers for slow clock pins (2 pins on the way to them joined)
     eco: 553 hold buffers inserted by hand
 
-It was in its incremental detailed route when this record was written, and
-the run was then stopped: the top's ECO rounds, final
-database, sign-off, checks and ``--release`` run are still to come. Another
+Its incremental detailed route stopped on DRT-1231 at
+``g_link[6].u_rx_slice.out_data[41]``'s SI pin, as in R11, and the round went on
+with the retry on that cell's nets (1,155 nets routed again, "incremental
+after 1 retries"; its router violation count was not read). The round took
+5,876 s. The run was stopped in the second round: that round, the final
+database, the top's sign-off, the checks and its ``--release`` run are
+still to come. Another
 ``make signoff`` in the same clone keeps every stage whose inputs' content
-is unchanged (the partition whole, the top through GDS) and goes on from
-the first ECO round.
+is unchanged (the partition whole, the top through its first ECO round)
+and goes on from the second.
 
 Left open
 ---------

@@ -26,7 +26,7 @@ R11 fc1dad5  duddon_ldu make signoff     +4.8     0        +8.9 (FF)  0        0
 R12 23db078  ldu_link   make signoff     +50.5    0        +8.0       0        0   4,700             signoff_r14.rst
 R13 23db078  duddon_ldu final (lost)     --       --       --         --       --  --                signoff_r14.rst
 R14 23db078  ldu_link   make signoff     +50.5    0        +8.0       0        0   4,700             signoff_r14.rst
-R15 23db078  duddon_ldu routed, ECO 1    --       --       --         --       --  --                signoff_r14.rst
+R15 23db078  duddon_ldu ECO 1            --       --       --         --       --  --                signoff_r14.rst
 T3  23db078+ ldu_link   ECO 1 (stopped) +82.8    0        +8.0 (FF)  0        --  4,379 (tree)      scan_order.rst
 T4  064749d+ ldu_link   global place     --       --       --         --       --  --                scan_out_reset.rst
 === ======== ========== ================ ======== ======== ========== ======== === ================= ====================

@@ -111,7 +111,7 @@ Open
 - Clock-pin slew at the top: 62.5 ps at TT against 60 on 2 pins, the
   lockup latch behind link 6's `ring_reset_q` flops (R11). Commit 23db078
   lets the ECO's buffers take those pins; no sign-off has run on it yet
-  (R15 stopped in its first ECO round).
+  (R15 stopped in its second ECO round).
 - Both locked aspect goals error, because they divide figures the sign-off
   command does not measure; the measured aspects are inside their bounds.
   The top's levels check cannot pass while the partition is OPEN.
