@@ -111,18 +111,85 @@ Its incremental detailed route stopped on DRT-1231 at
 ``g_link[6].u_rx_slice.out_data[41]``'s SI pin, as in R11, and the round went on
 with the retry on that cell's nets (1,155 nets routed again, "incremental
 after 1 retries"; its router violation count was not read). The round took
-5,876 s. The run was stopped in the second round: that round, the final
-database, the top's sign-off, the checks and its ``--release`` run are
-still to come. Another
-``make signoff`` in the same clone keeps every stage whose inputs' content
-is unchanged (the partition whole, the top through its first ECO round)
-and goes on from the second.
+5,876 s. The run was stopped in the second round.
+
+A second ``make signoff`` in the same clone, started at 19:10 UTC on the
+same day, kept every stage whose inputs' content was unchanged (the
+partition whole, the top through its first ECO round) and went on from
+the top's second round, with the partition's sign-off run again beside
+it (1,047 s, SIGNOFF OPEN on the aspect goal alone, every figure as
+before). The second round printed R13's lines::
+
+    before   setup WNS     7.4 TNS       0.0  hold WNS   25.6 TNS      0.0 (ps, SS)  slew misses 0  cap misses 0
+    eco: 97 hold buffers inserted by hand
+    repaired setup WNS     7.4 TNS       0.0  hold WNS   26.1 TNS      0.0 (ps, SS)  slew misses 0  cap misses 0
+    eco: 48901 cells held in place while new and resized cells were legalized
+    eco: 194 nets routed again
+
+Its detailed route ended with 0 violations; the round took 2,673 s and
+the final stage 926 s. The final report::
+
+    mode     setup WNS   setup TNS  failing  hold WNS   (ps, final, propagated clocks)
+    SS func        8.4         0.0        0      26.1
+    FF func      229.5         0.0        0       8.9
+    standard cells 262960 (LVT 186970, RVT 72880, SLVT 3110 = 1.2%), area 59769 um2
+    clk_core top     8764 pins  latency mean  831.3  min  804.1  max  862.7  spread  58.6  slew max 59.2   (SS)
+    clk_ring top      205 pins  latency mean  424.3  min  376.8  max  500.5  spread 123.7  slew max 54.6   (SS)
+
+R11's final report had 66.6 ps of clock slew at SS on ``clk_ring``; R15
+has 54.6 ps.
+
+The top's sign-off (``signoff run signoff/duddon_ldu.toml -j 8 --record``,
+4,215 s, beside the project's checks) passed 26 checks. Its clocks check
+passed 44 of 45 items: clock-pin slew is 53.7 ps at TT against 60, on
+``g_link[0].u_tx_slice.in_ready$_SDFF_PP0_/CLK``, with 0 of 9,043 pins
+over, and the 45th item is the pending row of R11's slew miss, which
+nothing fails under any more::
+
+    FAIL  clocks       44 of 45 items passed, 4197 s
+            fail pending/*: nothing fails under the pending row duddon_ldu:clocks: remove the row
+    OPEN  levels       0 of 1 items passed, 0 s
+            fail ldu_link: build/signoff/ldu_link/report.json says OPEN [open: the partition's run R10 is OPEN on its aspect goal only, ...]
+    OPEN  goals        3 of 4 items passed, 0 s
+            error aspect_width_to_height: this run measured no figure width_um; ...
+    SIGNOFF FAIL duddon_ldu (not signed off): 26 passed; failed: clocks; open: levels, goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup is +8.4 ps at SS (``fab_tx_data[1162]`` to
+``g_link[4].u_tx_slice.out_data[138]``; R11 +4.8) and hold +8.9 ps at FF
+in every mode; port skew of ``clk_core`` 28.9 / 26.2 / 26.0 ps at SS / TT /
+FF; static IR VDD 1.37% and VSS 1.27%; 0 routing violations and DRC clean
+(258 rules). The run wrote the top's rows of ``runs/signoff.csv``: setup
+and hold slack and wire length changed against R11 (+0.008438 and
++0.008866 ns, 499,768 um).
+
+The project's checks on R14's and R15's final netlists (``make -k checks
+scan-stitch-check scan-sim mbist-sim check-floorplan``, beside the top's
+sign-off) printed R10's and R11's figures: the floorplan checks and scan
+stitching checks of both levels pass, SLVT is 7.6% of 290,430 cells, the
+MBIST simulation passes with both forced faults setting exactly their
+macro's fail bit, the partition's scan simulation passes at both skews
+(capture 5,452 bits, 0 wrong), flat timing fails on setup -2.6 ps at SS on
+``fab_tx_data[1162]`` (hold +2.8 ps at FF, skew across levels 60.0 and
+86.7 ps at SS), and the four-state simulation fails on the netlists
+(``scan_out`` unknown after reset; the RTL passes). The scan simulation
+of the assembled block passes::
+
+    scan-sim duddon_ldu: skew +2 ns, 32 chains of 1630 to 1653 flops, 3354 cycles, every bit as expected
+    scan-sim duddon_ldu: capture, skew +2 ns, seed 1, 32 chains, 1656 cycles: 52283 bits compared, 0 wrong, 256 unknown (X, not compared); 7830 flops changed state, 29195 held by closed clock gates
+    scan-sim duddon_ldu: skew -2 ns, 32 chains of 1630 to 1653 flops, 3354 cycles, every bit as expected
+    scan-sim duddon_ldu: capture, skew -2 ns, seed 1, 32 chains, 1656 cycles: 52283 bits compared, 0 wrong, 256 unknown (X, not compared); 7832 flops changed state, 29195 held by closed clock gates
+    scan-sim duddon_ldu: 5010 cycles a run, compile 98 s, simulation 4538 s (skew +2 and -2 ns side by side)
+
+``make signoff`` exits 1: the checks exit 2 (flat timing and four-state
+simulation) and the top's sign-off exits 1.
 
 Left open
 ---------
 
-* Release 1.0 is not marked: the top's run (R15) has not ended, and the
-  top's ``--release`` run has not run.
+* R14 and R15 are the run of Release 1.0; the verdicts of both levels,
+  whole and under ``--release``, and what stays open are in *Release 1.0
+  (commit 23db078, runs R14 and R15)*.
 * The partition's verdict is OPEN (whole) and FAIL (``--release``) on the
   locked aspect goal alone, which divides figures that the command does
-  not measure.
+  not measure. The top's whole run fails only on the stale pending row of
+  R11's clock-pin slew, and is open on levels and its aspect goal.

@@ -25,8 +25,8 @@ R10 fc1dad5  ldu_link   make signoff     +50.5    0        +8.0       0        0
 R11 fc1dad5  duddon_ldu make signoff     +4.8     0        +8.9 (FF)  0        0   6,825             signoff_r10.rst
 R12 23db078  ldu_link   make signoff     +50.5    0        +8.0       0        0   4,700             signoff_r14.rst
 R13 23db078  duddon_ldu final (lost)     --       --       --         --       --  --                signoff_r14.rst
-R14 23db078  ldu_link   make signoff     +50.5    0        +8.0       0        0   4,700             signoff_r14.rst
-R15 23db078  duddon_ldu ECO 1            --       --       --         --       --  --                signoff_r14.rst
+R14 23db078  ldu_link   make signoff     +50.5    0        +8.0       0        0   4,700             release_1_0.rst
+R15 23db078  duddon_ldu make signoff     +8.4     0        +8.9 (FF)  0        0   6,825             release_1_0.rst
 T3  23db078+ ldu_link   ECO 1 (stopped) +82.8    0        +8.0 (FF)  0        --  4,379 (tree)      scan_order.rst
 T4  064749d+ ldu_link   global place     --       --       --         --       --  --                scan_out_reset.rst
 === ======== ========== ================ ======== ======== ========== ======== === ================= ====================
@@ -55,5 +55,6 @@ R10's and R11's stages, lost with its machine before the top's sign-off
 scan order by clock gate; its WNS and hold are the flow's after the clock
 tree, its cell area the flow's after the clock tree. T4 is 064749d with
 the partition's chains ending on a reset flop, to global placement and the
-checks on its netlist. R15 had reached the stage named when the table was
-last written.
+checks on its netlist. R14 and R15 are Release 1.0's run; their stages
+are in signoff_r14.rst, and the verdicts of both levels, whole and under
+``--release``, in release_1_0.rst.

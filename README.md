@@ -11,8 +11,8 @@ and placed eight times, and the top `duddon_ldu`.
 
 ![duddon_ldu routed](doc/img/duddon_ldu.png)
 
-*duddon_ldu after routing and its two ECO rounds (run R11), with the
-ldu_link GDS of run R10 merged into the eight partitions outlined in white.
+*duddon_ldu after routing and its two ECO rounds (run R15, Release 1.0),
+with the ldu_link GDS of run R14 merged into the eight partitions outlined in white.
 Macros are grey, the PLL keep-out in the south-west corner is red and the
 two placement fences are yellow. Standard-cell rows are slate, shaded from
 blue to cyan by the signal wiring on M2 to M7 in 2 um tiles. The thin
@@ -22,7 +22,7 @@ magenta lines are the top's M7 straps and its M8 and M9 mesh. Written by
 
 ![ldu_link routed](doc/img/ldu_link.png)
 
-*ldu_link after routing and its two ECO rounds (run R10), turned a quarter
+*ldu_link after routing and its two ECO rounds (run R14), turned a quarter
 turn clockwise so that north is on the right. The four elastic buffers
 stand by the lane pins on the left and the two frame banks at the bottom
 right. Shading is as above, in 1 um tiles, and the magenta lines are the
@@ -31,55 +31,71 @@ partition's M5 and M6 straps. Written by `make picture-link` from
 
 ## Targets and results
 
-Figures come from runs R10 (the partition) and R11 (the top): one
-`make signoff` on a clean clone, whose first attempt on commit e2f36d7
-built both levels through GDS and whose second, on commit fc1dad5, kept
-those stages (the content of their inputs unchanged) and built the top's
-ECO rounds, its final database, both levels' sign-off runs and the
-project's checks (`runs/signoff_r10.rst`, `runs/table.rst`). Sign-off
-figures are in `runs/signoff.csv`. Earlier runs are in `runs/`.
+Figures come from Release 1.0's run: one `make signoff` on a clean clone
+of commit 23db078 with an empty `build/`, run R14 for the partition and
+R15 for the top, then `signoff run --release` at both levels on the same
+build (`runs/release_1_0.rst`, `runs/signoff_r14.rst`, `runs/table.rst`).
+Sign-off figures are in `runs/signoff.csv`, written by that run. Where a
+row names R10 or R11 (the earlier `make signoff` on commit fc1dad5), R14
+and R15 gave the same figure; earlier runs are in `runs/`.
 
-Release 1.0's candidate is commit 23db078 (R10's flow with one change in
-the top's ECO, for clock-pin slew). Its `make signoff` on a clean checkout
-with an empty `build/` gave R14 for the partition, equal to R10 in every
-figure: SIGNOFF OPEN on the locked aspect goal alone, and `--release`
-SIGNOFF FAIL on that goal alone. Its top, R15, had not ended when this
-README was written (`runs/signoff_r14.rst`). A first attempt (R12, R13)
-was lost with its machine before the top's sign-off. The flow has changed
-since 23db078: the partition's scan chains keep each clock gate's flops
-together (`runs/scan_order.rst`), and its chains that end at `scan_out`
-end on a reset flop (`runs/scan_out_reset.rst`); no `make signoff` has
-run on either yet.
+The flow has changed since 23db078: the partition's scan chains keep each
+clock gate's flops together (`runs/scan_order.rst`), and its chains that
+end at `scan_out` end on a reset flop (`runs/scan_out_reset.rst`). No
+`make signoff` of both levels has run on that flow yet.
 
 | target (the specification's) | ldu_link | duddon_ldu | run |
 |---|---|---|---|
-| throughput, slot words per 66 cycles each way, at least 64 | 64 / 64 | 64 / 64 (minimum over 8 links) | sign-off bench, R10, R11 |
-| lane word to its frame bank, at most 8 cycles | 7 cycles (`FIGURE lane_to_bank_cycles`) | | sign-off bench, R10 |
-| last token to the swap in all eight partitions, at most 4 cycles | | 3 cycles (`FIGURE token_to_swap_cycles`, from the ports less two stated latencies) | sign-off bench, R11 |
+| throughput, slot words per 66 cycles each way, at least 64 | 64 / 64 | 64 / 64 (minimum over 8 links) | sign-off bench, R14, R15 |
+| lane word to its frame bank, at most 8 cycles | 7 cycles (`FIGURE lane_to_bank_cycles`) | | sign-off bench, R14 |
+| last token to the swap in all eight partitions, at most 4 cycles | | 3 cycles (`FIGURE token_to_swap_cycles`, from the ports less two stated latencies) | sign-off bench, R15 |
 | supported one-way link delay | 12 cycles (64.00 at 12, 63.52 at 14) | same | bench `+test=workload +delay=12` (earlier runs, `runs/verification.rst`) |
-| mutants caught, all / control (bars 85% / 70%) | 93.3% / 85.0% (survivors 2, 6, 98, 101, 108) | 90.0% / 95.0% (survivors 7, 16, 31, 102) | sign-off, R10, R11 |
-| coverage, lines / branches (bar 90%) | 99.65% / 99.61% | 99.77% / 99.53% | sign-off, R10, R11 |
-| cells (planned 24,000 / 16,000 of own logic; 208,000 assembled as placed) | 23,928 synthesized, 22,344 logic cells, 30,179 as placed | 48,998 placed in the top; 202,045 logic cells over both levels (sign-off); 290,430 standard cells counted by `make slvt-share` | R10, R11 |
-| SLVT at most 32% of cells | 7.8% | 7.6% of the assembled cells | `make slvt-share`, R10 + R11 |
-| outline about 1:2.5 at 53% / about 11:4 | die 80.352 x 196.560 um (2.446:1), 15,794 um2 | die 741.744 x 270.000 um (2.747:1), 200,271 um2 | R10, R11 |
-| setup at SS and hold at FF after routing (sign-off) | setup +50.5 ps, hold +8.0 ps | setup +4.8 ps, hold +8.9 ps, met in every mode (R9: hold -6.9 ps) | R10, R11 |
-| data slew at most 320 ps | met | met at SS, TT and FF | R10, R11 |
-| port skew at most 50 ps at SS, TT and FF | 44.5 / 37.9 / 34.4 ps | 28.9 / 26.2 / 26.0 ps | R10, R11 |
-| clock-pin slew at most 60 ps at TT | 45.7 ps | 62.5 ps on 2 of 9,043 pins (`scan_lockup_24_1/CLK`, on `clk_ring` behind link 6's `ring_reset_q` flops); R9 had 74.5 ps on 3 | R10, R11 |
-| skew across levels at most 100 ps, flat timing | | between registers 60.0 ps (`clk_core`) and 86.7 ps (`clk_ring`) at SS, 57.7 and 60.6 ps at FF; flat hold +2.8 ps at FF; flat setup -2.6 ps at SS on one top input port (`fab_tx_data[1162]`) | `make flat-timing`, R10 + R11 |
-| static IR, 0.6% partition / 1.8% top | VDD 0.43%, VSS 0.48% | VDD 1.37%, VSS 1.27% | R10, R11 |
-| DRC, LVS and routing | clean | clean | R10, R11 |
-| scan shift through every chain and one capture cycle, final netlists | 4 chains, every bit as expected at both skews; capture 5,452 bits, none wrong | 32 chains through the partitions, every bit as expected at both skews; capture 52,283 bits, none wrong, 256 unknown (frame-bank read data) | `make scan-sim`, R10 + R11 |
-| MBIST March C- through the TAP, final netlists | all 48 macros pass; a forced read bit sets exactly its macro's fail bit (link 5 macro 4, link 2 macro 1) | same run, flat | `make mbist-sim`, R10 + R11 |
-| no control output unknown after reset | RTL passes | netlist fails: `scan_out` is unknown after reset | `make fourstate-sim`, R10 + R11 |
-| floorplan targets (outline, utilization, pins, chains) | pass | pass after the check's target for the supply pins was set to the top's M9 mesh (it failed in the run on M7) | `make check-floorplan`, R10, R11 |
-| sign-off (`signoff run`, whole) | OPEN: only the locked aspect goal, which names figures the command does not measure; `--release`: FAIL on the same goal alone | FAIL only on its stale slack row (setup and hold are met; the row is gone, and `--only slack` on the same database then passes, 72 of 72 items); 25 checks pass, DRC, LVS, routing, IR, equivalence, RTL, gate-level simulation, electrical, bench, mutants and coverage among them; open on clocks (2 pins' slew), levels and the aspect goal | R10, R11 |
+| mutants caught, all / control (bars 85% / 70%) | 93.3% / 85.0% (survivors 2, 6, 98, 101, 108) | 90.0% / 95.0% (survivors 7, 16, 31, 102) | sign-off, R14, R15 |
+| coverage, lines / branches (bar 90%) | 99.65% / 99.61% | 99.77% / 99.53% | sign-off, R14, R15 |
+| cells (planned 24,000 / 16,000 of own logic; 208,000 assembled as placed) | 23,928 synthesized, 22,344 logic cells, 30,179 as placed | 48,998 placed in the top; 202,045 logic cells over both levels (sign-off); 290,430 standard cells counted by `make slvt-share` | R14, R15 |
+| SLVT at most 32% of cells | 8.8% | 7.6% of the assembled cells | `make slvt-share`, R14 + R15 |
+| outline about 1:2.5 at 53% / about 11:4 | die 80.352 x 196.560 um (2.446:1), 15,794 um2 | die 741.744 x 270.000 um (2.747:1), 200,271 um2 | R14, R15 |
+| setup at SS and hold at FF after routing (sign-off) | setup +50.5 ps, hold +8.0 ps | setup +8.4 ps, hold +8.9 ps, met in every mode (R11: setup +4.8 ps) | R14, R15 |
+| data slew at most 320 ps | met | met at SS, TT and FF (worst 264.5 ps at SS) | R14, R15 |
+| port skew at most 50 ps at SS, TT and FF | 44.5 / 37.9 / 34.4 ps | 28.9 / 26.2 / 26.0 ps | R14, R15 |
+| clock-pin slew at most 60 ps at TT | 45.7 ps | 53.7 ps, 0 of 9,043 pins over (R11: 62.5 ps on 2 pins, `scan_lockup_24_1/CLK` behind link 6's `ring_reset_q` flops) | R14, R15 |
+| skew across levels at most 100 ps, flat timing | | between registers 60.0 ps (`clk_core`) and 86.7 ps (`clk_ring`) at SS, 57.7 and 60.6 ps at FF; flat hold +2.8 ps at FF; flat setup -2.6 ps at SS on one top input port (`fab_tx_data[1162]`) | `make flat-timing`, R14 + R15 |
+| static IR, 0.6% partition / 1.8% top | VDD 0.43%, VSS 0.48% | VDD 1.37%, VSS 1.27% | R14, R15 |
+| DRC, LVS and routing | clean | clean | R14, R15 |
+| scan shift through every chain and one capture cycle, final netlists | 4 chains, every bit as expected at both skews; capture 5,452 bits, none wrong | 32 chains through the partitions, every bit as expected at both skews; capture 52,283 bits, none wrong, 256 unknown (frame-bank read data) | `make scan-sim`, R14 + R15 |
+| MBIST March C- through the TAP, final netlists | all 48 macros pass; a forced read bit sets exactly its macro's fail bit (link 5 macro 4, link 2 macro 1) | same run, flat | `make mbist-sim`, R14 + R15 |
+| no control output unknown after reset | RTL passes | netlist fails: `scan_out` is unknown after reset | `make fourstate-sim`, R14 + R15 |
+| floorplan targets (outline, utilization, pins, chains) | pass | pass | `make check-floorplan`, R14, R15 |
+| sign-off (`signoff run`, whole) | OPEN: only the locked aspect goal, which names figures the command does not measure | FAIL only on the stale pending row of R11's clock-pin slew, which nothing fails under any more (the row is gone after 23db078); 26 checks pass, DRC, LVS, routing, IR, equivalence, RTL, gate-level simulation, electrical, slack, bench, mutants and coverage among them; open on levels and the aspect goal | R14, R15 |
+| sign-off (`signoff run --release`) | FAIL on the aspect goal alone (28 passed, record 19 of 19) | SIGNOFF FAIL: 27 passed; failed: clocks (the stale row), levels, goals (the aspect goal); record 19 of 19 | R14, R15 |
+
+## Release 1.0
+
+Release 1.0 is commit **23db078**. On a clean clone of it with an empty
+`build/`, `make signoff` built both levels and ran every sign-off and
+check (runs R14 and R15), and `signoff run --release` ran at both levels
+on the same build (`runs/release_1_0.rst`). The table above gives that
+run's figures.
+
+| level | `make signoff` (whole) | `signoff run --release` |
+|---|---|---|
+| `ldu_link` (R14) | SIGNOFF OPEN: 27 passed; open: goals (the aspect goal alone) | SIGNOFF FAIL: 28 passed; failed: goals (the aspect goal alone) |
+| `duddon_ldu` (R15) | SIGNOFF FAIL: 26 passed; failed: clocks (only the stale pending row of R11's clock-pin slew; clock-pin slew passes at 53.7 ps); open: levels, goals | SIGNOFF FAIL: 27 passed; failed: clocks (the stale row), levels, goals (the aspect goal); record 19 of 19 |
+
+**The block is not signed off at Release 1.0.** What stops it: both
+locked aspect goals divide figures that the sign-off command does not
+measure, so they error although the measured aspects lie inside their
+bounds; the top's levels check needs the partition's PASS; and two of the
+project's own checks fail on the final netlists (flat timing, setup
+-2.6 ps at SS on one top input port; four-state simulation, `scan_out`
+unknown after reset). The hand-off views of the release build with
+`make handoff` (26 views, 266 s).
 
 ## Status
 
-The design is **not signed off**: neither level has SIGNOFF PASS, and
-Release 1.0 is not marked. What is closed and what is open, as of the
-commit that carries this README:
+The design is **not signed off**: neither level has SIGNOFF PASS. Release
+1.0 is marked on commit 23db078 with the verdicts above. What is closed
+and what is open, as of the commit that carries this README:
 
 Closed
 - Specification (`doc/`), with the interface, register map, design review
@@ -92,39 +108,39 @@ Closed
 - Benches of both levels pass under the sign-off command, with 64 slot
   words per 66 cycles each way and both latency figures within bounds;
   mutants and coverage meet their bars.
-- One `make signoff` from a clean checkout builds both levels and runs
-  every sign-off and check (R10, R11): about 3 hours through both levels'
-  GDS, and 3.2 hours from the top's ECO rounds through its sign-off.
-- The partition (R10): every sign-off check passes but the aspect goal.
-- The top (R11): setup and hold in every mode, data slew, port skew,
-  static IR (1.37% against 1.8%), equivalence, RTL, DRC, LVS, gate-level
-  simulation and routing; its ECO rounds end with 0 router violations.
-- Skew across levels between registers, flat on R10 + R11: 60.0 and
+- One `make signoff` from a clean checkout with an empty `build/` builds
+  both levels and runs every sign-off and check (R14, R15, Release 1.0).
+- The partition (R14): every sign-off check passes but the aspect goal.
+- The top (R15): setup and hold in every mode, data slew, port skew,
+  clock-pin slew (53.7 ps against 60, which R11 missed), static IR (1.37%
+  against 1.8%), equivalence, RTL, DRC, LVS, gate-level simulation and
+  routing; its ECO rounds end with 0 router violations.
+- Skew across levels between registers, flat on R14 + R15: 60.0 and
   86.7 ps at SS, within 100 ps.
-- `make handoff` on the clean clone builds all 26 hand-off views of both
-  levels with a manifest in 261 s (`runs/signoff_r10.rst`).
+- Scan shift through all 32 chains of the assembled block and one capture
+  cycle, and MBIST March C- over all 48 macros through the TAP, on the
+  final netlists of R14 + R15.
+- `make handoff` builds all 26 hand-off views of both levels with a
+  manifest (R14 + R15, 266 s).
 - The integration notes and the scan chapter give the as-built figures of
-  R10 and R11: clock arrivals, IR drop, power, the TDO delay, and the scan
-  and MBIST simulations on the final netlists.
+  R10 and R11 (clock arrivals, IR drop, power, the TDO delay, the scan and
+  MBIST simulations); R14 and R15 gave the same static IR, power and
+  `clk_core` arrivals, and `clk_ring` arrivals at the top up to 0.3 ps
+  earlier.
 
 Open
-- Clock-pin slew at the top: 62.5 ps at TT against 60 on 2 pins, the
-  lockup latch behind link 6's `ring_reset_q` flops (R11). Commit 23db078
-  lets the ECO's buffers take those pins; no sign-off has run on it yet
-  (R15 stopped in its second ECO round).
 - Both locked aspect goals error, because they divide figures the sign-off
   command does not measure; the measured aspects are inside their bounds.
   The top's levels check cannot pass while the partition is OPEN.
-- The top's whole run reads FAIL because its pending list still had the
-  slack row, which nothing fails under any more; the row is gone.
-- Flat timing (R10 + R11): setup -2.6 ps at SS on one top input port,
-  whose budget the flat session counts from a reference register of both
-  levels.
+- Flat timing (R14 + R15, as R10 + R11): setup -2.6 ps at SS on one top
+  input port, whose budget the flat session counts from a reference
+  register of both levels; the top's own sign-off meets it by +8.4 ps.
 - Four-state simulation fails on the final netlists: `scan_out` is unknown
   after reset, since each chain ends on a latch behind unreset flops. The
   partition's chains now end on a reset flop, and the check passes on a
   global-placed netlist with that change (trial T4,
-  `runs/scan_out_reset.rst`); no `make signoff` has run on it.
+  `runs/scan_out_reset.rst`); no `make signoff` of both levels has run on
+  it.
 - Hold padding. Traced on R14 and R15 after the clock tree
   (`runs/scan_order.rst`): 2,146 of the partition's 3,091 delay cells sit
   on scan hops, nearly all between flops of different clock gates, and 320
@@ -138,10 +154,6 @@ Open
   has run on it. The port budgets of the partition are still its own
   `-min 0`, and the flat setup miss above sits behind two hold cells on a
   top input port.
-- `signoff run --release` on the top has not run; Release 1.0 is not
-  marked. Its candidate's partition (R14) is OPEN whole and FAIL under
-  `--release` on the aspect goal alone; its top (R15) had not ended when
-  this README was written.
 - The items of `signoff/pending`, each with its figure.
 
 ## Known weaknesses
