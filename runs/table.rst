@@ -29,6 +29,7 @@ R14 23db078  ldu_link   make signoff     +50.5    0        +8.0       0        0
 R15 23db078  duddon_ldu make signoff     +8.4     0        +8.9 (FF)  0        0   6,825             release_1_0.rst
 T3  23db078+ ldu_link   ECO 1 (stopped) +82.8    0        +8.0 (FF)  0        --  4,379 (tree)      scan_order.rst
 T4  064749d+ ldu_link   global place     --       --       --         --       --  --                scan_out_reset.rst
+R16 f88067c  ldu_link   ECO 2, sign-off  +35.2    0        +5.5 (FF)  0        0   4,468             signoff_r16.rst
 === ======== ========== ================ ======== ======== ========== ======== === ================= ====================
 
 P1's flow is that of ef60ab0 with the edits committed later with the back end.
@@ -57,4 +58,6 @@ tree, its cell area the flow's after the clock tree. T4 is 064749d with
 the partition's chains ending on a reset flop, to global placement and the
 checks on its netlist. R14 and R15 are Release 1.0's run; their stages
 are in signoff_r14.rst, and the verdicts of both levels, whole and under
-``--release``, in release_1_0.rst.
+``--release``, in release_1_0.rst. R16 is the partition's flow of
+f88067c (both scan changes) through its ECO rounds and views, with its
+sign-off run apart (``--out``, no record); it fails on clocks.

@@ -42,7 +42,8 @@ and R15 gave the same figure; earlier runs are in `runs/`.
 The flow has changed since 23db078: the partition's scan chains keep each
 clock gate's flops together (`runs/scan_order.rst`), and its chains that
 end at `scan_out` end on a reset flop (`runs/scan_out_reset.rst`). No
-`make signoff` of both levels has run on that flow yet.
+`make signoff` of both levels has run on that flow yet; its partition
+went through its ECO rounds and sign-off in run R16 (`runs/signoff_r16.rst`).
 
 | target (the specification's) | ldu_link | duddon_ldu | run |
 |---|---|---|---|
@@ -139,8 +140,8 @@ Open
   after reset, since each chain ends on a latch behind unreset flops. The
   partition's chains now end on a reset flop, and the check passes on a
   global-placed netlist with that change (trial T4,
-  `runs/scan_out_reset.rst`); no `make signoff` of both levels has run on
-  it.
+  `runs/scan_out_reset.rst`) and on R16's routed partition netlist with
+  R15's top netlist; no `make signoff` of both levels has run on it.
 - Hold padding. Traced on R14 and R15 after the clock tree
   (`runs/scan_order.rst`): 2,146 of the partition's 3,091 delay cells sit
   on scan hops, nearly all between flops of different clock gates, and 320
@@ -154,6 +155,15 @@ Open
   has run on it. The port budgets of the partition are still its own
   `-min 0`, and the flat setup miss above sits behind two hold cells on a
   top input port.
+- The partition's flow after 23db078 (run R16, `runs/signoff_r16.rst`):
+  its routed netlist has 1,118 delay cells against R14's 3,090 and 27,822
+  placed cells against 30,179, and the four-state check passes on its
+  final netlist with Release 1.0's top netlist; but both ECO rounds
+  stopped on DRT-1231 and routed the whole partition again after their
+  clock repair, and its sign-off fails on clocks (clock-pin slew 197.5 ps
+  at TT on 6 pins, port skew 86.9 ps at SS on 2 registers, both in one
+  transmit-framer entry), with setup +35.2 ps. The partition's ECO still
+  lacks the top's retry on DRT-1231.
 - The items of `signoff/pending`, each with its figure.
 
 ## Known weaknesses
