@@ -89,7 +89,10 @@ measure, so they error although the measured aspects lie inside their
 bounds; the top's levels check needs the partition's PASS; and two of the
 project's own checks fail on the final netlists (flat timing, setup
 -2.6 ps at SS on one top input port; four-state simulation, `scan_out`
-unknown after reset). The hand-off views of the release build with
+unknown after reset). The top's clocks check fails on one item only:
+23db078's pending list still held R11's clock-pin slew row, which nothing
+fails under at R15 (the row is gone on later commits). The hand-off views
+of the release build with
 `make handoff` (26 views, 266 s).
 
 ## Status
