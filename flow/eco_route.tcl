@@ -1,6 +1,28 @@
 # Shared steps of the ECO stages (flow/ldu_link/eco.tcl, flow/duddon_ldu/eco.tcl): legalization that moves
 # only new and resized cells, the nets routed again, detailed routing, and fill.
 
+# detailed_route's Tcl error carries only the message code (DRT-1231), so eco_route could not read which
+# pin had no access point and went straight to the full route (about 80 minutes at the top, 36 in the
+# partition's run R16). This wrapper logs the router's output as before and, on an error, raises the last
+# "[ERROR DRT-...]" line of that output. Both levels' ECO stages source this file after OpenROAD's own
+# commands are defined, and the wrapper is installed once.
+if { [info commands detailed_route_unwrapped] == "" } {
+  rename detailed_route detailed_route_unwrapped
+  proc detailed_route { args } {
+    utl::teeStringBegin
+    set failed [catch { detailed_route_unwrapped {*}$args } message]
+    set log [utl::teeStringEnd]
+    if { $failed } {
+      set errors [regexp -all -inline -line {^\[ERROR DRT-[0-9]+\].*$} $log]
+      if { [llength $errors] > 0 } {
+        set message [lindex $errors end]
+      }
+      return -code error $message
+    }
+    return $message
+  }
+}
+
 # Cells and places before the edits
 proc eco_snapshot { block } {
   set before {}

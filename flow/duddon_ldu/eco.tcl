@@ -55,23 +55,6 @@ if { [info exists ::env(HOLD_MISSES_OUT)] } {
 }
 
 source [file join [file dirname [file normalize [info script]]] .. eco_route.tcl]
-# detailed_route's Tcl error carries only the message code (DRT-1231), so eco_route could not read which
-# pin had no access point and went straight to the full route (about 80 minutes here). This wrapper logs
-# the router's output as before and, on an error, raises the last "[ERROR DRT-...]" line of that output.
-rename detailed_route detailed_route_unwrapped
-proc detailed_route { args } {
-  utl::teeStringBegin
-  set failed [catch { detailed_route_unwrapped {*}$args } message]
-  set log [utl::teeStringEnd]
-  if { $failed } {
-    set errors [regexp -all -inline -line {^\[ERROR DRT-[0-9]+\].*$} $log]
-    if { [llength $errors] > 0 } {
-      set message [lindex $errors end]
-    }
-    return -code error $message
-  }
-  return $message
-}
 set before [eco_snapshot $block]
 
 remove_fillers
