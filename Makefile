@@ -44,7 +44,7 @@ ci-layout:
 # Every level from the sources to GDS, then the sign-off command on each, recording its figures in
 # runs/signoff.csv, and the project's checks on the final databases and netlists. Work that does not wait
 # on another runs beside it: the top's synthesis beside the partition's flow, the partition's sign-off
-# (4 threads) beside the top's flow, and the project's checks (CHECK_JOBS=2) beside the top's sign-off.
+# (4 threads) beside the top's flow (TOP_CORES, 11 threads), and the project's checks (CHECK_JOBS=2) beside the top's sign-off.
 # The partition's run ends before the top's starts, since the top's check of levels reads it. Logs of the
 # parts that run beside others are in build/logs/. Takes hours: outside CI.
 FINAL_CHECKS = FOURSTATE_TOP=build/duddon_ldu/out/final.v FOURSTATE_LINK=build/ldu_link/out/final.v \

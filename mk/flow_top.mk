@@ -7,6 +7,11 @@
 # flow/write_views.tcl, such as the placed partition's (make abstract-link).
 
 TOP_BUILD := $(CURDIR)/build/duddon_ldu
+# Threads of the top's stages after synthesis. They run beside the partition's sign-off (4 threads) and then
+# alone, so 11 keeps the 15 cores busy without more threads than cores; synthesis, which runs beside the
+# partition's flow (8), keeps FLOW_CORES. Each stage's key holds its command line, so a change of count
+# rebuilds the top from its floorplan.
+TOP_CORES ?= 11
 TOP_RESULTS = $(TOP_BUILD)/results/asap7/duddon_ldu/base
 TOP_REPORTS = $(TOP_BUILD)/reports/asap7/duddon_ldu/base
 TOP_OUT = $(TOP_BUILD)/out
@@ -31,7 +36,7 @@ TOP_SCAN_LENGTHS = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(str(c[
 ORFS_TOP_SYNTH = $(ORFS) DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) WORK_HOME=$(TOP_BUILD) \
                  VERILOG_FILES='$(call synth_files,$(TOP_RTL))' SDC_FILE=$(abspath $(TOP_SDC)) \
                  LDU_FLOW_SDC=$(abspath $(TOP_SDC))
-ORFS_TOP = $(ORFS_TOP_SYNTH) LINK_LEF=$(abspath $(TOP_LINK_LEF)) \
+ORFS_TOP = $(subst NUM_CORES=$(FLOW_CORES),NUM_CORES=$(TOP_CORES),$(ORFS_TOP_SYNTH)) LINK_LEF=$(abspath $(TOP_LINK_LEF)) \
            SCAN_PARTITION_LENGTHS='$(TOP_SCAN_LENGTHS)' LINK_GDS='$(TOP_LINK_GDS)'
 
 # Synthesis
@@ -103,7 +108,7 @@ top_tree_timing = modes="$(call modes_of,constraints/duddon_ldu)"; \
     if [ $$corner = SS ]; then macro=$(abspath $(TOP_LINK_LIB)); else macro=$(abspath $(TOP_LINK_LIB_FF)); fi; \
     for mode in $$modes; do \
       $(FLOW_ENV_TOP) MACRO_LIBS=$$macro DATABASE=$(1) TREE_BUILT=1 $(if $(2),SPEF=$(2)) MODE=$$mode \
-        LIB_CORNER=$$corner TIMING_TAG=$(3)_$$corner $(OPENROAD) -exit -no_splash -threads $(FLOW_CORES) \
+        LIB_CORNER=$$corner TIMING_TAG=$(3)_$$corner $(OPENROAD) -exit -no_splash -threads $(TOP_CORES) \
         flow/placed_timing.tcl > $(TOP_OUT)/timing_$(3)_$${corner}_$$mode.log 2>&1 \
         || { tail $(TOP_OUT)/timing_$(3)_$${corner}_$$mode.log; exit 1; }; \
     done; \
@@ -146,12 +151,12 @@ gds-top: route-top
 TOP_ECO = mkdir -p $(TOP_ECO_RESULTS) && \
           $(FLOW_ENV_TOP) DATABASE=$(TOP_OUT)/routed.odb SPEF=$(TOP_OUT)/routed.spef \
             LIB_CORNER=FF MACRO_LIBS=$(abspath $(TOP_LINK_LIB_FF)) HOLD_MISSES_OUT=$(TOP_OUT)/eco_hold_misses.txt \
-            $(OPENROAD) -exit -no_splash -threads $(FLOW_CORES) flow/duddon_ldu/eco.tcl \
+            $(OPENROAD) -exit -no_splash -threads $(TOP_CORES) flow/duddon_ldu/eco.tcl \
             > $(TOP_OUT)/eco_fast.log 2>&1 || { tail -30 $(TOP_OUT)/eco_fast.log; exit 1; }; \
           $(FLOW_ENV_TOP) DATABASE=$(TOP_OUT)/routed.odb SPEF=$(TOP_OUT)/routed.spef \
             LIB_CORNER=SS MACRO_LIBS=$(abspath $(TOP_LINK_LIB)) HOLD_MISSES=$(TOP_OUT)/eco_hold_misses.txt \
             ECO_OUTPUT=$(TOP_ECO_RESULTS)/6_1_fill ECO_REPORT=$(TOP_OUT)/eco.txt \
-            $(OPENROAD) -exit -no_splash -threads $(FLOW_CORES) flow/duddon_ldu/eco.tcl \
+            $(OPENROAD) -exit -no_splash -threads $(TOP_CORES) flow/duddon_ldu/eco.tcl \
             > $(TOP_OUT)/eco.log 2>&1 || { tail -30 $(TOP_OUT)/eco.log; exit 1; }; cat $(TOP_OUT)/eco.txt
 
 eco-top: gds-top
@@ -164,16 +169,16 @@ eco-top: gds-top
 TOP_ECO2_RESULTS := $(TOP_BUILD)/results/asap7/duddon_ldu/eco2
 TOP_ECO2 = mkdir -p $(TOP_ECO2_RESULTS) && \
            $(FLOW_ENV_TOP) DATABASE=$(TOP_ECO_RESULTS)/6_1_fill.odb SPEF=$(TOP_ECO2_RESULTS)/eco1.spef \
-             $(OPENROAD) -exit -no_splash -threads $(FLOW_CORES) flow/eco_extract.tcl \
+             $(OPENROAD) -exit -no_splash -threads $(TOP_CORES) flow/eco_extract.tcl \
              > $(TOP_OUT)/eco_extract.log 2>&1 || { tail -30 $(TOP_OUT)/eco_extract.log; exit 1; }; \
            $(FLOW_ENV_TOP) DATABASE=$(TOP_ECO_RESULTS)/6_1_fill.odb SPEF=$(TOP_ECO2_RESULTS)/eco1.spef ECO_PREFIX=eco2 ECO_CLOCK_EDITS=0 \
              LIB_CORNER=FF MACRO_LIBS=$(abspath $(TOP_LINK_LIB_FF)) HOLD_MISSES_OUT=$(TOP_OUT)/eco2_hold_misses.txt \
-             $(OPENROAD) -exit -no_splash -threads $(FLOW_CORES) flow/duddon_ldu/eco.tcl \
+             $(OPENROAD) -exit -no_splash -threads $(TOP_CORES) flow/duddon_ldu/eco.tcl \
              > $(TOP_OUT)/eco2_fast.log 2>&1 || { tail -30 $(TOP_OUT)/eco2_fast.log; exit 1; }; \
            $(FLOW_ENV_TOP) DATABASE=$(TOP_ECO_RESULTS)/6_1_fill.odb SPEF=$(TOP_ECO2_RESULTS)/eco1.spef ECO_PREFIX=eco2 ECO_CLOCK_EDITS=0 \
              LIB_CORNER=SS MACRO_LIBS=$(abspath $(TOP_LINK_LIB)) HOLD_MISSES=$(TOP_OUT)/eco2_hold_misses.txt \
              ECO_OUTPUT=$(TOP_ECO2_RESULTS)/6_1_fill ECO_REPORT=$(TOP_OUT)/eco2.txt \
-             $(OPENROAD) -exit -no_splash -threads $(FLOW_CORES) flow/duddon_ldu/eco.tcl \
+             $(OPENROAD) -exit -no_splash -threads $(TOP_CORES) flow/duddon_ldu/eco.tcl \
              > $(TOP_OUT)/eco2.log 2>&1 || { tail -30 $(TOP_OUT)/eco2.log; exit 1; }; cat $(TOP_OUT)/eco2.txt
 
 eco2-top: eco-top
