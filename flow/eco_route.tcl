@@ -72,10 +72,10 @@ proc eco_touched_nets { block before extra } {
 }
 
 # The touched nets lose their wires and are routed again. The incremental detailed route can stop on a pin
-# without an access point (DRT-1231), on a cell that the ECO did not touch; the route then runs once more
-# with every signal wire removed and the global routing guides kept, which recomputes pin access for all
-# cells. Before that, the nets on the cell that the message names lose their wires and the incremental
-# route runs again, up to twice. Returns "none", "incremental", "incremental after N retries" or "full".
+# without an access point (DRT-1231), on a cell that the ECO did not touch; the nets on that class of pins
+# then lose their wires and the incremental route runs again (below), and after four such retries the route
+# runs once more with every signal wire removed and the global routing guides kept, which recomputes pin
+# access for all cells. Returns "none", "incremental", "incremental after N retries (classes)" or "full".
 proc eco_route { block touched drc_report } {
   dict for {name net} $touched {
     set wire [$net getWire]
@@ -88,13 +88,17 @@ proc eco_route { block touched drc_report } {
   if { [dict size $touched] == 0 } {
     return "none"
   }
-  # A pin without an access point (DRT-1231) names its cell: the nets on that cell lose their wires too,
-  # and the incremental route runs again, at most twice, before the full route below.
-  for { set attempt 0 } { $attempt < 3 } { incr attempt } {
+  # A pin without an access point (DRT-1231) names its cell and pin. In runs R15 and R16 the pins so named were
+  # the scan pins (SE, SI) of scan flops whose nets the ECO had not touched, a different flop at each retry,
+  # so one class of pins goes at once: every net on a pin of that name, on cells of the named cell's family
+  # (its master's name up to the drive strength), loses its wires, with the named cell's own nets, and the
+  # incremental route runs again, at most four times, before the full route below. Clock nets keep theirs.
+  set classes {}
+  for { set attempt 0 } { $attempt < 5 } { incr attempt } {
     if { ![catch { detailed_route -output_drc $drc_report -verbose 1 } message] } {
-      return [expr { $attempt == 0 ? "incremental" : "incremental after $attempt retries" }]
+      return [expr { $attempt == 0 ? "incremental" : "incremental after $attempt retries ([join $classes {, }])" }]
     }
-    if { $attempt == 2 || ![regexp {Pin (\S+)/[^/\s]+ does not have access point} $message -> inst_name] } {
+    if { $attempt == 4 || ![regexp {Pin (\S+)/([^/\s]+) does not have access point} $message -> inst_name pin_name] } {
       break
     }
     set inst [$block findInst $inst_name]
@@ -105,15 +109,32 @@ proc eco_route { block touched drc_report } {
       puts "eco: no cell $inst_name in the database"
       break
     }
-    set cleared 0
+    set family [regsub {x[0-9]+[0-9a-z]*_ASAP7_.*$} [[$inst getMaster] getName] ""]
+    lappend classes "$family*/$pin_name"
+    set nets {}
     foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL" } {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
+      dict set nets [$iterm getNet] 1
+    }
+    set pins 0
+    foreach other [$block getInsts] {
+      if { [string first $family [[$other getMaster] getName]] != 0 } {
+        continue
+      }
+      set iterm [$other findITerm $pin_name]
+      if { $iterm != "NULL" } {
+        dict set nets [$iterm getNet] 1
+        incr pins
       }
     }
-    puts "eco: incremental detailed route stopped ($message); $cleared nets on $inst_name lose their wires, route again"
+    set cleared 0
+    foreach net [dict keys $nets] {
+      if { $net == "NULL" || [$net isSpecial] || [$net getSigType] == "CLOCK" || [$net getWire] == "NULL" } {
+        continue
+      }
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+    puts "eco: incremental detailed route stopped ($message); $cleared nets on $inst_name and on $pins $family*/$pin_name pins lose their wires, route again"
   }
   puts "eco: incremental detailed route stopped ($message); every signal wire removed, full detailed route"
   set removed 0
