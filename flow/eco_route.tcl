@@ -71,41 +71,38 @@ proc eco_touched_nets { block before extra } {
   return $touched
 }
 
-# Nets that would stop the incremental detailed route with DRT-1231. In the router's first iteration each
-# worker takes, from the wires already in the database, every pin of a net that a wire touches at an end
-# point inside the worker, and then finds none of that pin's access points there when the pin reaches across
-# the worker's edge. The routed partition of run R17 stops so with no edit at all, on the SE pin of
-# u_tx_framer.g_entry[3].entry[68], the pin that stopped R16's first round: the router had cut an M2 wire
-# along that pin's own M2 shape at the edge between two workers (x = 15.960 um, 28 routing cells of 0.570 um)
-# while the access point lay 3 nm to the left. Such a net loses its wires and is routed again like a new
-# one, from its global routing guides. The first iteration's workers are 7 global routing cells square from
-# the grid's origin; a pin's access point is its preferred one in the database, from the flow's pin access.
-proc eco_boundary_nets { block } {
+# Nets that would stop the incremental detailed route with DRT-1231. In each of the router's first three
+# iterations every worker takes, from the wires already in the database, each pin of a net that a wire
+# touches at an end point inside the worker, and finds none of that pin's access points there when the pin
+# reaches across the worker's edge. The routed partition of run R17 stops so with no edit at all, on the SE
+# pin of u_tx_framer.g_entry[3].entry[68], the pin that stopped R16's first round: the router had cut an M2
+# wire along that pin's own M2 shape at the edge between two workers (x = 15.960 um, 28 routing cells of
+# 0.570 um) while the access point lay 3 nm to the left. With the nets found for the first iteration's
+# workers cleared, R17's round stopped in the third iteration on the D pin of g_entry[2].entry[102], whose
+# net this search finds for that iteration's workers. Such a net loses its wires and is routed again like a
+# new one, from its global routing guides. The three iterations have workers of 7 global routing cells,
+# shifted by 0, -2 and -5 cells (the router's schedule; its later iterations open only workers with a
+# violation). A pin's access point is its preferred one in the database, from the flow's pin access.
+proc eco_boundary_nets { block { offsets {0 -2 -5} } } {
   set grid [$block getGCellGrid]
   set gx [$grid getGridX]
   set gy [$grid getGridY]
-  # first iteration: workers of 7 global routing cells, offset 0
-  set step_x [expr { [lindex $gx 1] - [lindex $gx 0] }]
-  set step_y [expr { [lindex $gy 1] - [lindex $gy 0] }]
+  set sx [expr { [lindex $gx 1] - [lindex $gx 0] }]
+  set sy [expr { [lindex $gy 1] - [lindex $gy 0] }]
   set ox [lindex $gx 0]
   set oy [lindex $gy 0]
-  set wx [expr { 7 * $step_x }]
-  set wy [expr { 7 * $step_y }]
   set flagged {}
   set candidates 0
   foreach net [$block getNets] {
     if { [$net isSpecial] || [$net getWire] == "NULL" } {
       continue
     }
-    # pins of the net that reach across a worker boundary, with their access point
     set pins {}
     foreach iterm [$net getITerms] {
       set box [$iterm getBBox]
-      set x0 [expr { ([$box xMin] - $ox) / $wx }]
-      set x1 [expr { ([$box xMax] - $ox) / $wx }]
-      set y0 [expr { ([$box yMin] - $oy) / $wy }]
-      set y1 [expr { ([$box yMax] - $oy) / $wy }]
-      if { $x0 == $x1 && $y0 == $y1 && ([$box xMin] - $ox) % $wx != 0 && ([$box yMin] - $oy) % $wy != 0 } {
+      # pins within one global routing cell, off its edges, sit inside one worker of every iteration
+      if { ([$box xMin] - $ox) / $sx == ([$box xMax] - $ox) / $sx && ([$box yMin] - $oy) / $sy == ([$box yMax] - $oy) / $sy
+           && ([$box xMin] - $ox) % $sx != 0 && ([$box yMin] - $oy) % $sy != 0 } {
         continue
       }
       set aps [$iterm getPrefAccessPoints]
@@ -143,16 +140,13 @@ proc eco_boundary_nets { block } {
           if { $x < $bx0 || $x > $bx1 || $y < $by0 || $y > $by1 } {
             continue
           }
-          # workers that hold the point (two on a boundary) against those that hold the access point
-          foreach {v a o s} [list $x $px $ox $wx $y $py $oy $wy] {
-            set vk [expr { ($v - $o) / $s }]
-            set ak [expr { ($a - $o) / $s }]
-            set vset [list $vk]
-            if { ($v - $o) % $s == 0 } { lappend vset [expr { $vk - 1 }] }
-            set aset [list $ak]
-            if { ($a - $o) % $s == 0 } { lappend aset [expr { $ak - 1 }] }
-            foreach k $vset {
-              if { [lsearch -exact $aset $k] < 0 } { set hit 1 }
+          foreach {v a o s} [list $x $px $ox $sx $y $py $oy $sy] {
+            foreach offset $offsets {
+              set vset [eco_workers $v $o $s $offset]
+              set aset [eco_workers $a $o $s $offset]
+              foreach k $vset {
+                if { [lsearch -exact $aset $k] < 0 } { set hit 1 }
+              }
             }
           }
           if { $hit } { break }
@@ -165,8 +159,18 @@ proc eco_boundary_nets { block } {
       dict set flagged [$net getName] $net
     }
   }
-  puts "eco: $candidates nets with a pin across a first-iteration worker boundary, [dict size $flagged] of them wired to it in a worker without its access point"
+  puts "eco: $candidates nets with a pin across a global routing cell edge, [dict size $flagged] of them wired to it in a worker without its access point"
   return $flagged
+}
+# Workers of 7 global routing cells that hold coordinate v (two on their common edge), offset in cells
+proc eco_workers { v origin step offset } {
+  set cell [expr { ($v - $origin) / $step }]
+  set k [expr { int(floor(($cell - $offset) / 7.0)) }]
+  set workers [list $k]
+  if { ($v - $origin) % $step == 0 && ($cell - $offset) % 7 == 0 } {
+    lappend workers [expr { $k - 1 }]
+  }
+  return $workers
 }
 
 # The touched nets lose their wires and are routed again, with the nets that eco_boundary_nets finds. If the
