@@ -30,6 +30,7 @@ R15 23db078  duddon_ldu make signoff     +8.4     0        +8.9 (FF)  0        0
 T3  23db078+ ldu_link   ECO 1 (stopped) +82.8    0        +8.0 (FF)  0        --  4,379 (tree)      scan_order.rst
 T4  064749d+ ldu_link   global place     --       --       --         --       --  --                scan_out_reset.rst
 R16 f88067c  ldu_link   ECO 2, sign-off  +35.2    0        +5.5 (FF)  0        0   4,468             signoff_r16.rst
+R17 d40e5c9  ldu_link   ECO 2, sign-off  +35.4    0        +5.8 (FF)  0        0   4,467             signoff_r17.rst
 === ======== ========== ================ ======== ======== ========== ======== === ================= ====================
 
 P1's flow is that of ef60ab0 with the edits committed later with the back end.
@@ -61,3 +62,15 @@ are in signoff_r14.rst, and the verdicts of both levels, whole and under
 ``--release``, in release_1_0.rst. R16 is the partition's flow of
 f88067c (both scan changes) through its ECO rounds and views, with its
 sign-off run apart (``--out``, no record); it fails on clocks.
+
+R17 is R16's partition flow with the ECO routing step of d40e5c9: the
+nets whose wires touch one of their pins in a router worker that holds
+none of the pin's access points are routed again before the incremental
+route. Through GDS it gives R16's routed netlist again. The incremental
+route's DRT-1231 came from the router, not from the ECO's edits (the
+routed database stops the same way with no edit); with those nets routed
+again, both ECO rounds route incrementally to 0 violations. The clock
+misses stay (224.6 ps clock-pin slew at TT, 96.2 ps port skew at SS, in
+one transmit-framer entry): they come from a leaf that the clock tree
+stage built 47 um tall and from the first round's buffer at its far end,
+not from the full reroute. R17 is not a sign-off candidate.

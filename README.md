@@ -43,7 +43,11 @@ The flow has changed since 23db078: the partition's scan chains keep each
 clock gate's flops together (`runs/scan_order.rst`), and its chains that
 end at `scan_out` end on a reset flop (`runs/scan_out_reset.rst`). No
 `make signoff` of both levels has run on that flow yet; its partition
-went through its ECO rounds and sign-off in run R16 (`runs/signoff_r16.rst`).
+went through its ECO rounds and sign-off in runs R16 and R17
+(`runs/signoff_r16.rst`, `runs/signoff_r17.rst`), and since d40e5c9 the
+ECO rounds of both levels route again, before their incremental route,
+the nets on which the router would stop (R17). R17's partition fails
+sign-off on clocks, and on its record against the figures that R14 wrote.
 
 | target (the specification's) | ldu_link | duddon_ldu | run |
 |---|---|---|---|
@@ -135,6 +139,9 @@ Closed
 Open
 - Both locked aspect goals error, because they divide figures the sign-off
   command does not measure; the measured aspects are inside their bounds.
+  A goal of the project's own that defines those figures from the measured
+  die figures does not help: the locked goal is judged on measured figures
+  only (tried on R16's database).
   The top's levels check cannot pass while the partition is OPEN.
 - Flat timing (R14 + R15, as R10 + R11): setup -2.6 ps at SS on one top
   input port, whose budget the flat session counts from a reference
@@ -158,15 +165,20 @@ Open
   has run on it. The port budgets of the partition are still its own
   `-min 0`, and the flat setup miss above sits behind two hold cells on a
   top input port.
-- The partition's flow after 23db078 (run R16, `runs/signoff_r16.rst`):
-  its routed netlist has 1,118 delay cells against R14's 3,090 and 27,822
-  placed cells against 30,179, and the four-state check passes on its
-  final netlist with Release 1.0's top netlist; but both ECO rounds
-  stopped on DRT-1231 and routed the whole partition again after their
-  clock repair, and its sign-off fails on clocks (clock-pin slew 197.5 ps
-  at TT on 6 pins, port skew 86.9 ps at SS on 2 registers, both in one
-  transmit-framer entry), with setup +35.2 ps. The partition's ECO still
-  lacks the top's retry on DRT-1231.
+- The partition's flow after 23db078 (runs R16 and R17,
+  `runs/signoff_r16.rst`, `runs/signoff_r17.rst`): its routed netlist has
+  1,118 delay cells against R14's 3,090, and the four-state check passes
+  on its final netlist with Release 1.0's top netlist. Since d40e5c9 both
+  ECO rounds route incrementally to 0 violations (R17): the stops on
+  DRT-1231 came from the router itself, which fails so on the routed
+  database with no edit, and the ECO now routes again, before the
+  incremental route, the nets that would stop it (below, under known
+  weaknesses). Its sign-off still fails on clocks: clock-pin slew 224.6 ps
+  at TT (R16: 197.5) on 7 pins and `clk_core` port skew 96.2 ps at SS
+  (R16: 86.9) on 2 registers, all on one clock leaf of a transmit-framer
+  entry that the clock tree stage builds 47 um tall, with the first ECO
+  round's buffer for a slow pin at its far end; setup +35.4 ps, hold
+  +5.8 ps. No top has been built on this flow's views.
 - The items of `signoff/pending`, each with its figure.
 
 ## Known weaknesses
@@ -184,15 +196,18 @@ Open
 - `flow/read_libs.tcl` reads two SIMPLE_RVT FF libraries of the kit (dated
   211120 and 250407) at the fast corner, which warns that the cells exist
   already.
-- When an ECO's incremental detailed route stops on a pin without an
-  access point (DRT-1231), the nets of the named cell lose their wires and
-  the route runs again, up to twice, before a full reroute. Only the top's
-  ECO reads the pin (commit fc1dad5 wraps `detailed_route` there, since its
-  Tcl error holds only the code); the partition's ECO goes straight to the
-  full reroute, as it did in trial T3 on `u_slot_rx.bank_write_data[114]`'s
-  SE pin. In R11 the retry ended
-  with 189 router violations after 64 iterations; the second round's route
-  ended with none.
+- The ECO's incremental detailed route (both levels, `flow/eco_route.tcl`)
+  first routes again every net with a wire end on one of its pins in a
+  router worker that holds none of the pin's access points, for the
+  router's first three iterations, which open every worker: in R17 4,695
+  and 4,363 nets in the partition's two rounds, about a fifth of its nets,
+  moved after the round's repair was judged. The router's later iterations
+  open only workers with violations, and could still stop so; a stop then
+  clears the named cell's nets and routes again, twice, before a full
+  reroute. The search uses each pin's preferred access point from the
+  database, not all of them. The top's ECO has not run with the search
+  yet; in R11 its retry ended with 189 router violations after 64
+  iterations, and its second round's route with none.
 - The top ECO judges its `clk_ring` delay buffers on estimated parasitics:
   in R9 and R11 it stopped at 24.5 ps from the partitions, and the
   extraction afterwards read up to 65 ps in R9.
