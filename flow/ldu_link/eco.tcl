@@ -178,14 +178,65 @@ foreach inst [$block getInsts] {
   incr splits_removed
 }
 
-# Clock pins with a slow edge, from a sink far from its leaf buffer (a chain's last lockup latch beside
-# the scan ports): a buffer beside them on the same net
+# Clock pins with a slow edge, from a sink far from its leaf buffer. A register whose leaf buffer lies more
+# than 10 um away moves to the nearest sibling leaf buffer (the same buffer above it) that lies at most half
+# as far: in runs R16 and R17 the clock tree stage hung u_tx_framer.g_entry[2].entry[205] on a leaf buffer
+# 31 um below it, beside a sibling 8 um away, and the buffer that this round then put beside the register
+# hung on the far end of that leaf, whose other far sink (entry[207]) ended at 224.6 ps. What is left (a
+# chain's last lockup latch beside the scan ports): a buffer beside the slow pins on the same net.
 set slow_clock_pins {}
+set sinks_moved 0
 foreach pin [get_pins -of_objects [all_registers] -filter "is_clock"] {
-  if { [get_property $pin slew_max] > 55 } {
+  if { [get_property $pin slew_max] <= 55 } {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  set driver ""
+  foreach other [$net getITerms] {
+    if { [$other isOutputSignal] } {
+      set driver [$other getInst]
+    }
+  }
+  set moved 0
+  if { $driver != "" && [string match clkbuf_leaf_* [$driver getName]] } {
+    set parent [[$driver findITerm A] getNet]
+    lassign [$driver getLocation] dx dy
+    lassign [[$iterm getInst] getLocation] px py
+    set own_distance [expr { (abs($dx - $px) + abs($dy - $py)) / double($dbu) }]
+    set best ""
+    set best_distance [expr { $own_distance / 2.0 }]
+    if { $own_distance > 10.0 && $parent != "NULL" } {
+      foreach sibling_pin [$parent getITerms] {
+        set sibling [$sibling_pin getInst]
+        if { $sibling == $driver || ![string match clkbuf_leaf_* [$sibling getName]] || [$sibling_pin isOutputSignal] } {
+          continue
+        }
+        lassign [$sibling getLocation] sx sy
+        set distance [expr { (abs($sx - $px) + abs($sy - $py)) / double($dbu) }]
+        if { $distance < $best_distance } {
+          set best $sibling
+          set best_distance $distance
+        }
+      }
+    }
+    if { $best != "" } {
+      set new_net [[$best findITerm Y] getNet]
+      $iterm disconnect
+      $iterm connect $new_net
+      dict set extra_nets [$net getName] $net
+      dict set extra_nets [$new_net getName] $new_net
+      puts [format "eco: %s moved from %s (%.1f um away) to %s (%.1f um away)" [get_full_name $pin] \
+        [$net getName] $own_distance [$new_net getName] $best_distance]
+      incr sinks_moved
+      set moved 1
+    }
+  }
+  if { !$moved } {
     dict lappend slow_clock_pins [get_full_name [get_nets -of_objects $pin]] $pin
   }
 }
+puts "eco: $sinks_moved registers with a slow clock pin moved to a nearer sibling leaf"
 set clock_buffers 0
 dict for {net_name pins} $slow_clock_pins {
   set xs {}
@@ -238,7 +289,7 @@ eco_fill
 write_db $::env(ECO_OUTPUT).odb
 write_sdc $::env(ECO_OUTPUT).sdc
 
-lappend summary "$splits_removed clock split buffers taken out, $gates_moved clock gates moved to an earlier leaf, $clock_buffers clock buffers for slow clock pins, $inserted hold buffers by hand, [dict size $touched] nets routed again ($routing detailed route)"
+lappend summary "$splits_removed clock split buffers taken out, $gates_moved clock gates moved to an earlier leaf, $sinks_moved registers moved to a nearer leaf, $clock_buffers clock buffers for slow clock pins, $inserted hold buffers by hand, [dict size $touched] nets routed again ($routing detailed route)"
 set report [open $::env(ECO_REPORT) w]
 puts $report [join $summary \n]
 close $report
