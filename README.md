@@ -178,7 +178,13 @@ Open
   (R16: 86.9) on 2 registers, all on one clock leaf of a transmit-framer
   entry that the clock tree stage builds 47 um tall, with the first ECO
   round's buffer for a slow pin at its far end; setup +35.4 ps, hold
-  +5.8 ps. No top has been built on this flow's views.
+  +5.8 ps. Since 13044d6 the first round moves a register far from its
+  leaf to a nearer sibling leaf: on R17's routed database (trial T5, first
+  round only, `runs/clock_sinks.rst`) the worst clock-pin slew falls to
+  60.3 ps at TT, still 0.3 ps over, on a buffer that the round puts
+  between two groups of slow pins 55 um apart. No `make signoff` or
+  sign-off run has judged it, and no top has been built on this flow's
+  views.
 - The items of `signoff/pending`, each with its figure.
 
 ## Known weaknesses
