@@ -237,49 +237,21 @@ foreach pin [get_pins -of_objects [all_registers] -filter "is_clock"] {
   }
 }
 puts "eco: $sinks_moved registers with a slow clock pin moved to a nearer sibling leaf"
-# The slow pins of one net go in groups of pins within 15 um of the group's first pin, one buffer a group at
-# its mean place: in trial T5 one buffer at the mean place of two groups 55 um apart left 60.3 ps at TT.
 set clock_buffers 0
 dict for {net_name pins} $slow_clock_pins {
-  set groups {}
+  set xs {}
+  set ys {}
   foreach pin $pins {
     set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
-    set px [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
-    set py [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
-    set placed 0
-    for { set i 0 } { $i < [llength $groups] } { incr i } {
-      lassign [lindex $groups $i] gx gy members
-      if { abs($px - $gx) + abs($py - $gy) <= 15.0 } {
-        lappend members [list $pin $px $py]
-        lset groups $i [list $gx $gy $members]
-        set placed 1
-        break
-      }
-    }
-    if { !$placed } {
-      lappend groups [list $px $py [list [list $pin $px $py]]]
-    }
+    lappend xs [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
+    lappend ys [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]
   }
-  foreach group $groups {
-    set members [lindex $group 2]
-    set group_pins {}
-    set xs {}
-    set ys {}
-    foreach member $members {
-      lassign $member pin px py
-      lappend group_pins $pin
-      lappend xs $px
-      lappend ys $py
-    }
-    set x [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] }]
-    set y [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] }]
-    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $group_pins -location [list $x $y] \
-      -buffer_name eco_clkbuf_$clock_buffers -net_name eco_clknet_$clock_buffers
-    [[sta::sta_to_db_pin [lindex $group_pins 0]] getNet] setSigType CLOCK
-    puts [format "eco: eco_clkbuf_%d for %d slow clock pins of %s at (%.1f, %.1f) um" $clock_buffers \
-      [llength $group_pins] $net_name $x $y]
-    incr clock_buffers
-  }
+  set x [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] }]
+  set y [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] }]
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $pins -location [list $x $y] \
+    -buffer_name eco_clkbuf_$clock_buffers -net_name eco_clknet_$clock_buffers
+  [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
+  incr clock_buffers
 }
 puts "eco: $clock_buffers clock buffers for slow clock pins"
 
