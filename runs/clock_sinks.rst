@@ -62,3 +62,30 @@ pins with a buffer of its own; leaves this long also point at the clock
 tree stage's sink clusters, whose diameter is not bounded. Neither is
 changed here. The port skew of ``clk_core`` was not measured on T5 (the
 sign-off command's figure).
+
+Trial T6: one buffer a group of slow pins
+-----------------------------------------
+
+T6 is T5 again with commit 4d2c08d, whose first round puts the slow clock
+pins of one net in groups of pins within 15 um and gives each group a
+buffer of its own, run the same way from 06:44 UTC::
+
+    eco: 5 registers with a slow clock pin moved to a nearer sibling leaf
+    eco: eco_clkbuf_0 for 2 slow clock pins of clknet_leaf_46_clk_core_regs at (23.6, 155.5) um
+    eco: eco_clkbuf_1 for 5 slow clock pins of clknet_leaf_46_clk_core_regs at (38.2, 102.1) um
+    eco: eco_clkbuf_2 for 1 slow clock pins of clknet_leaf_62_clk_core_regs at (57.2, 48.2) um
+
+The round's route ended with 0 violations. Its clock report::
+
+    clock tree of 6_1_fill.odb at TT (ps)
+    clk_core  5325 pins  latency mean 252.1  min 218.3  max 317.9  spread  99.6  slew max 147.7 at u_tx_framer.g_entry[2].entry[207]$_DFF_P_/CLK
+    clock tree of 6_1_fill.odb at SS (ps)
+    clk_core  5325 pins  latency mean 325.9  min 286.7  max 390.0  spread 103.3  slew max 153.0 at u_tx_framer.g_entry[2].entry[207]$_DFF_P_/CLK
+
+The groups took the worst pin of T5 off the list, but ``entry[207]``, on
+the leaf of ``g_entry[2]`` that both trials shortened by moving
+``entry[205]``, rose from within 60.3 ps (T5) to 147.7 ps. The two trials
+differ only in the buffers of leaf 46 and leaf 62; the route of
+``entry[207]``'s leaf in T6 was not read, so the cause is not known, and
+the leaf's slew evidently depends on how the incremental route lays that
+net. The change is reverted (2003337); the first round stays as T5 ran it.

@@ -32,6 +32,7 @@ T4  064749d+ ldu_link   global place     --       --       --         --       -
 R16 f88067c  ldu_link   ECO 2, sign-off  +35.2    0        +5.5 (FF)  0        0   4,468             signoff_r16.rst
 R17 d40e5c9  ldu_link   ECO 2, sign-off  +35.4    0        +5.8 (FF)  0        0   4,467             signoff_r17.rst
 T5  13044d6  ldu_link   ECO 1 (trial)    --       --       --         0        --  --                clock_sinks.rst
+T6  4d2c08d  ldu_link   ECO 1 (trial)    --       --       --         0        --  --                clock_sinks.rst
 === ======== ========== ================ ======== ======== ========== ======== === ================= ====================
 
 P1's flow is that of ef60ab0 with the edits committed later with the back end.
@@ -80,4 +81,6 @@ T5 is the first ECO round of 13044d6 on R17's routed database, which
 moves registers far from their clock leaf onto a nearer sibling leaf: its
 worst clock-pin slew at TT is 60.3 ps (R17: 224.6 ps), its latest
 ``clk_core`` arrival 301.0 ps (346.4 ps). Its second round, final stage
-and sign-off were not run.
+and sign-off were not run. T6 adds one buffer a group of
+nearby slow pins and gives 147.7 ps on another pin of the same leaf; it
+is reverted.

@@ -182,7 +182,8 @@ Open
   leaf to a nearer sibling leaf: on R17's routed database (trial T5, first
   round only, `runs/clock_sinks.rst`) the worst clock-pin slew falls to
   60.3 ps at TT, still 0.3 ps over, on a buffer that the round puts
-  between two groups of slow pins 55 um apart. No `make signoff` or
+  between two groups of slow pins 55 um apart (a buffer a group, trial
+  T6, gave 147.7 ps on another pin and is reverted). No `make signoff` or
   sign-off run has judged it, and no top has been built on this flow's
   views.
 - The items of `signoff/pending`, each with its figure.
