@@ -149,29 +149,53 @@ foreach inst [$block getInsts] {
 # Port skew: cts_post.tcl split slow branches of the tree with a buffer level, and where that level lies
 # behind a clock gate (the first TX skid entry) its registers arrive 50 to 80 ps after the others, beyond
 # the port-register window. Such a split buffer is taken out again: its loads go back onto its input net.
-set splits_removed 0
+# The other half of the same split (the split buffer on the same input net) goes with it: in run R18 the
+# round took out clkbuf_split_7_110899 of g_entry[0]'s tree and kept its partner clkbuf_split_7_010898,
+# whose input net then carried the first half's leaves as well; its 16 registers arrived 53.3 ps after
+# the port registers' mean at SS at sign-off, against 50.
+set late_splits {}
 foreach inst [$block getInsts] {
   if { ![string match clkbuf_split_* [$inst getName]] } {
     continue
   }
-  set in_net [[$inst findITerm A] getNet]
-  set out_net [[$inst findITerm Y] getNet]
-  set arrivals [clock_sink_arrivals $out_net]
+  set arrivals [clock_sink_arrivals [[$inst findITerm Y] getNet]]
   if { $arrivals == {} } {
     continue
   }
   set latest [tcl::mathfunc::max {*}$arrivals]
-  if { $latest - $mean_arrival <= 25.0 } {
+  if { $latest - $mean_arrival > 25.0 } {
+    dict set late_splits [$inst getName] [format "%d registers below, latest %.1f ps against a mean of %.1f ps" \
+      [llength $arrivals] $latest $mean_arrival]
+  }
+}
+set split_removals {}
+foreach inst [$block getInsts] {
+  if { ![string match clkbuf_split_* [$inst getName]] } {
     continue
   }
+  if { [dict exists $late_splits [$inst getName]] } {
+    dict set split_removals [$inst getName] [list $inst [dict get $late_splits [$inst getName]]]
+    continue
+  }
+  foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+    set partner [$iterm getInst]
+    if { $partner != $inst && [dict exists $late_splits [$partner getName]] } {
+      dict set split_removals [$inst getName] [list $inst "the other half of [$partner getName]"]
+    }
+  }
+}
+set splits_removed 0
+dict for {name removal} $split_removals {
+  lassign $removal inst reason
+  set in_net [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm Y] getNet]
   foreach iterm [$out_net getITerms] {
     if { [$iterm getInst] != $inst } {
       $iterm disconnect
       $iterm connect $in_net
     }
   }
-  puts [format "eco: %s taken out (%d registers below, latest %.1f ps against a mean of %.1f ps)" \
-    [$inst getName] [llength $arrivals] $latest $mean_arrival]
+  puts "eco: $name taken out ($reason)"
   dict set extra_nets [$in_net getName] $in_net
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $out_net
@@ -179,12 +203,48 @@ foreach inst [$block getInsts] {
 }
 
 # Clock pins with a slow edge, from a sink far from its leaf buffer. A register whose leaf buffer lies more
-# than 10 um away moves to the nearest sibling leaf buffer (the same buffer above it) that lies at most half
-# as far: in runs R16 and R17 the clock tree stage hung u_tx_framer.g_entry[2].entry[205] on a leaf buffer
-# 31 um below it, beside a sibling 8 um away, and the buffer that this round then put beside the register
-# hung on the far end of that leaf, whose other far sink (entry[207]) ended at 224.6 ps. What is left (a
-# chain's last lockup latch beside the scan ports): a buffer beside the slow pins on the same net.
+# than 10 um away moves to the nearest leaf buffer of the same tree (below the same clock gate or clock
+# port) that lies at most half as far and whose output arrives no more than 15 ps outside the span from
+# its own leaf buffer's output to the register's clock pin, so that its clock stays near what timing was
+# closed on (a sibling under the same buffer always does): in runs
+# R16 and R17 the clock tree stage hung u_tx_framer.g_entry[2].entry[205] on a leaf buffer 31 um below it,
+# beside a sibling 8 um away, and the buffer that this round then put beside the register hung on the far
+# end of that leaf, whose other far sink (entry[207]) ended at 224.6 ps. In R17's tree, sticky[1] and
+# sticky[3] hung on a leaf of clk_core_regs 48 um away, while a leaf buffer of that tree under another
+# parent stood 5 um from them; on R17's routed database (trial T5) the buffer that this round put for them
+# and for that leaf's other slow pins sat between the two groups, and its pins ended at 60.3 ps at TT.
+# The far sinks' wire slows the near ones too, so slow pins left on a net that lost a register here get
+# no buffer. What is left (a chain's last lockup latch beside the scan ports): a buffer beside the slow
+# pins on the same net.
+
+# The net above a clock buffer where its tree starts: the first whose driver is not a buffer
+proc clock_root_net { inst } {
+  set net [[$inst findITerm A] getNet]
+  while { $net != "NULL" } {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver == "" || ![regexp {^BUF} [[$driver getMaster] getName]] } {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
+}
+set leaf_buffers {}
+foreach inst [$block getInsts] {
+  if { ![string match clkbuf_leaf_* [$inst getName]] || [[$inst findITerm Y] getNet] == "NULL" } {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  lappend leaf_buffers [list $inst [clock_root_net $inst] $x $y \
+    [get_property [get_pins [$inst getName]/Y] arrival_max_rise]]
+}
 set slow_clock_pins {}
+set left_nets {}
 set sinks_moved 0
 foreach pin [get_pins -of_objects [all_registers] -filter "is_clock"] {
   if { [get_property $pin slew_max] <= 55 } {
@@ -192,6 +252,7 @@ foreach pin [get_pins -of_objects [all_registers] -filter "is_clock"] {
   }
   set iterm [sta::sta_to_db_pin $pin]
   set net [$iterm getNet]
+  set sta_net [get_full_name [get_nets -of_objects $pin]]
   set driver ""
   foreach other [$net getITerms] {
     if { [$other isOutputSignal] } {
@@ -200,23 +261,27 @@ foreach pin [get_pins -of_objects [all_registers] -filter "is_clock"] {
   }
   set moved 0
   if { $driver != "" && [string match clkbuf_leaf_* [$driver getName]] } {
-    set parent [[$driver findITerm A] getNet]
+    set root [clock_root_net $driver]
+    set pin_arrival [get_property $pin arrival_max_rise]
+    set leaf_arrival [get_property [get_pins [$driver getName]/Y] arrival_max_rise]
+    set earliest [expr { min($pin_arrival, $leaf_arrival) - 15.0 }]
+    set latest [expr { max($pin_arrival, $leaf_arrival) + 15.0 }]
     lassign [$driver getLocation] dx dy
     lassign [[$iterm getInst] getLocation] px py
     set own_distance [expr { (abs($dx - $px) + abs($dy - $py)) / double($dbu) }]
     set best ""
     set best_distance [expr { $own_distance / 2.0 }]
-    if { $own_distance > 10.0 && $parent != "NULL" } {
-      foreach sibling_pin [$parent getITerms] {
-        set sibling [$sibling_pin getInst]
-        if { $sibling == $driver || ![string match clkbuf_leaf_* [$sibling getName]] || [$sibling_pin isOutputSignal] } {
+    if { $own_distance > 10.0 && $root != "NULL" } {
+      foreach leaf $leaf_buffers {
+        lassign $leaf candidate candidate_root sx sy arrival
+        if { $candidate == $driver || $candidate_root != $root || $arrival < $earliest || $arrival > $latest } {
           continue
         }
-        lassign [$sibling getLocation] sx sy
         set distance [expr { (abs($sx - $px) + abs($sy - $py)) / double($dbu) }]
         if { $distance < $best_distance } {
-          set best $sibling
+          set best $candidate
           set best_distance $distance
+          set best_arrival $arrival
         }
       }
     }
@@ -226,19 +291,25 @@ foreach pin [get_pins -of_objects [all_registers] -filter "is_clock"] {
       $iterm connect $new_net
       dict set extra_nets [$net getName] $net
       dict set extra_nets [$new_net getName] $new_net
-      puts [format "eco: %s moved from %s (%.1f um away) to %s (%.1f um away)" [get_full_name $pin] \
-        [$net getName] $own_distance [$new_net getName] $best_distance]
+      dict set left_nets $sta_net 1
+      puts [format "eco: %s moved from %s (%.1f um away) to %s (%.1f um away; buffer outputs %.1f and %.1f ps, clock pin %.1f ps)" \
+        [get_full_name $pin] [$net getName] $own_distance [$new_net getName] $best_distance $leaf_arrival $best_arrival \
+        $pin_arrival]
       incr sinks_moved
       set moved 1
     }
   }
   if { !$moved } {
-    dict lappend slow_clock_pins [get_full_name [get_nets -of_objects $pin]] $pin
+    dict lappend slow_clock_pins $sta_net $pin
   }
 }
-puts "eco: $sinks_moved registers with a slow clock pin moved to a nearer sibling leaf"
+puts "eco: $sinks_moved registers with a slow clock pin moved to a nearer leaf of their tree"
 set clock_buffers 0
 dict for {net_name pins} $slow_clock_pins {
+  if { [dict exists $left_nets $net_name] } {
+    puts "eco: [llength $pins] slow clock pins left on $net_name, which lost a register above"
+    continue
+  }
   set xs {}
   set ys {}
   foreach pin $pins {
