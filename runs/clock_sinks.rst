@@ -89,3 +89,90 @@ differ only in the buffers of leaf 46 and leaf 62; the route of
 ``entry[207]``'s leaf in T6 was not read, so the cause is not known, and
 the leaf's slew evidently depends on how the incremental route lays that
 net. The change is reverted (2003337); the first round stays as T5 ran it.
+
+The route of ``entry[207]``'s leaf in T6, read afterwards
+----------------------------------------------------------
+
+The wire of ``clknet_leaf_9`` of ``g_entry[2]``'s gated clock, summed by
+layer from each database's wire (``odb`` wire decoder), and its extracted
+wire capacitance at TT::
+
+    R17 routed (before the rounds)  M2  4.0  M3 46.1  M4 42.5  M5  1.4          um
+    T5 first round                  M2  8.7  M3 17.9  M4 11.6  M5 15.0          um, 11.5 fF
+    T6 first round                  M2 48.2  M3 42.6  M4 17.4  M5 13.3  M6 5.0 um, 24.5 fF
+
+Both rounds moved ``entry[205]`` off this leaf, so both routed it again
+from new global routing guides; its pins (x 35 to 38 um, y 115 to 147 um)
+did not change between them. T6's guides ran west to x = 5 um and back,
+and the wire followed them, 48 um of it on M2 with 64 vias to M3. The
+leaf lies in the channel between the transmit framer's entries and the
+frame banks, whose pins line their left edge at x = 46 um; the leaf's
+route in the flow's own routing stage turned west to x = 20 um as well.
+So T6's slew came from the incremental global route of a clock net in that
+channel, not from the groups of slow pins, and which way that route goes
+depends on the round's other edits.
+
+Trial T7: a leaf of the same tree, and split pairs
+--------------------------------------------------
+
+T7 is T5 again with the first round of the working tree that became
+commit 9171427, without its split-pair rule, at 6 threads, from 08:31
+UTC. A far register may move to any leaf buffer of its own tree (below the
+same clock gate or clock port), not only a sibling, if that leaf's output
+arrives no more than 15 ps outside the span from its own leaf's output to
+its clock pin and it lies at most half as far. Slow pins left on a net
+that lost a register get no buffer. Two earlier forms were stopped after
+their first minutes, from their logs: comparing with the own leaf's output
+alone (10 ps) did not take ``sticky[1]`` and ``sticky[3]``, whose far wire
+made their pins 24 ps later than their leaf's output; comparing with the
+clock pin alone (15 ps) did not take ``entry[205]``, whose sibling leaf's
+output lay 18 to 20 ps before its clock pin, for the same reason. The
+round::
+
+    eco: sticky[1]$_SDFF_PN0_/CLK moved from clknet_leaf_46_clk_core_regs (48.9 um away) to clknet_leaf_39_clk_core_regs (4.5 um away; buffer outputs 312.9 and 347.8 ps, clock pin 337.1 ps)
+    eco: sticky[3]$_SDFF_PN0_/CLK moved from clknet_leaf_46_clk_core_regs (48.8 um away) to clknet_leaf_39_clk_core_regs (4.6 um away; buffer outputs 312.9 and 347.8 ps, clock pin 337.2 ps)
+    eco: u_tx_framer.lane_tx_data[129]$_DFF_P_/CLK moved from clknet_leaf_46_clk_core_regs (22.0 um away) to clknet_leaf_30_clk_core_regs (5.3 um away; buffer outputs 312.9 and 311.5 ps, clock pin 326.9 ps)
+    ...
+    eco: 12 registers with a slow clock pin moved to a nearer leaf of their tree
+    eco: 1 slow clock pins left on clknet_leaf_46_clk_core_regs, which lost a register above
+    eco: 0 clock buffers for slow clock pins
+
+Its route ended with 0 violations. Its clock report::
+
+    clock tree of 6_1_fill.odb at TT (ps)
+    clk_core  5325 pins  latency mean 252.3  min 216.5  max 318.3  spread 101.8  slew max 188.1 at u_tx_framer.g_entry[2].entry[207]$_DFF_P_/CLK
+
+The leaf that T5 left slow is gone, but ``entry[207]``'s leaf took a detour
+again: 143 um of wire (M2 37.9, M3 46.3, M4 35.3, M5 15.1, M6 8.7), its
+guides west to x = 5 um, as in T6. Run R18 (``runs/signoff_r18.rst``) then
+showed that the first round's split removal leaves the other half of a
+split one level deeper, and 9171427 takes split pairs out whole. Run R19
+takes both changes through make.
+
+Trial T8: the tree builder's sink clusters bounded
+--------------------------------------------------
+
+The long leaves come from the clock tree stage: in R17's tree ten leaves
+had a sink more than 30 um from their buffer (up to 48.9 um), under the
+tree builder's own choice of clusters (size 10 to 30, diameter 50). T8
+built the tree again in a second checkout (``make cts-link``, 6 threads,
+its stages from synthesis since the checkout's path keys them) with
+``-sink_clustering_max_diameter`` in ``CTS_ARGS``, and read the leaves of
+``cts.odb`` and the stage's clock report at TT (estimated parasitics)::
+
+    setting               leaves  farthest sink  clock-pin slew  clk_core spread  SS hold
+    R17 (automatic)         339      48.9 um        34.9 ps         43.9 ps      11.8 ps
+    diameter 25             204      36.6 um        35.6 ps         47.1 ps      --
+    diameter 12             360      18.7 um        51.3 ps         60.3 ps      10.9 ps
+    diameter 12, size 20    398      18.4 um        65.4 ps         57.7 ps       9.6 ps
+
+(The farthest sink leaves out two leaves of the SRAMs' clock, 45 um, which
+the stage hangs on the register tree later.) A bound of 25 takes clusters
+of 30 sinks up to 55 um across, since the builder then tries only sizes.
+With 12 no sink lies far from its leaf, but sinks that fit no cluster hang
+alone on the trunk nets above the leaves: ``g_entry[4].entry[56]`` on a
+net of 13 leaf buffers across 50 um, at 65.4 ps, and
+``lane_tx_data[149]`` at 180.7 ps, 42 ps before the mean, which the port
+skew window (50 ps) would not hold. The setting is not taken; the tree
+stays as the builder chooses it, and the first ECO round deals with far
+sinks.

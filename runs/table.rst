@@ -33,6 +33,9 @@ R16 f88067c  ldu_link   ECO 2, sign-off  +35.2    0        +5.5 (FF)  0        0
 R17 d40e5c9  ldu_link   ECO 2, sign-off  +35.4    0        +5.8 (FF)  0        0   4,467             signoff_r17.rst
 T5  13044d6  ldu_link   ECO 1 (trial)    --       --       --         0        --  --                clock_sinks.rst
 T6  4d2c08d  ldu_link   ECO 1 (trial)    --       --       --         0        --  --                clock_sinks.rst
+R18 6d93fd8  ldu_link   ECO 2, sign-off  +17.9    0        +7.2 (FF)  0        0   4,467             signoff_r18.rst
+T7  9171427- ldu_link   ECO 1 (trial)    --       --       --         0        --  --                clock_sinks.rst
+T8  6d93fd8+ ldu_link   clock tree       +86.3    0        +6.9 (FF)  --       --  4,388 (tree)      clock_sinks.rst
 === ======== ========== ================ ======== ======== ========== ======== === ================= ====================
 
 P1's flow is that of ef60ab0 with the edits committed later with the back end.
@@ -84,3 +87,13 @@ worst clock-pin slew at TT is 60.3 ps (R17: 224.6 ps), its latest
 and sign-off were not run. T6 adds one buffer a group of
 nearby slow pins and gives 147.7 ps on another pin of the same leaf; it
 is reverted.
+
+R18 is R17's stages through GDS with the ECO rounds of 6d93fd8 (the first
+round moves far registers to a nearer sibling leaf, 13044d6): the
+clock-pin slew closes at sign-off (59.7 ps at TT against 60), and the
+partition fails on ``clk_core`` port skew (53.3 ps at SS, 16 registers of
+one leaf behind a split buffer whose partner the round took out), one data
+slew 0.1 ps over and its record. T7 is the first round of 9171427 without
+its split-pair rule (``9171427-``) on R17's routed database; T8 is the
+clock tree stage with a bounded sink cluster diameter (``6d93fd8+``, its
+figures those of the diameter of 12 um, after the tree).
