@@ -326,6 +326,14 @@ dict for {net_name pins} $slow_clock_pins {
 }
 puts "eco: $clock_buffers clock buffers for slow clock pins"
 
+# The clock nets changed above get their global routes now, before the nets of the repair below and the
+# nets routed again for pins across a worker edge compete for the channel beside the frame banks: routed
+# together with them, the leaf of g_entry[2] that lost entry[205] took a detour to x = 5 um in trials T6
+# and T7 (126 and 143 um of wire for pins 6 um by 32 um apart), and alone its guides stayed within
+# x 33.6 to 38.2 um (a global routing probe on R17's routed database)
+global_route -end_incremental
+global_route -start_incremental
+
 # Slew: the SDC's limit with a margin, since the new nets are estimated and the old ones keep their extraction
 repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -setup_margin 5 -skip_last_gasp -verbose
