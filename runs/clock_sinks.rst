@@ -176,3 +176,43 @@ net of 13 leaf buffers across 50 um, at 65.4 ps, and
 skew window (50 ps) would not hold. The setting is not taken; the tree
 stays as the builder chooses it, and the first ECO round deals with far
 sinks.
+
+Run R19 (stopped) and trial T9: the changed clock nets routed first
+-------------------------------------------------------------------
+
+R19 was ``make -j1 final-link views-link`` on commit 9171427 (T7's round
+with split pairs taken out whole), 8 threads, from 09:32 UTC on R17's
+stages through GDS. Its first round (2541 s) took out 12 split buffers
+(7 late ones and 5 partners), moved the same 12 registers as T7 and put no
+buffer for slow pins; its route ended with 0 violations. Its database then
+held the same detour on ``entry[207]``'s leaf: 141 um of wire, 50.9 um on
+M2 with 81 vias to M3. R19 was stopped in its second round, since the
+clock-pin slew would miss again; it has no sign-off.
+
+A global routing probe on R17's routed database (an OpenROAD session at 2
+threads: incremental global routing opened, ``entry[205]`` moved to the
+sibling leaf, the wires of the two leaves removed, global routing closed)
+gave guides for the leaf between x = 33.6 and 38.2 um only, with either
+M4 to M6 or M3 to M6 for clocks. Alone, the leaf routes straight; in the
+rounds, the global router takes it up with the 1,000 and more nets of the
+round's repair, and the channel's capacity goes to those first.
+
+T9 is T7's round with commit 79ebe3f's order, 6 threads, from 09:40 UTC:
+once the clock edits are made, the round closes incremental global routing
+(the changed clock nets get their guides) and opens it again for the
+repair, whose nets and those routed again for pins across a worker edge
+follow in the round's own incremental route. Its route ended with 0
+violations::
+
+    12 clock split buffers taken out, 3 clock gates moved to an earlier leaf, 12 registers moved to a nearer leaf,
+    0 clock buffers for slow clock pins, 0 hold buffers by hand, 1072 nets routed again
+    (incremental, 4690 nets for pins across a worker edge detailed route)
+    clock tree of 6_1_fill.odb at TT (ps)
+    clk_core  5325 pins  latency mean 250.8  min 223.6  max 287.3  spread  63.7  slew max 42.7 at u_tx_framer.lane_tx_data[149]$_DFF_P_/CLK
+    clock tree of 6_1_fill.odb at SS (ps)
+    clk_core  5325 pins  latency mean 324.4  min 290.9  max 368.4  spread  77.5  slew max 49.5 at u_tx_framer.lane_tx_data[149]$_DFF_P_/CLK
+
+``entry[207]``'s leaf took 43 um of wire (M2 4.1, M3 22.9, M4 5.4, M5
+10.5). Against T5, the worst clock-pin slew at TT falls from 60.3 to
+42.7 ps and the spread of ``clk_core`` arrivals from 81.4 to 63.7 ps.
+Run R20 takes 79ebe3f through make.

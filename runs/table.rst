@@ -36,6 +36,8 @@ T6  4d2c08d  ldu_link   ECO 1 (trial)    --       --       --         0        -
 R18 6d93fd8  ldu_link   ECO 2, sign-off  +17.9    0        +7.2 (FF)  0        0   4,467             signoff_r18.rst
 T7  9171427- ldu_link   ECO 1 (trial)    --       --       --         0        --  --                clock_sinks.rst
 T8  6d93fd8+ ldu_link   clock tree       +86.3    0        +6.9 (FF)  --       --  4,388 (tree)      clock_sinks.rst
+R19 9171427  ldu_link   ECO 1 (stopped)  --       --       --         0        --  --                clock_sinks.rst
+T9  79ebe3f  ldu_link   ECO 1 (trial)    +6.8     0        +8.0       0        --  --                clock_sinks.rst
 === ======== ========== ================ ======== ======== ========== ======== === ================= ====================
 
 P1's flow is that of ef60ab0 with the edits committed later with the back end.
@@ -97,3 +99,10 @@ slew 0.1 ps over and its record. T7 is the first round of 9171427 without
 its split-pair rule (``9171427-``) on R17's routed database; T8 is the
 clock tree stage with a bounded sink cluster diameter (``6d93fd8+``, its
 figures those of the diameter of 12 um, after the tree).
+
+R19 is 9171427 through make, stopped in its second round: its first round
+routed ``entry[207]``'s leaf with the same detour as T7. T9 is the first
+round of 79ebe3f on R17's routed database, which gives the clock nets
+that the round changes their global routes before the repair's nets; its
+WNS and hold are the round's own after repair (both corners, new nets
+estimated).
