@@ -116,7 +116,7 @@ Trial T7: a leaf of the same tree, and split pairs
 --------------------------------------------------
 
 T7 is T5 again with the first round of the working tree that became
-commit 9171427, without its split-pair rule, at 6 threads, from 08:31
+commit 9171427, without its split-pair rule, at 6 threads, from 08:13
 UTC. A far register may move to any leaf buffer of its own tree (below the
 same clock gate or clock port), not only a sibling, if that leaf's output
 arrives no more than 15 ps outside the span from its own leaf's output to
@@ -181,7 +181,7 @@ Run R19 (stopped) and trial T9: the changed clock nets routed first
 -------------------------------------------------------------------
 
 R19 was ``make -j1 final-link views-link`` on commit 9171427 (T7's round
-with split pairs taken out whole), 8 threads, from 09:32 UTC on R17's
+with split pairs taken out whole), 8 threads, from 09:34 UTC on R17's
 stages through GDS. Its first round (2541 s) took out 12 split buffers
 (7 late ones and 5 partners), moved the same 12 registers as T7 and put no
 buffer for slow pins; its route ended with 0 violations. Its database then
@@ -197,7 +197,7 @@ M4 to M6 or M3 to M6 for clocks. Alone, the leaf routes straight; in the
 rounds, the global router takes it up with the 1,000 and more nets of the
 round's repair, and the channel's capacity goes to those first.
 
-T9 is T7's round with commit 79ebe3f's order, 6 threads, from 09:40 UTC:
+T9 is T7's round with commit 79ebe3f's order, 6 threads, from 09:38 UTC:
 once the clock edits are made, the round closes incremental global routing
 (the changed clock nets get their guides) and opens it again for the
 repair, whose nets and those routed again for pins across a worker edge

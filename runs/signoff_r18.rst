@@ -2,7 +2,7 @@ The partition's first ECO round with registers moved to a nearer sibling leaf (r
 =====================================================================================
 
 R18 is ``make -j1 final-link views-link`` on commit 6d93fd8 (the first ECO
-round of 13044d6) in the main checkout, 8 threads a stage, from 07:47 UTC
+round of 13044d6) in the main checkout, 8 threads a stage, from 07:46 UTC
 on 2026-12-26, on the stages of run R17 through GDS (their inputs' content
 unchanged, so they were kept), followed by a sign-off run apart
 (``signoff run signoff/ldu_link.toml -j 12 --out build/signoff/ldu_link.r18``,
