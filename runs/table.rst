@@ -38,6 +38,7 @@ T7  9171427- ldu_link   ECO 1 (trial)    --       --       --         0        -
 T8  6d93fd8+ ldu_link   clock tree       +86.3    0        +6.9 (FF)  --       --  4,388 (tree)      clock_sinks.rst
 R19 9171427  ldu_link   ECO 1 (stopped)  --       --       --         0        --  --                clock_sinks.rst
 T9  79ebe3f  ldu_link   ECO 1 (trial)    +6.8     0        +8.0       0        --  --                clock_sinks.rst
+R20 79ebe3f  ldu_link   ECO 2, sign-off  +9.7     0        +7.4 (FF)  0        0   4,460             signoff_r20.rst
 === ======== ========== ================ ======== ======== ========== ======== === ================= ====================
 
 P1's flow is that of ef60ab0 with the edits committed later with the back end.
@@ -106,3 +107,10 @@ round of 79ebe3f on R17's routed database, which gives the clock nets
 that the round changes their global routes before the repair's nets; its
 WNS and hold are the round's own after repair (both corners, new nets
 estimated).
+
+R20 is 79ebe3f through make on R17's stages through GDS, with its sign-off
+run apart and its figures recorded in ``runs/signoff.csv``: the clocks
+check passes every item (clock-pin slew 43.8 ps at TT, ``clk_core`` port
+skew 32.0 ps at SS in func), and the partition fails on two data slews
+(376.0 and 371.6 ps at SS) on nets that the second round's route laid
+with a detour, besides the pending aspect goal.

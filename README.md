@@ -35,19 +35,22 @@ Figures come from Release 1.0's run: one `make signoff` on a clean clone
 of commit 23db078 with an empty `build/`, run R14 for the partition and
 R15 for the top, then `signoff run --release` at both levels on the same
 build (`runs/release_1_0.rst`, `runs/signoff_r14.rst`, `runs/table.rst`).
-Sign-off figures are in `runs/signoff.csv`, written by that run. Where a
-row names R10 or R11 (the earlier `make signoff` on commit fc1dad5), R14
-and R15 gave the same figure; earlier runs are in `runs/`.
+Where a row names R10 or R11 (the earlier `make signoff` on commit
+fc1dad5), R14 and R15 gave the same figure; earlier runs are in `runs/`.
+`runs/signoff.csv` holds R15's figures for the top and, since run R20,
+R20's for the partition (below).
 
 The flow has changed since 23db078: the partition's scan chains keep each
 clock gate's flops together (`runs/scan_order.rst`), and its chains that
 end at `scan_out` end on a reset flop (`runs/scan_out_reset.rst`). No
-`make signoff` of both levels has run on that flow yet; its partition
-went through its ECO rounds and sign-off in runs R16 and R17
-(`runs/signoff_r16.rst`, `runs/signoff_r17.rst`), and since d40e5c9 the
-ECO rounds of both levels route again, before their incremental route,
-the nets on which the router would stop (R17). R17's partition fails
-sign-off on clocks, and on its record against the figures that R14 wrote.
+`make signoff` of both levels has run on that flow yet. Its partition went
+through its ECO rounds and a sign-off run apart in runs R16 to R20
+(`runs/signoff_r16.rst` to `runs/signoff_r20.rst`). On commit 79ebe3f (run
+R20, `runs/signoff_r20.rst`) its clocks check passes every item: clock-pin
+slew 43.8 ps at TT and `clk_core` port skew 32.0 / 26.1 / 24.1 ps at SS /
+TT / FF, setup +9.7 ps, hold +7.4 ps. It fails on two data slews, 376.0
+and 371.6 ps at SS against 320, listed as open, and stays open on the
+aspect goal; no top has been built on its views.
 
 | target (the specification's) | ldu_link | duddon_ldu | run |
 |---|---|---|---|
@@ -165,27 +168,23 @@ Open
   has run on it. The port budgets of the partition are still its own
   `-min 0`, and the flat setup miss above sits behind two hold cells on a
   top input port.
-- The partition's flow after 23db078 (runs R16 and R17,
-  `runs/signoff_r16.rst`, `runs/signoff_r17.rst`): its routed netlist has
-  1,118 delay cells against R14's 3,090, and the four-state check passes
-  on its final netlist with Release 1.0's top netlist. Since d40e5c9 both
-  ECO rounds route incrementally to 0 violations (R17): the stops on
-  DRT-1231 came from the router itself, which fails so on the routed
-  database with no edit, and the ECO now routes again, before the
-  incremental route, the nets that would stop it (below, under known
-  weaknesses). Its sign-off still fails on clocks: clock-pin slew 224.6 ps
-  at TT (R16: 197.5) on 7 pins and `clk_core` port skew 96.2 ps at SS
-  (R16: 86.9) on 2 registers, all on one clock leaf of a transmit-framer
-  entry that the clock tree stage builds 47 um tall, with the first ECO
-  round's buffer for a slow pin at its far end; setup +35.4 ps, hold
-  +5.8 ps. Since 13044d6 the first round moves a register far from its
-  leaf to a nearer sibling leaf: on R17's routed database (trial T5, first
-  round only, `runs/clock_sinks.rst`) the worst clock-pin slew falls to
-  60.3 ps at TT, still 0.3 ps over, on a buffer that the round puts
-  between two groups of slow pins 55 um apart (a buffer a group, trial
-  T6, gave 147.7 ps on another pin and is reverted). No `make signoff` or
-  sign-off run has judged it, and no top has been built on this flow's
-  views.
+- The partition's flow after 23db078 (runs R16 to R20,
+  `runs/signoff_r16.rst` to `runs/signoff_r20.rst`): its routed netlist
+  has 1,118 delay cells against R14's 3,090, and the four-state check
+  passes on R16's final netlist with Release 1.0's top netlist. Both ECO
+  rounds route incrementally to 0 violations since d40e5c9 (R17). Its
+  clocks close in R20 (79ebe3f): the first ECO round moves a register far
+  from its clock leaf onto a nearer leaf of its own tree, takes split
+  buffers out in pairs, and gives the clock nets it changes their global
+  routes before the repair's nets; clock-pin slew 43.8 ps at TT (R17:
+  224.6) and `clk_core` port skew 32.0 ps at SS (R17: 96.2). Sign-off
+  fails on two data slews, 376.0 and 371.6 ps at SS against 320 (R18:
+  320.1 ps on one), on 40 um nets that the second round's route laid with a
+  detour through the channel beside the frame banks; the second round
+  judges slew before its own route (`signoff/pending`, with the cause). A
+  bounded cluster diameter in the clock tree stage (trial T8) hung single
+  sinks on trunk nets and is not taken (`runs/clock_sinks.rst`). No `make
+  signoff` has judged this flow, and no top has been built on its views.
 - The items of `signoff/pending`, each with its figure.
 
 ## Known weaknesses
@@ -215,6 +214,13 @@ Open
   database, not all of them. The top's ECO has not run with the search
   yet; in R11 its retry ended with 189 router violations after 64
   iterations, and its second round's route with none.
+- The partition's most crowded routing lies in the channel between the
+  transmit framer's entries and the frame banks' pins (x 35 to 46 um).
+  Nets that an ECO round routes again there can detour: a clock leaf took
+  126 to 143 um of wire for pins 6 by 32 um apart (trials T6, T7, run R19)
+  until 79ebe3f routed the changed clock nets first, and the second round's
+  data nets still do (R18, R20: 35 to 39 fF on 40 um nets, the open slew
+  misses). The first round's repair also judges new nets on estimates.
 - The top ECO judges its `clk_ring` delay buffers on estimated parasitics:
   in R9 and R11 it stopped at 24.5 ps from the partitions, and the
   extraction afterwards read up to 65 ps in R9.
