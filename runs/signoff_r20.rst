@@ -77,6 +77,13 @@ electrical; open: goals``, with the pending list of 2ea0958.
 * **record**: not compared; the 17 figures of this run were written to
   ``runs/signoff.csv`` in place of R14's.
 
+A second whole run on the same build with the pending list of b11c744
+(clocks row removed, the slew row added), without ``--record``
+(``signoff run signoff/ldu_link.toml -j 6 --out build/signoff/ldu_link.r20b``,
+from 12:06 UTC), gave ``SIGNOFF OPEN ldu_link (not signed off): 27 passed;
+open: electrical, goals``; its record check passed against the figures
+that the first run wrote.
+
 Figures: setup +9.7 ps at SS, hold +7.4 ps at FF, cell area 4,459.8 um2,
 wire 325,451 um, power 62.1 mW, static IR 0.473%, 27,751 placed cells,
 ``clk_core`` mean arrival 301.7 / 233.8 / 196.0 ps at SS / TT / FF.

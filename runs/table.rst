@@ -113,4 +113,5 @@ run apart and its figures recorded in ``runs/signoff.csv``: the clocks
 check passes every item (clock-pin slew 43.8 ps at TT, ``clk_core`` port
 skew 32.0 ps at SS in func), and the partition fails on two data slews
 (376.0 and 371.6 ps at SS) on nets that the second round's route laid
-with a detour, besides the pending aspect goal.
+with a detour, besides the pending aspect goal; with those slews listed as
+open, a second whole run on the same build reads SIGNOFF OPEN.

@@ -48,9 +48,11 @@ through its ECO rounds and a sign-off run apart in runs R16 to R20
 (`runs/signoff_r16.rst` to `runs/signoff_r20.rst`). On commit 79ebe3f (run
 R20, `runs/signoff_r20.rst`) its clocks check passes every item: clock-pin
 slew 43.8 ps at TT and `clk_core` port skew 32.0 / 26.1 / 24.1 ps at SS /
-TT / FF, setup +9.7 ps, hold +7.4 ps. It fails on two data slews, 376.0
-and 371.6 ps at SS against 320, listed as open, and stays open on the
-aspect goal; no top has been built on its views.
+TT / FF, setup +9.7 ps, hold +7.4 ps. Two data slews miss, 376.0 and
+371.6 ps at SS against 320, listed as open with their cause; with that
+row and the aspect goal, R20's second whole sign-off run reads SIGNOFF
+OPEN (27 passed; open: electrical, goals). No top has been built on its
+views.
 
 | target (the specification's) | ldu_link | duddon_ldu | run |
 |---|---|---|---|
