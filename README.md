@@ -179,11 +179,13 @@ Open
   from its clock leaf onto a nearer leaf of its own tree, takes split
   buffers out in pairs, and gives the clock nets it changes their global
   routes before the repair's nets; clock-pin slew 43.8 ps at TT (R17:
-  224.6) and `clk_core` port skew 32.0 ps at SS (R17: 96.2). Sign-off
-  fails on two data slews, 376.0 and 371.6 ps at SS against 320 (R18:
-  320.1 ps on one), on 40 um nets that the second round's route laid with a
-  detour through the channel beside the frame banks; the second round
-  judges slew before its own route (`signoff/pending`, with the cause). A
+  224.6) and `clk_core` port skew 32.0 ps at SS (R17: 96.2). Two data
+  slews miss, 376.0 and 371.6 ps at SS against 320 (R18: 320.1 ps on one),
+  on 40 um nets that the second round's route laid with a detour through
+  the channel beside the frame banks; the second round judges slew before
+  its own route. They are listed as open in `signoff/pending`, with the
+  cause, and R20's verdict with that list is SIGNOFF OPEN (27 passed;
+  open: electrical and the aspect goal). A
   bounded cluster diameter in the clock tree stage (trial T8) hung single
   sinks on trunk nets and is not taken (`runs/clock_sinks.rst`). No `make
   signoff` has judged this flow, and no top has been built on its views.
