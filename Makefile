@@ -64,7 +64,7 @@ signoff:
 	$(call beside,signoff-ldu_link,signoff run signoff/ldu_link.toml -j 4 --record --out build/signoff/ldu_link) \
 	$(MAKE) -j1 final-top || status=1; \
 	wait; tail -2 build/logs/signoff-ldu_link.log; $(call beside_status,signoff-ldu_link); \
-	$(call beside,checks,$(MAKE) -k -j3 CHECK_JOBS=2 check-floorplan checks scan-stitch-check scan-sim mbist-sim $(FINAL_CHECKS)) \
+	$(call beside,checks,$(MAKE) -k -j3 CHECK_JOBS=2 check-floorplan checks gds-check scan-stitch-check scan-sim mbist-sim $(FINAL_CHECKS)) \
 	signoff run signoff/duddon_ldu.toml -j $(JOBS) --record --out build/signoff/duddon_ldu || status=1; \
 	wait; $(call beside_status,checks); \
 	exit $$status

@@ -6,21 +6,8 @@
 
 # Libraries at both corners
 define_corners slow fast
-source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-foreach {corner lib_corner} {slow SS fast FF} {
-  foreach vt {LVT RVT SLVT} {
-    foreach group {AO INVBUF OA SIMPLE SEQ} {
-      foreach lib [glob $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_${group}_${vt}_${lib_corner}_nldm_*] {
-        read_liberty -corner $corner $lib
-      }
-    }
-  }
-  set macro_libs [expr { [info exists ::env(MACRO_LIBS_[string toupper $corner])] ?
-                         $::env(MACRO_LIBS_[string toupper $corner]) : $::env(MACRO_LIBS) }]
-  foreach lib $macro_libs {
-    read_liberty -corner $corner $lib
-  }
-}
+set ::liberty_corners {slow SS fast FF}
+source [file join [file dirname [file normalize [info script]]] read_libs.tcl]
 
 read_db $::env(DATABASE)
 set block [ord::get_db_block]

@@ -173,12 +173,28 @@ proc eco_workers { v origin step offset } {
   return $workers
 }
 
+# Nets that eco_boundary_nets finds lose their wires; returns how many
+proc eco_clear_boundary_nets { block } {
+  set cleared 0
+  dict for {name net} [eco_boundary_nets $block] {
+    set wire [$net getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  puts "eco: $cleared more nets routed again for pins across a worker edge"
+  return $cleared
+}
+
 # The touched nets lose their wires and are routed again, with the nets that eco_boundary_nets finds. If the
 # incremental detailed route still stops on a pin without an access point (DRT-1231), the nets of the cell
 # that the message names lose their wires and the incremental route runs again, up to twice; after that the
-# route runs once more with every signal wire removed and the global routing guides kept. Returns "none",
-# "incremental", "incremental after N retries" or "full", with the number of nets cleared for the pins.
-proc eco_route { block touched drc_report } {
+# route runs once more with every signal wire removed and the global routing guides kept. With boundary_first
+# 0 only the touched nets are routed at first, and the worker-edge search clears its nets after the two
+# retries instead, ahead of the full route. Returns "none", "incremental", "incremental after N retries" or
+# "full", with the number of nets cleared for the pins.
+proc eco_route { block touched drc_report { boundary_first 1 } } {
   dict for {name net} $touched {
     set wire [$net getWire]
     if { $wire != "NULL" } {
@@ -190,25 +206,31 @@ proc eco_route { block touched drc_report } {
     global_route -end_incremental
     return "none"
   }
-  set boundary [eco_boundary_nets $block]
   set cleared 0
-  dict for {name net} $boundary {
-    set wire [$net getWire]
-    if { $wire != "NULL" } {
-      odb::dbWire_destroy $wire
-      incr cleared
-    }
+  if { $boundary_first } {
+    set cleared [eco_clear_boundary_nets $block]
   }
-  puts "eco: $cleared more nets routed again for pins across a worker edge"
   global_route -end_incremental
-  for { set attempt 0 } { $attempt < 3 } { incr attempt } {
+  set boundary_done $boundary_first
+  set retries 0
+  for { set attempt 0 } { $attempt < 4 } { incr attempt } {
     if { ![catch { detailed_route -output_drc $drc_report -verbose 1 } message] } {
       set how [expr { $attempt == 0 ? "incremental" : "incremental after $attempt retries" }]
       return "$how, $cleared nets for pins across a worker edge"
     }
-    if { $attempt == 2 || ![regexp {Pin (\S+)/[^/\s]+ does not have access point} $message -> inst_name] } {
+    if { ![regexp {Pin (\S+)/[^/\s]+ does not have access point} $message -> inst_name] } {
       break
     }
+    if { $retries == 2 } {
+      if { $boundary_done } {
+        break
+      }
+      set cleared [eco_clear_boundary_nets $block]
+      set boundary_done 1
+      puts "eco: incremental detailed route stopped ($message) twice more; $cleared nets for pins across a worker edge lose their wires, route again"
+      continue
+    }
+    incr retries
     set inst [$block findInst $inst_name]
     if { $inst == "NULL" } {
       set inst [$block findInst [string map {\\ ""} $inst_name]]

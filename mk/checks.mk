@@ -26,6 +26,13 @@ flat-timing:
 slvt-share:
 	$(PYTHON) scripts/slvt_share.py $(SLVT_INPUTS)
 
+# GDS of both levels: one definition a cell, library cells as the kit draws them, no shape twice
+GDS_CHECK_INPUTS ?= build/duddon_ldu/out/final.gds build/ldu_link/out/final.gds
+
+.PHONY: gds-check
+gds-check:
+	$(GDS_PYTHON) scripts/gds_check.py $(GDS_CHECK_INPUTS) --library $(GDS_LIBRARY)
+
 # Every check runs even when an earlier one fails
 checks:
 	@status=0; \

@@ -192,20 +192,38 @@ LINK_ECO = mkdir -p $(LINK_ECO_RESULTS) && \
 eco-link: gds-link
 	$(call keyed,$(LINK_STAMPS)/eco,$(LINK_STAMPS)/gds flow/ldu_link/eco.tcl flow/eco_route.tcl flow/read_libs.tcl $(LINK_SDC),$(LINK_ECO))
 
-# Second ECO round, on the first round's database with its own extraction, written as the flow variant eco2
+# Second ECO round, on the first round's database with its own extraction, written as the flow variant eco2.
+# Slew passes follow, each on the extraction of the database before it, until no pin is over the pass's
+# threshold. The fourth pass only judges, and its pins stay in eco2.txt as known misses.
 LINK_ECO2_RESULTS := $(LINK_BUILD)/results/asap7/ldu_link/eco2
+LINK_ECO2_ENV = $(FLOW_ENV_LINK) ROUTING_LAYERS=M2-M6 CLOCK_LAYERS=M4-M6 ECO_REPORT=$(LINK_OUT)/eco2.txt
 LINK_ECO2 = mkdir -p $(LINK_ECO2_RESULTS) && \
             $(FLOW_ENV_LINK) DATABASE=$(LINK_ECO_RESULTS)/6_1_fill.odb SPEF=$(LINK_ECO2_RESULTS)/eco1.spef \
               $(OPENROAD) -exit -no_splash -threads $(FLOW_CORES) flow/eco_extract.tcl \
               > $(LINK_OUT)/eco_extract.log 2>&1 || { tail -30 $(LINK_OUT)/eco_extract.log; exit 1; }; \
-            $(FLOW_ENV_LINK) DATABASE=$(LINK_ECO_RESULTS)/6_1_fill.odb SPEF=$(LINK_ECO2_RESULTS)/eco1.spef \
-              ROUTING_LAYERS=M2-M6 CLOCK_LAYERS=M4-M6 \
-              ECO_OUTPUT=$(LINK_ECO2_RESULTS)/6_1_fill ECO_REPORT=$(LINK_OUT)/eco2.txt \
+            $(LINK_ECO2_ENV) DATABASE=$(LINK_ECO_RESULTS)/6_1_fill.odb SPEF=$(LINK_ECO2_RESULTS)/eco1.spef \
+              ECO_OUTPUT=$(LINK_ECO2_RESULTS)/repair \
               $(OPENROAD) -exit -no_splash -threads $(FLOW_CORES) flow/eco_repair.tcl \
-              > $(LINK_OUT)/eco2.log 2>&1 || { tail -30 $(LINK_OUT)/eco2.log; exit 1; }; cat $(LINK_OUT)/eco2.txt
+              > $(LINK_OUT)/eco2.log 2>&1 || { tail -30 $(LINK_OUT)/eco2.log; exit 1; }; \
+            database=$(LINK_ECO2_RESULTS)/repair; \
+            for pass in 1 2 3 4; do \
+              $(FLOW_ENV_LINK) DATABASE=$$database.odb SPEF=$$database.spef \
+                $(OPENROAD) -exit -no_splash -threads $(FLOW_CORES) flow/eco_extract.tcl \
+                > $(LINK_OUT)/eco2_extract_$$pass.log 2>&1 || { tail -30 $(LINK_OUT)/eco2_extract_$$pass.log; exit 1; }; \
+              $(LINK_ECO2_ENV) DATABASE=$$database.odb SPEF=$$database.spef SLEW_REPAIR=$$([ $$pass = 4 ] && echo 0 || echo 1) \
+                ECO_OUTPUT=$(LINK_ECO2_RESULTS)/slew$$pass \
+                $(OPENROAD) -exit -no_splash -threads $(FLOW_CORES) flow/eco_slew.tcl > $(LINK_OUT)/eco2_slew_$$pass.log 2>&1; \
+              status=$$?; \
+              [ $$status = 3 ] && break; \
+              [ $$status = 0 ] || { tail -30 $(LINK_OUT)/eco2_slew_$$pass.log; exit 1; }; \
+              [ $$pass = 4 ] && break; \
+              database=$(LINK_ECO2_RESULTS)/slew$$pass; \
+            done; \
+            cp $$database.odb $(LINK_ECO2_RESULTS)/6_1_fill.odb && cp $$database.sdc $(LINK_ECO2_RESULTS)/6_1_fill.sdc && \
+            cat $(LINK_OUT)/eco2.txt
 
 eco2-link: eco-link
-	$(call keyed,$(LINK_STAMPS)/eco2,$(LINK_STAMPS)/eco flow/eco_extract.tcl flow/eco_repair.tcl flow/eco_route.tcl flow/read_libs.tcl $(LINK_SDC),$(LINK_ECO2))
+	$(call keyed,$(LINK_STAMPS)/eco2,$(LINK_STAMPS)/eco flow/eco_extract.tcl flow/eco_repair.tcl flow/eco_slew.tcl flow/eco_route.tcl flow/read_libs.tcl $(LINK_SDC),$(LINK_ECO2))
 
 LINK_FINAL = cp $(LINK_ECO2_RESULTS)/6_1_fill.sdc $(LINK_ECO2_RESULTS)/6_final.sdc && \
              $(ORFS_LINK) FLOW_VARIANT=eco2 do-6_report do-gds && \

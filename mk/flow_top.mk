@@ -29,6 +29,8 @@ TOP_LINK_SCAN_DB := $(firstword $(wildcard $(LINK_OUT)/final.odb) $(LINK_OUT)/pl
 
 # The partition's GDS is merged once its final database has one
 TOP_LINK_GDS := $(wildcard $(LINK_OUT)/final.gds)
+GDS_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
+GDS_LIBRARY = $(foreach flavour,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 TOP_SCAN_LENGTHS = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(str(c["flops"]) for c in json.load(open(sys.argv[1]))["chains"]))' $(TOP_LINK_CHAINS) 2>/dev/null)
 
 # Synthesis takes nothing of the partition, so that its key stays the same before and after the partition
@@ -137,13 +139,20 @@ TOP_ROUTE = $(ORFS_TOP_LATE) do-route && cp $(TOP_RESULTS)/5_route.odb $(TOP_OUT
 route-top: cts-top
 	$(call keyed,$(TOP_STAMPS)/route,$(TOP_STAMPS)/cts $(TOP_LATE_INPUTS),$(TOP_ROUTE))
 
-# Final report (extraction, one SPEF, IR drop) and GDS of the routed database, before the ECO. The
-# partition's GDS is merged once it exists (ADDITIONAL_GDS in layout.mk).
+# Partition GDS merge
+# The flow's GDS leaves ldu_link empty. A cell that both levels hold keeps one definition, and the report
+# names the source of each. Without the partition's GDS the flow's GDS is taken as it is.
+# $(1) GDS of the flow, $(2) merged GDS, $(3) report
+top_gds_merge = $(if $(TOP_LINK_GDS),$(GDS_PYTHON) scripts/merge_gds.py $(1) $(TOP_LINK_GDS) $(2) --report $(3) \
+                  --library $(GDS_LIBRARY),cp $(1) $(2))
+
+# Final report (extraction, one SPEF, IR drop) and GDS of the routed database, before the ECO
 TOP_GDS = $(ORFS_TOP_LATE) do-finish do-gds && \
-          for kind in odb gds v spef; do cp $(TOP_RESULTS)/6_final.$$kind $(TOP_OUT)/routed.$$kind || exit 1; done
+          for kind in odb v spef; do cp $(TOP_RESULTS)/6_final.$$kind $(TOP_OUT)/routed.$$kind || exit 1; done && \
+          $(call top_gds_merge,$(TOP_RESULTS)/6_final.gds,$(TOP_OUT)/routed.gds,$(TOP_OUT)/gds_merge_routed.txt)
 
 gds-top: route-top
-	$(call keyed,$(TOP_STAMPS)/gds,$(TOP_STAMPS)/route $(TOP_LATE_INPUTS) $(TOP_LINK_GDS) flow/duddon_ldu/mesh_rc.tcl,$(TOP_GDS))
+	$(call keyed,$(TOP_STAMPS)/gds,$(TOP_STAMPS)/route $(TOP_LATE_INPUTS) $(TOP_LINK_GDS) flow/duddon_ldu/mesh_rc.tcl scripts/merge_gds.py,$(TOP_GDS))
 
 # ECO on the routed database with its extracted parasitics, one session a corner: the fast one lists the
 # hold misses, the slow one repairs them with setup and slew. It writes the fill stage of the flow variant
@@ -186,7 +195,8 @@ eco2-top: eco-top
 
 TOP_FINAL = cp $(TOP_ECO2_RESULTS)/6_1_fill.sdc $(TOP_ECO2_RESULTS)/6_final.sdc && \
             $(ORFS_TOP_LATE) FLOW_VARIANT=eco2 do-6_report do-gds && \
-            for kind in odb gds v spef; do cp $(TOP_ECO2_RESULTS)/6_final.$$kind $(TOP_OUT)/final.$$kind || exit 1; done && \
+            for kind in odb v spef; do cp $(TOP_ECO2_RESULTS)/6_final.$$kind $(TOP_OUT)/final.$$kind || exit 1; done && \
+            $(call top_gds_merge,$(TOP_ECO2_RESULTS)/6_final.gds,$(TOP_OUT)/final.gds,$(TOP_OUT)/gds_merge_final.txt) && \
             $(OPENROAD) -exit -no_splash -python scripts/scan_check.py $(TOP_OUT)/final.odb --chains 32 \
               --partition $(TOP_LINK_SCAN_DB) --json $(TOP_OUT)/chains_final.json \
               > $(TOP_OUT)/chains_final.log 2>&1 || { tail -20 $(TOP_OUT)/chains_final.log; exit 1; }; \
@@ -194,7 +204,7 @@ TOP_FINAL = cp $(TOP_ECO2_RESULTS)/6_1_fill.sdc $(TOP_ECO2_RESULTS)/6_final.sdc 
             $(call top_tree_timing,$(TOP_OUT)/final.odb,$(TOP_OUT)/final.spef,final)
 
 final-top: eco2-top
-	$(call keyed,$(TOP_STAMPS)/final,$(TOP_STAMPS)/eco2 flow/duddon_ldu/clock_report.tcl flow/placed_timing.tcl $(wildcard constraints/duddon_ldu/*.sdc),$(TOP_FINAL))
+	$(call keyed,$(TOP_STAMPS)/final,$(TOP_STAMPS)/eco2 flow/duddon_ldu/clock_report.tcl flow/placed_timing.tcl $(wildcard constraints/duddon_ldu/*.sdc) scripts/merge_gds.py,$(TOP_FINAL))
 
 $(TOP_OUT)/final.odb $(TOP_OUT)/final.gds: final-top ;
 

@@ -73,6 +73,17 @@ for name, mode in modes.items():
                     fail(TAG, "unreadable clock-path limit in %s: %s" % (sdc, line.strip()))
                 clock_slew_limit[name] = min(float(value.group(1)), clock_slew_limit.get(name, float("inf")))
 
+# Clocks whose port budgets count from a reference register
+reference_clocks = {}
+for name, mode in modes.items():
+    for sdc in mode["sdc"]:
+        for line in open(sdc):
+            for call in re.findall(r"\bat_mean_arrival\b[^\]]*", line.split("#")[0]):
+                clock = re.fullmatch(r"at_mean_arrival\s+(\w+)\s*", call)
+                if not clock:
+                    fail(TAG, "unreadable at_mean_arrival call in %s: %s" % (sdc, line.strip()))
+                reference_clocks.setdefault(name, set()).add(clock.group(1))
+
 
 # sta reads its script as it runs, so every session gets a copy that stays unchanged
 script = shutil.copy(os.path.join(ROOT, "scripts/flat_timing.tcl"), args.work)
@@ -101,6 +112,9 @@ with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
 # Every report line must parse
 patterns = {
     "partitions": r"flat: partitions (\d+)",
+    "reference": r"flat: reference (\S+) (\S+) (\S+) arrival (\S+) mean (\S+) registers (\d+) "
+                 r"flat mean (\S+) registers (\d+)",
+    "ideal_reference": r"flat: reference (\S+) ideal",
     "annotation": r"flat: parasitics missing (\d+) partial (\d+) floating (\d+)",
     "unannotated": r"flat: unannotated (\S+)",
     "boundary": r"flat: boundary (setup|hold) (\S+) (.*)",
@@ -161,6 +175,20 @@ for (mode, corner), (status, log) in results.items():
                        "worst %s ps, %s (timed by slack, not judged as skew)" % (label, count, gate_skew, path))
     for check, slack, path in found.get("boundary", []):
         details.append("%s: worst %s across levels %s ps, %s" % (label, check, slack, path))
+    referenced = set()
+    for clock, _corner, pin, arrival, mean, count, flat_mean, flat_count in found.get("reference", []):
+        referenced.add(clock)
+        details.append("%s: %s port budgets count from %s at %s ps, against a mean of %s ps over the top's %s "
+                       "registers (%s ps over %s registers of both levels)" % (
+                           label, clock, pin, arrival, mean, count, flat_mean, flat_count))
+    for clock, in found.get("ideal_reference", []):
+        details.append("%s: %s port budgets count from the ideal clock" % (label, clock))
+        if not args.no_parasitics:
+            failures.append("%s: %s port budgets count from the ideal clock" % (label, clock))
+        referenced.add(clock)
+    for clock in sorted(reference_clocks.get(mode, set()) - referenced):
+        failures.append("%s: no reference register of the top reported for %s" % (label, clock))
+
     arrivals = {}
     for clock, level, mean, count in found.get("arrival", []):
         arrivals.setdefault(clock, []).append("%s %s (%s)" % (level, mean, count))

@@ -20,6 +20,21 @@ link_design duddon_ldu
 set partitions [get_cells -hierarchical -filter "ref_name == ldu_link"]
 puts "flat: partitions [llength $partitions]"
 
+# Levels
+set partition_names {}
+foreach partition $partitions {
+  lappend partition_names [get_full_name $partition]
+}
+
+proc level_of {name} {
+  foreach partition $::partition_names {
+    if { [string first "$partition/" $name] == 0 } {
+      return $partition
+    }
+  }
+  return top
+}
+
 # Parasitics of each level, the partition's once per copy
 # The top goes first. A read with -path adds to the network that the top's read made for a net crossing
 # the partition's edge, while a top read starts that network afresh and drops the partition's part.
@@ -67,6 +82,76 @@ if { $::env(TOP_SPEF) ne "" } {
   }
 }
 
+# Port budgets from the top's own registers
+# at_mean_arrival is replaced by one that ranks only the registers outside the partitions, with the sign-off
+# procedures' own measure and rule, because the top's sign-off sees each partition as a macro and ranks the top's
+# registers alone. Ranking both levels would move every port budget to a later edge. The SDC sources those procedures
+# again, which restores their procedure, so the replacement is put back after every source.
+proc top_mean_arrival {clock} {
+  if { ![namespace exists ::clock_arrival] } {
+    error "at_mean_arrival called before /opt/signoff/sdc.tcl was sourced"
+  }
+  lassign [::clock_arrival::measure $clock] name pins means
+  if { ![dict size $means] } {
+    if { [[sta::find_clock $name] is_propagated] } {
+      error "at_mean_arrival: $name reaches no register"
+    }
+    puts "flat: reference $name ideal"
+    return [list -clock $name]
+  }
+
+  set own {}
+  dict for {pin corners} $pins {
+    if { [level_of [get_full_name $pin]] eq "top" } {
+      dict set own $pin $corners
+    }
+  }
+  if { ![dict size $own] } {
+    error "at_mean_arrival: $name reaches no register of the top"
+  }
+  set times {}
+  dict for {pin corners} $own {
+    dict for {corner time} $corners {
+      dict lappend times $corner $time
+    }
+  }
+  set own_means [dict map {corner values} $times { expr { [tcl::mathop::+ {*}$values] / [llength $values] } }]
+
+  set ranked {}
+  dict for {pin corners} $own {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if { ![dict exists $rising $name] } {
+      continue
+    }
+    set off 0
+    dict for {corner time} [dict get $rising $name] {
+      set off [expr { max($off, abs($time - [dict get $own_means $corner])) }]
+    }
+    lappend ranked [list $off [get_full_name $pin] $pin [dict get $rising $name]]
+  }
+  if { ![llength $ranked] } {
+    error "at_mean_arrival: $name reaches every register of the top inverted"
+  }
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label pin arrivals
+  set ::clock_arrival::chosen($name,$label) $pin
+
+  dict for {corner time} $arrivals {
+    puts [format "flat: reference %s %s %s arrival %.1f mean %.1f registers %d flat mean %.1f registers %d" \
+            $name $corner $label [expr { 1e12 * $time }] [expr { 1e12 * [dict get $own_means $corner] }] \
+            [dict size $own] [expr { 1e12 * [dict get $means $corner] }] [dict size $pins]]
+  }
+  return [list -clock $name -reference_pin $pin]
+}
+
+proc install_top_reference {args} {
+  proc ::at_mean_arrival {clock} {
+    return [top_mean_arrival $clock]
+  }
+}
+
+install_top_reference
+trace add execution source leave install_top_reference
+
 # Constraints of the mode, with the variables that sign-off sets, and clocks through the built tree
 if { $::env(PROPAGATE) } {
   set ::clock_tree_built 1
@@ -107,23 +192,9 @@ report_checks -path_delay min -group_path_count 10 -digits 1 >> $::env(REPORT)
 puts [format "flat: setup wns %.1f tns %.1f" [worst_slack -max] [total_negative_slack -max]]
 puts [format "flat: hold wns %.1f tns %.1f" [worst_slack -min] [total_negative_slack -min]]
 
-# Levels, clock pins and arrivals
+# Clock pins and arrivals
 # Skew is the capture register's clock arrival less the launch register's. Each arrival is the mean of the early
 # and late rising arrival at the clock pin, which takes out most of the derate.
-set partition_names {}
-foreach partition $partitions {
-  lappend partition_names [get_full_name $partition]
-}
-
-proc level_of {name} {
-  foreach partition $::partition_names {
-    if { [string first "$partition/" $name] == 0 } {
-      return $partition
-    }
-  }
-  return top
-}
-
 proc clock_pin {pin} {
   foreach other [get_pins -of_objects [$pin instance]] {
     if { [get_property $other direction] eq "input" && [sta::is_clock $other] } {

@@ -34,5 +34,6 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # Final report and GDS
 # The platform gives M8 and M9 no resistance, which stops the drop analysis of the final report.
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/duddon_ldu/mesh_rc.tcl
-export ADDITIONAL_GDS = $(LINK_GDS)
-export GDS_ALLOW_EMPTY = $(if $(LINK_GDS),fake.*,ldu_link|fake.*)
+# The flow writes the top with ldu_link empty, and scripts/merge_gds.py then fills it from the partition's
+# GDS. The flow's own merge would add the shapes of every cell that both levels hold a second time.
+export GDS_ALLOW_EMPTY = ldu_link|fake.*

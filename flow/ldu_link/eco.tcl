@@ -4,30 +4,21 @@
 
 # Libraries at both corners
 define_corners slow fast
-source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-foreach {corner lib_corner} {slow SS fast FF} {
-  foreach vt {LVT RVT SLVT} {
-    foreach group {AO INVBUF OA SIMPLE SEQ} {
-      foreach lib [glob $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_${group}_${vt}_${lib_corner}_nldm_*] {
-        read_liberty -corner $corner $lib
-      }
-    }
-  }
-  foreach lib $::env(MACRO_LIBS) {
-    read_liberty -corner $corner $lib
-  }
-}
+set ::liberty_corners {slow SS fast FF}
+source [file join [file dirname [file normalize [info script]]] .. read_libs.tcl]
 
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
 
-# ASAP7 has one RC set, so both corners read the same extraction
+# Parasitics before the SDC: its port budgets count from the register nearest the mean clock arrival,
+# which it picks as it is read, and sign-off picks it with the extraction in place. ASAP7 has one RC
+# set, so both corners read the same extraction.
+source $::env(PLATFORM_DIR)/setRC.tcl
 read_spef -corner slow $::env(SPEF)
 read_spef -corner fast $::env(SPEF)
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 
