@@ -39,6 +39,8 @@ T8  6d93fd8+ ldu_link   clock tree       +86.3    0        +6.9 (FF)  --       -
 R19 9171427  ldu_link   ECO 1 (stopped)  --       --       --         0        --  --                clock_sinks.rst
 T9  79ebe3f  ldu_link   ECO 1 (trial)    +6.8     0        +8.0       0        --  --                clock_sinks.rst
 R20 79ebe3f  ldu_link   ECO 2, sign-off  +9.7     0        +7.4 (FF)  0        0   4,460             signoff_r20.rst
+T10 cf1394e  ldu_link   slew pass        +10.6    0        +7.4       0        --  --                slew_pass.rst
+T11 cf1394e  ldu_link   ECO 2 + passes   +10.6    0        +7.4       0        --  --                slew_pass.rst
 === ======== ========== ================ ======== ======== ========== ======== === ================= ====================
 
 P1's flow is that of ef60ab0 with the edits committed later with the back end.
@@ -115,3 +117,11 @@ skew 32.0 ps at SS in func), and the partition fails on two data slews
 (376.0 and 371.6 ps at SS) on nets that the second round's route laid
 with a detour, besides the pending aspect goal; with those slews listed as
 open, a second whole run on the same build reads SIGNOFF OPEN.
+
+T10 and T11 are trials of the slew pass after the second ECO round
+(``flow/eco_slew.tcl``): T10 one pass on R20's second-round database, T11
+the second round and its passes on R20's first-round database, as
+``mk/flow.mk`` runs them at cf1394e. Their WNS and hold are the judging
+pass's, on its own extraction, at both corners. Both end with no pin over
+304 ps; R20's two slew misses (376.0 and 371.6 ps) became 25.9 and
+26.3 ps behind two repeaters.

@@ -54,6 +54,15 @@ row and the aspect goal, R20's second whole sign-off run reads SIGNOFF
 OPEN (27 passed; open: electrical, goals). No top has been built on its
 views.
 
+Release 1.1 is under way on commit cf1394e, whose flow adds a slew pass
+after the partition's second ECO round (`runs/slew_pass.rst`), reads one
+Liberty release a corner, merges the partition's GDS into the top with
+one definition of each cell, writes the hand-off SDC with fixed port
+budgets and counts the flat check's top budgets from the top's own
+registers. Its `make signoff` on a clean clone with an empty `build/`
+(run R21 for the partition, R22 for the top) had not ended when this
+README was written; the table below still gives Release 1.0's figures.
+
 | target (the specification's) | ldu_link | duddon_ldu | run |
 |---|---|---|---|
 | throughput, slot words per 66 cycles each way, at least 64 | 64 / 64 | 64 / 64 (minimum over 8 links) | sign-off bench, R14, R15 |
@@ -142,15 +151,18 @@ Closed
   earlier.
 
 Open
-- Both locked aspect goals error, because they divide figures the sign-off
-  command does not measure; the measured aspects are inside their bounds.
-  A goal of the project's own that defines those figures from the measured
-  die figures does not help: the locked goal is judged on measured figures
-  only (tried on R16's database).
-  The top's levels check cannot pass while the partition is OPEN.
+- The locked aspect goals now divide the die figures that the sign-off
+  command measures (`signoff/*.limits.toml`), so the pending rows of both
+  goals are gone; R14's and R15's dies lie inside their bounds (2.446
+  and 2.747). No run has judged them yet. The top's levels check needs
+  the partition's PASS.
 - Flat timing (R14 + R15, as R10 + R11): setup -2.6 ps at SS on one top
-  input port, whose budget the flat session counts from a reference
+  input port, whose budget the flat session counted from a reference
   register of both levels; the top's own sign-off meets it by +8.4 ps.
+  Since cf1394e the flat session ranks only the top's registers, as the
+  top's sign-off does (tried on the synthesized top only, which picks the
+  same three reference pins as a session of the top alone); the check has
+  not run on final netlists since.
 - Four-state simulation fails on the final netlists: `scan_out` is unknown
   after reset, since each chain ends on a latch behind unreset flops. The
   partition's chains now end on a reset flop, and the check passes on a
@@ -182,14 +194,16 @@ Open
   224.6) and `clk_core` port skew 32.0 ps at SS (R17: 96.2). Two data
   slews miss, 376.0 and 371.6 ps at SS against 320 (R18: 320.1 ps on one),
   on 40 um nets that the second round's route laid with a detour through
-  the channel beside the frame banks; the second round judges slew before
-  its own route. They are listed as open in `signoff/pending`, with the
-  cause, and R20's verdict with that list is SIGNOFF OPEN (27 passed;
-  open: electrical and the aspect goal). A
+  the channel beside the frame banks; the second round judged slew before
+  its own route. With them listed as open, R20's verdict is SIGNOFF OPEN
+  (27 passed; open: electrical and the aspect goal). Commit cf1394e adds
+  the slew pass that closed both in trials T10 and T11, and its pending
+  list holds no row for them. A
   bounded cluster diameter in the clock tree stage (trial T8) hung single
   sinks on trunk nets and is not taken (`runs/clock_sinks.rst`). No `make
   signoff` has judged this flow, and no top has been built on its views.
-- The items of `signoff/pending`, each with its figure.
+- The items of `signoff/pending`, each with its figure. At cf1394e the
+  list is empty, for the run of Release 1.1.
 
 ## Known weaknesses
 
@@ -201,11 +215,13 @@ Open
   fabric port), because the sign-off bench may not probe inside the design.
 - Top mutant 7 (MBIST element 4 data) survives: it inverts the March
   background in every element, which no port shows (`runs/verification.rst`).
-- In the top's GDS, 165 library and via cells shared with `ldu_link` hold
-  every shape twice, from the flow's merge of the partition's GDS.
-- `flow/read_libs.tcl` reads two SIMPLE_RVT FF libraries of the kit (dated
-  211120 and 250407) at the fast corner, which warns that the cells exist
-  already.
+- Release 1.0's top GDS holds 165 library and via cells shared with
+  `ldu_link` with every shape twice, from the flow's merge of the
+  partition's GDS. Since cf1394e the flow writes the top with `ldu_link`
+  empty and `scripts/merge_gds.py` fills it, keeping one definition of
+  each cell (a partition via cell that differs from the top's own is
+  renamed), and `make gds-check` fails on the old merge; both were tried
+  on a small top that places the partition, not yet on the real top.
 - The ECO's incremental detailed route (both levels, `flow/eco_route.tcl`)
   first routes again every net with a wire end on one of its pins in a
   router worker that holds none of the pin's access points, for the
@@ -225,17 +241,19 @@ Open
   until 79ebe3f routed the changed clock nets first, and the second round's
   data nets still do (R18, R20: 35 to 39 fF on 40 um nets, the open slew
   misses). The first round's repair also judges new nets on estimates.
+  Since cf1394e a slew pass after the second round judges its own
+  extraction and repairs what is over 304 ps with only the changed nets
+  routed again (trials T10 and T11 closed R20's two misses with two
+  repeaters, `runs/slew_pass.rst`); the channel itself is unchanged.
 - The top ECO judges its `clk_ring` delay buffers on estimated parasitics:
   in R9 and R11 it stopped at 24.5 ps from the partitions, and the
   extraction afterwards read up to 65 ps in R9.
-- The hand-off SDC files count port budgets from the mean clock arrival
-  through the sign-off command's own SDC procedures, so a reader of the
-  hand-off needs those procedures too, or the budgets written as fixed
-  delays (the manifest says so).
-- The partition's ECO round 1 reads the SDC before the extraction, as every
-  session did before commit 828b63a, so its port budgets count from a
-  different reference register than sign-off's; round 2 and the views read
-  them in sign-off's order.
+- The hand-off SDC files of Release 1.0 count port budgets from the mean
+  clock arrival through the sign-off command's own SDC procedures. Since
+  cf1394e `make handoff` writes one SDC per mode and corner with the
+  budgets as fixed delays, and the manifest gives each reference pin and
+  its arrival; tried on R20's partition (every port within 0.005 ps of the
+  sign-off procedures), not yet on a top.
 
 ## Using the repository
 
@@ -257,9 +275,9 @@ the placed partition and the synthesized top.
 | `make synth-top`, `floorplan-top`, `place-top` | top flow, outputs in `build/duddon_ldu/out/` |
 | `make cts-top`, `route-top`, `gds-top`, `eco-top`, `eco2-top`, `final-top` | top clock tree to final database, on the partition's views, with two ECO rounds |
 | `make signoff` | every level to GDS, the sign-off command on each (figures recorded in `runs/signoff.csv`), and the floorplan check, four-state simulation, flat timing, SLVT share, scan and MBIST simulations on the final netlists; the top's synthesis runs beside the partition's flow, the partition's sign-off beside the top's flow and the checks beside the top's sign-off, with their logs in `build/logs/` |
-| `make handoff` | GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode for both levels, from the final databases, into `build/handoff/` with `manifest.json` and `manifest.txt` (level, corner or mode, size, sha256, commit); fails when a view is missing or older than its database |
+| `make handoff` | GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode and corner (port budgets as fixed delays) for both levels, from the final databases, into `build/handoff/` with `manifest.json` and `manifest.txt` (level, corner or mode, size, sha256, commit); fails when a view is missing or older than its database |
 | `make picture`, `picture-top`, `picture-link` | the layout pictures in `doc/img/`, from each level's final GDS |
-| `make checks`, `scan-sim`, `mbist-sim` | four-state simulation, flat timing, SLVT share; scan shift and one capture cycle; MBIST through the TAP |
+| `make checks`, `gds-check`, `scan-sim`, `mbist-sim` | four-state simulation, flat timing, SLVT share; one definition of each cell in both levels' GDS; scan shift and one capture cycle; MBIST through the TAP |
 | `make bench-link`, `bench-top` | benches and mutants under the sign-off command |
 | `make model` | Murphi models of the protocol (needs Debian's `rumur`; outside CI) |
 | `make test-model` | reference model self-test |
