@@ -68,7 +68,8 @@ proc pin_slew { pin } {
 # Worst slew over a net's pins and the driver's inputs, for judging a driver
 proc net_worst_slew { net driver_inst } {
   set worst 0.0
-  foreach pin [concat [get_pins -of_objects $net] [get_pins -of_objects $driver_inst -filter "direction == input"]] {
+  set inputs [expr { $driver_inst eq "" ? {} : [get_pins -of_objects $driver_inst -filter "direction == input"] }]
+  foreach pin [concat [get_pins -of_objects $net] $inputs] {
     set slew [pin_slew $pin]
     if { $slew ne "" && $slew > $worst } {
       set worst $slew
@@ -96,11 +97,23 @@ proc compare_area { areas a b } {
   return [expr { $difference < 0 ? -1 : ($difference > 0 ? 1 : [string compare $a $b]) }]
 }
 
-proc pin_center { block pin } {
-  set name [get_full_name $pin]
-  set iterm [[$block findInst [get_full_name [get_cells -of_objects $pin]]] findITerm [lindex [split $name /] end]]
-  set box [$iterm getBBox]
+# Centre of a pin or port in database units
+proc pin_center { pin } {
+  if { [sta::object_type $pin] eq "Port" } {
+    set box [[sta::sta_to_db_port $pin] getBBox]
+  } else {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+  }
   return [list [expr { ([$box xMin] + [$box xMax]) / 2.0 }] [expr { ([$box yMin] + [$box yMax]) / 2.0 }]]
+}
+
+# The report prints names as they are, and get_pins reads brackets as a pattern
+proc find_pin { name } {
+  set pins [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if { [llength $pins] != 1 } {
+    error "eco_slew: [llength $pins] pins named $name"
+  }
+  return $pins
 }
 
 set over [slew_pins_over $select_slew]
@@ -140,66 +153,107 @@ global_route -start_incremental
 
 # Nets to repair, with their pins over the threshold
 set nets {}
+set net_objects {}
+set unfound {}
 dict for {name slew} $over {
-  set pin [get_pins $name]
+  if { [catch { find_pin $name } pin] } {
+    lappend unfound "  pin $name: not repaired ($pin)"
+    continue
+  }
   set net [get_nets -of_objects $pin]
   dict lappend nets [get_full_name $net] $pin
+  dict set net_objects [get_full_name $net] $net
 }
 
 set db [ord::get_db]
 set resized 0
 set repeaters 0
+set failed [llength $unfound]
+set lines [concat $lines $unfound]
+# A net that cannot be repaired stays as it is and is listed, so that the judging pass finds it again
 dict for {net_name pins} $nets {
-  set net [get_nets $net_name]
-  set driver [get_pins -of_objects $net -filter "direction == output"]
-  if { [llength $driver] != 1 } {
-    error "eco_slew: net $net_name has [llength $driver] drivers"
-  }
-  set driver_inst [get_cells -of_objects $driver]
-  set inst [$block findInst [get_full_name $driver_inst]]
-  set original [[$inst getMaster] getName]
-  set worst [net_worst_slew $net $driver_inst]
-
-  # A stronger driver, judged on the net's present extraction
-  set chosen ""
-  foreach candidate [driver_candidates $original] {
-    $inst swapMaster [$db findMaster $candidate]
-    set slew [net_worst_slew $net $driver_inst]
-    if { $slew <= $target_slew } {
-      set chosen $candidate
-      break
+  set inst ""
+  set original ""
+  set code [catch {
+    set net [dict get $net_objects $net_name]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    set driver_port [get_ports -quiet -of_objects $net -filter "direction == input"]
+    if { [llength $driver] + [llength $driver_port] != 1 } {
+      error "eco_slew: net $net_name has [expr { [llength $driver] + [llength $driver_port] }] drivers"
     }
-  }
-  if { $chosen ne "" } {
-    $inst swapMaster [$db findMaster $chosen]
-    incr resized
-    lappend lines [format "  net %s: driver %s %s -> %s, worst slew %.1f -> %.1f ps" $net_name \
-      [get_full_name $driver_inst] $original $chosen $worst [net_worst_slew $net $driver_inst]]
-    continue
-  }
-  $inst swapMaster [$db findMaster $original]
+    set driver_inst ""
+    if { $driver_port ne "" } {
+      set driver $driver_port
+      set driver_name [get_full_name $driver_port]
+      set original port
+      set worst [net_worst_slew $net {}]
+      set candidates {}
+    } else {
+      set driver_inst [get_cells -of_objects $driver]
+      set driver_name [get_full_name $driver_inst]
+      set inst [sta::sta_to_db_inst $driver_inst]
+      set original [[$inst getMaster] getName]
+      set worst [net_worst_slew $net $driver_inst]
+      set candidates [driver_candidates $original]
+    }
 
-  # Where the wire itself is too slow, a repeater halfway to the loads over the threshold
-  set loads [get_pins -quiet $pins -filter "direction == input"]
-  if { $loads eq "" } {
-    set loads [get_pins -of_objects $net -filter "direction == input"]
+    # A stronger driver, judged on the net's present extraction
+    set chosen ""
+    foreach candidate $candidates {
+      $inst swapMaster [$db findMaster $candidate]
+      set slew [net_worst_slew $net $driver_inst]
+      if { $slew <= $target_slew } {
+        set chosen $candidate
+        break
+      }
+    }
+    if { $chosen ne "" } {
+      $inst swapMaster [$db findMaster $chosen]
+      incr resized
+      lappend lines [format "  net %s: driver %s %s -> %s, worst slew %.1f -> %.1f ps" $net_name \
+        $driver_name $original $chosen $worst [net_worst_slew $net $driver_inst]]
+      continue
+    }
+    if { $driver_inst ne "" } {
+      $inst swapMaster [$db findMaster $original]
+    }
+
+    # Where the wire itself is too slow, a repeater halfway to the loads over the threshold
+    set loads {}
+    foreach pin $pins {
+      if { [get_property $pin direction] eq "input" } {
+        lappend loads $pin
+      }
+    }
+    if { $loads eq "" } {
+      set loads [get_pins -of_objects $net -filter "direction == input"]
+    }
+    lassign [pin_center $driver] driver_x driver_y
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach load $loads {
+      lassign [pin_center $load] x y
+      set sum_x [expr { $sum_x + $x }]
+      set sum_y [expr { $sum_y + $y }]
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set x [expr { ($driver_x + $sum_x / [llength $loads]) / 2.0 / $dbu }]
+    set y [expr { ($driver_y + $sum_y / [llength $loads]) / 2.0 / $dbu }]
+    # insert_buffer appends a number to the names it is given
+    insert_buffer -buffer_cell $repeater_cell -net $net -load_pins $loads -location [list $x $y] \
+      -buffer_name eco_slew_buf_$repeaters -net_name eco_slew_net_$repeaters
+    set repeater [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] -filter "direction == output"]]
+    lappend lines [format "  net %s: driver %s %s, worst slew %.1f ps, no driver meets %.0f ps: repeater %s at (%.1f, %.1f) um for %d loads" \
+      $net_name $driver_name $original $worst $target_slew [get_full_name $repeater] $x $y [llength $loads]]
+    incr repeaters
+  } message]
+  if { $code == 1 } {
+    if { $inst ne "" && $original ne "" && $original ne "port" } {
+      $inst swapMaster [$db findMaster $original]
+    }
+    lappend lines "  net $net_name: not repaired ($message)"
+    incr failed
   }
-  lassign [pin_center $block $driver] driver_x driver_y
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach load $loads {
-    lassign [pin_center $block $load] x y
-    set sum_x [expr { $sum_x + $x }]
-    set sum_y [expr { $sum_y + $y }]
-  }
-  set dbu [$block getDbUnitsPerMicron]
-  set x [expr { ($driver_x + $sum_x / [llength $loads]) / 2.0 / $dbu }]
-  set y [expr { ($driver_y + $sum_y / [llength $loads]) / 2.0 / $dbu }]
-  insert_buffer -buffer_cell $repeater_cell -net $net_name -load_pins $loads -location [list $x $y] \
-    -buffer_name eco_slew_buf_$repeaters -net_name eco_slew_net_$repeaters
-  lappend lines [format "  net %s: driver %s %s, worst slew %.1f ps, no driver meets %.0f ps: repeater eco_slew_buf_%d at (%.1f, %.1f) um for %d loads" \
-    $net_name [get_full_name $driver_inst] $original $worst $target_slew $repeaters $x $y [llength $loads]]
-  incr repeaters
 }
 
 eco_legalize $block $before
@@ -210,8 +264,8 @@ eco_fill
 write_db $::env(ECO_OUTPUT).odb
 write_sdc $::env(ECO_OUTPUT).sdc
 
-set line [format "slew pass on %s (%s): %d pins over %.0f ps on %d nets, %d drivers resized, %d repeaters, %d nets routed again (%s detailed route)" \
-  [file tail $::env(DATABASE)] $timing [dict size $over] $select_slew [dict size $nets] $resized $repeaters [dict size $touched] $routing]
+set line [format "slew pass on %s (%s): %d pins over %.0f ps on %d nets, %d drivers resized, %d repeaters, %d not repaired, %d nets routed again (%s detailed route)" \
+  [file tail $::env(DATABASE)] $timing [dict size $over] $select_slew [dict size $nets] $resized $repeaters $failed [dict size $touched] $routing]
 puts $line
 set report [open $::env(ECO_REPORT) a]
 puts $report [join [concat [list $line] $lines] \n]
