@@ -101,3 +101,38 @@ one. The first pass's setup and hold figures are on the extraction after
 the round's route, so the round's own route cost 6.4 ps of setup and
 0.7 ps of hold against its estimate. The partition's first full run with
 the pass is R21.
+
+Trials T12 and T13: the mended pass on R21's second-round database
+------------------------------------------------------------------
+
+Run R21 (``runs/signoff_r21.rst``) stopped in its first pass on
+``u_tx_framer.taken_word[249]$_DFF_P_/D``, since the pass looked cells up
+in the layout database by the timing database's names and the layout
+database escapes brackets. Commit 407bd27 takes every pin and cell through
+the timing database's objects and its map to the layout database. T12 ran
+that fix on R21's second-round database and its extraction; it was
+stopped by hand in its detailed route, after the script was edited under
+it, once it had got past the net that stopped R21. T13 ran 407bd27's
+pass from a copy of the scripts on the same input (8 threads, from
+16:32 UTC), with this report::
+
+    slew pass on repair.odb (setup WNS 26.9 ps, hold WNS 7.4 ps, 5 pins over the 320 ps limit): 6 pins over 304 ps on 5 nets, 2 drivers resized, 3 repeaters, 0 not repaired, 10 nets routed again (incremental, 0 nets for pins across a worker edge detailed route)
+      u_tx_framer.taken_word[249]$_DFF_P_/D             439.9 ps
+      wire12404/A                                       437.0 ps
+      wire12391/A                                       370.2 ps
+      _31299_/A2                                        343.0 ps
+      _30626_/A2                                        341.6 ps
+      wire12390/A                                       309.0 ps
+      net net5881: driver input5883 BUFx2_ASAP7_75t_L, worst slew 439.9 ps, no driver meets 240 ps: repeater eco_slew_buf_012765 at (41.7, 138.9) um for 2 loads
+      net net10828: driver place10836 BUFx2_ASAP7_75t_L, worst slew 370.2 ps, no driver meets 240 ps: repeater eco_slew_buf_112766 at (39.2, 123.1) um for 1 loads
+      net net12338: driver wire12346 BUFx2_ASAP7_75t_SL -> BUFx24_ASAP7_75t_SL, worst slew 343.0 -> 238.7 ps
+      net net12345: driver wire12353 BUFx2_ASAP7_75t_SL, worst slew 341.6 ps, no driver meets 240 ps: repeater eco_slew_buf_212767 at (35.5, 122.5) um for 1 loads
+      net net10831: driver place10839 BUFx2_ASAP7_75t_L -> BUFx4_ASAP7_75t_SL, worst slew 309.0 -> 239.2 ps
+    slew pass on slew1.odb (setup WNS 27.7 ps, hold WNS 7.4 ps, 0 pins over the 320 ps limit): no pin over 304 ps at either corner
+
+The repairing pass took 25 minutes and the judging pass under one. The
+router ended with 0 violations. The pass took the smallest cell that
+meets 240 ps on the net's present extraction, which for ``wire12346`` is
+a ``BUFx24``: every smaller buffer stayed over the target on that
+detoured wire, and a repeater would have cost less area. That choice is
+left as it is for the run of Release 1.1.

@@ -41,6 +41,9 @@ T9  79ebe3f  ldu_link   ECO 1 (trial)    +6.8     0        +8.0       0        -
 R20 79ebe3f  ldu_link   ECO 2, sign-off  +9.7     0        +7.4 (FF)  0        0   4,460             signoff_r20.rst
 T10 cf1394e  ldu_link   slew pass        +10.6    0        +7.4       0        --  --                slew_pass.rst
 T11 cf1394e  ldu_link   ECO 2 + passes   +10.6    0        +7.4       0        --  --                slew_pass.rst
+R21 cf1394e  ldu_link   ECO 2 (stopped)  +24.8    0        +8.1       --       --  --                signoff_r21.rst
+T12 407bd27- ldu_link   slew pass (stop) --       --       --         --       --  --                slew_pass.rst
+T13 407bd27  ldu_link   slew pass        +27.7    0        +7.4       0        --  --                slew_pass.rst
 === ======== ========== ================ ======== ======== ========== ======== === ================= ====================
 
 P1's flow is that of ef60ab0 with the edits committed later with the back end.
@@ -125,3 +128,12 @@ the second round and its passes on R20's first-round database, as
 pass's, on its own extraction, at both corners. Both end with no pin over
 304 ps; R20's two slew misses (376.0 and 371.6 ps) became 25.9 and
 26.3 ps behind two repeaters.
+
+R21 is ``make signoff`` of cf1394e on an empty ``build/``, meant as the
+run of Release 1.1. Its slew pass stopped on a register whose name has
+brackets, so no top stage ran; its WNS and hold are the second round's
+own after repair, on estimates for the new nets. T12 is the pass of
+407bd27's fix on R21's second-round database, stopped by hand in its
+detailed route after its script was edited under it (OpenROAD reads its
+script as it runs); it had got past the net that stopped R21. T13 is
+407bd27's pass on the same input, to no pin over 304 ps.

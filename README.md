@@ -54,14 +54,17 @@ row and the aspect goal, R20's second whole sign-off run reads SIGNOFF
 OPEN (27 passed; open: electrical, goals). No top has been built on its
 views.
 
-Release 1.1 is under way on commit cf1394e, whose flow adds a slew pass
-after the partition's second ECO round (`runs/slew_pass.rst`), reads one
-Liberty release a corner, merges the partition's GDS into the top with
-one definition of each cell, writes the hand-off SDC with fixed port
-budgets and counts the flat check's top budgets from the top's own
-registers. Its `make signoff` on a clean clone with an empty `build/`
-(run R21 for the partition, R22 for the top) had not ended when this
-README was written; the table below still gives Release 1.0's figures.
+Release 1.1 is under way. Commit cf1394e adds a slew pass after the
+partition's second ECO round (`runs/slew_pass.rst`), reads one Liberty
+release a corner, merges the partition's GDS into the top with one
+definition of each cell, writes the hand-off SDC with fixed port budgets
+and counts the flat check's top budgets from the top's own registers. Its
+`make signoff` on a clean clone with an empty `build/` (run R21) stopped
+in the slew pass on a register whose name has brackets
+(`runs/signoff_r21.rst`), before any top stage. Commit 407bd27 mends the
+pass, and its `make signoff` on a clean clone with an empty `build/` (run
+R23 for the partition, R24 for the top) had not ended when this README
+was written. The table below still gives Release 1.0's figures.
 
 | target (the specification's) | ldu_link | duddon_ldu | run |
 |---|---|---|---|
@@ -197,15 +200,20 @@ Open
   the channel beside the frame banks; the second round judged slew before
   its own route. With them listed as open, R20's verdict is SIGNOFF OPEN
   (27 passed; open: electrical and the aspect goal). Commit cf1394e adds
-  the slew pass that closed both in trials T10 and T11, and its pending
-  list holds no row for them. A
+  the slew pass that closed both in trials T10 and T11 (mended in
+  407bd27 for names with brackets), and its pending list holds no row for
+  them. A
   bounded cluster diameter in the clock tree stage (trial T8) hung single
   sinks on trunk nets and is not taken (`runs/clock_sinks.rst`). No `make
   signoff` has judged this flow, and no top has been built on its views.
-- The items of `signoff/pending`, each with its figure. At cf1394e the
+- The items of `signoff/pending`, each with its figure. Since cf1394e the
   list is empty, for the run of Release 1.1.
 
 ## Known weaknesses
+
+- `make signoff` goes on to the top's part when the partition's part
+  fails, and the top's `make final-top` then runs the failed partition
+  stage once more before it fails too (27 minutes in run R21).
 
 - A ring read of COUNT or STATUS can return a torn value, since its four
   bytes leave the node in four `clk_ring` cycles while the snapshot reloads
