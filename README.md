@@ -62,9 +62,13 @@ and counts the flat check's top budgets from the top's own registers. Its
 `make signoff` on a clean clone with an empty `build/` (run R21) stopped
 in the slew pass on a register whose name has brackets
 (`runs/signoff_r21.rst`), before any top stage. Commit 407bd27 mends the
-pass, and its `make signoff` on a clean clone with an empty `build/` (run
-R23 for the partition, R24 for the top) had not ended when this README
-was written. The table below still gives Release 1.0's figures.
+pass (trial T13 on R21's second-round database: 6 pins over 304 ps
+mended, none left, setup +27.7 ps and hold +7.4 ps on its extraction).
+Its `make signoff` on a clean clone with an empty `build/` (run R23 for
+the partition, R24 for the top) started at 16:32:58 UTC on 2026-12-26; by
+18:06 UTC it had built the partition through its first ECO round, with
+the same figures as R21, and it had not ended when this README was
+written. The table below still gives Release 1.0's figures.
 
 | target (the specification's) | ldu_link | duddon_ldu | run |
 |---|---|---|---|
