@@ -45,8 +45,10 @@ ci-layout:
 # runs/signoff.csv, and the project's checks on the final databases and netlists. Work that does not wait
 # on another runs beside it: the top's synthesis beside the partition's flow, the partition's sign-off
 # (4 threads) beside the top's flow (TOP_CORES, 11 threads), and the project's checks (CHECK_JOBS=2) beside the top's sign-off.
-# The partition's run ends before the top's starts, since the top's check of levels reads it. Logs of the
-# parts that run beside others are in build/logs/. Takes hours: outside CI.
+# The partition's run ends before the top's starts, since the top's check of levels reads it. A part whose
+# flow fails ends the target there: the top's stages would ask for the failed partition stage again, and
+# sign-off and checks would only find files missing. Logs of the parts that run beside others are in
+# build/logs/. Takes hours: outside CI.
 FINAL_CHECKS = FOURSTATE_TOP=build/duddon_ldu/out/final.v FOURSTATE_LINK=build/ldu_link/out/final.v \
                SCAN_LINK_PLACED=build/ldu_link/out/final.odb SCAN_TOP_PLACED=build/duddon_ldu/out/final.odb \
                MBIST_VIEW=final
@@ -61,9 +63,11 @@ signoff:
 	$(call beside,synth-top,$(MAKE) -j1 synth-top) \
 	$(MAKE) -j1 final-link views-link || status=1; \
 	wait; $(call beside_status,synth-top); \
+	[ $$status = 0 ] || { echo "signoff: the partition's flow or the top's synthesis failed, so the top's part does not run"; exit 1; }; \
 	$(call beside,signoff-ldu_link,signoff run signoff/ldu_link.toml -j 4 --record --out build/signoff/ldu_link) \
-	$(MAKE) -j1 final-top || status=1; \
+	$(MAKE) -j1 final-top || top=failed; \
 	wait; tail -2 build/logs/signoff-ldu_link.log; $(call beside_status,signoff-ldu_link); \
+	[ -z "$$top" ] || { echo "signoff: the top's flow failed, so neither its sign-off nor the checks on its final database run"; exit 1; }; \
 	$(call beside,checks,$(MAKE) -k -j3 CHECK_JOBS=2 check-floorplan checks gds-check scan-stitch-check scan-sim mbist-sim $(FINAL_CHECKS)) \
 	signoff run signoff/duddon_ldu.toml -j $(JOBS) --record --out build/signoff/duddon_ldu || status=1; \
 	wait; $(call beside_status,checks); \

@@ -36,16 +36,31 @@ report_checks -path_delay max -group_path_count 5 -digits 1
 report_checks -path_delay min -group_path_count 5 -digits 1
 
 # Fast session: the hold misses at input pins, fabric inputs mostly, whose budget counts from a reference
-# register on another branch, with the slack short of 10 ps in the flow mode
+# register on another branch, with the slack short of 10 ps in the flow mode.
+# A partition's input pin needs 18 ps more. Its view's hold constraint is written without the SDC's 5%
+# derate (write_timing_model times the partition at nominal delays), so it misses the late derate on the
+# partition's own clock to the capturing register and the early derate on its path from the pin to it.
+# Measured on the partition of run R23 at FF, at each input pin's binding register: 13.4 to 15.2 ps on the
+# lane inputs and at most 17.7 ps on any input; flat timing of R24's first ECO round found the lane inputs
+# 15.5 ps worse than the top's session did (-12.3 ps at a pin the top read at +3.2 ps).
 set hold_target 10.0
+set partition_hold_margin 18.0
+proc partition_pin { pin } {
+  return [expr { [get_property [get_cells -of_objects $pin] ref_name] == "ldu_link" }]
+}
+proc pin_hold_target { pin } {
+  return [expr { $::hold_target + ([partition_pin $pin] ? $::partition_hold_margin : 0.0) }]
+}
 if { [info exists ::env(HOLD_MISSES_OUT)] } {
   set file [open $::env(HOLD_MISSES_OUT) w]
   puts $file "# [lindex $summary 0]"
   set count 0
-  foreach path [find_timing_paths -path_delay min -group_path_count 20000 -endpoint_path_count 1 -slack_max $hold_target] {
+  foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                  -slack_max [expr { $hold_target + $partition_hold_margin }]] {
     set pin [get_property $path endpoint]
-    if { [get_property $pin direction] == "input" } {
-      puts $file "[get_full_name $pin] [get_property $path slack]"
+    set slack [get_property $path slack]
+    if { [get_property $pin direction] == "input" && $slack < [pin_hold_target $pin] } {
+      puts $file "[get_full_name $pin] $slack"
       incr count
     }
   }
@@ -64,7 +79,11 @@ global_route -start_incremental
 
 # Slew: the SDC's limit with a margin, since the new nets are estimated and the old ones keep their extraction
 repair_design -slew_margin 15 -cap_margin 10
-repair_timing -setup -setup_margin 5 -skip_last_gasp -verbose
+# No buffer removal: in run R24 the second round's repair_timing stopped with a segmentation fault in its
+# buffer-removal move (Resizer::stitchTrees under estimateSlewsAfterBufferRemoval), on the first round's
+# database. The top's rounds mend a few setup endpoints by resizing (round 1 of R24: 1 resize, no buffer
+# removed), so the move is not needed.
+repair_timing -setup -setup_margin 5 -skip_last_gasp -skip_buffer_removal -verbose
 
 # The TAP stays out of scan, because it must run while the chains shift. Its flops that the scan swap took
 # (u_tap.u_sync_mbist_status) get their scan enable from the tie-low on their scan input.
@@ -403,6 +422,7 @@ if { $clock_edits } {
 }
 
 # Slow session: delay cells in front of the pins that the fast session listed, enough for 10 ps there
+# (28 ps at a partition's input pin)
 set inserted 0
 set misses {}
 set file [open $::env(HOLD_MISSES)]
@@ -444,10 +464,14 @@ proc hold_cells { need room } {
   return $cells
 }
 
+# At a partition's input pin the view's setup constraint lacks the derate as well (the partition's early clock,
+# its late path from the pin), so the room that the cells may take leaves 20 ps more there.
+set partition_setup_margin 20.0
 set misses [lmap miss $misses { list {*}$miss [get_property [lindex $miss 0] slack_max] }]
 foreach miss $misses {
   lassign $miss pin slack setup
-  set cells [hold_cells [expr { $hold_target - $slack }] [expr { $setup - 20.0 }]]
+  set room [expr { $setup - 20.0 - ([partition_pin $pin] ? $partition_setup_margin : 0.0) }]
+  set cells [hold_cells [expr { [pin_hold_target $pin] - $slack }] $room]
   if { [llength $cells] > 0 } {
     eco_chain $block [sta::sta_to_db_pin $pin] $cells ${prefix}_hold
     incr inserted [llength $cells]
