@@ -44,6 +44,9 @@ T11 cf1394e  ldu_link   ECO 2 + passes   +10.6    0        +7.4       0        -
 R21 cf1394e  ldu_link   ECO 2 (stopped)  +24.8    0        +8.1       --       --  --                signoff_r21.rst
 T12 407bd27- ldu_link   slew pass (stop) --       --       --         --       --  --                slew_pass.rst
 T13 407bd27  ldu_link   slew pass        +27.7    0        +7.4       0        --  --                slew_pass.rst
+R23 407bd27  ldu_link   make signoff     +27.7    0        +7.4 (FF)  0        0   4,449             signoff_r23.rst
+R24 407bd27  duddon_ldu ECO 2 (crash)    +1.4     0        -14.9 (FF) 0        --  --                signoff_r23.rst
+T14 efb699a- duddon_ldu ECO 2 (stopped)  +5.5     0        --         --       --  --                signoff_r23.rst
 === ======== ========== ================ ======== ======== ========== ======== === ================= ====================
 
 P1's flow is that of ef60ab0 with the edits committed later with the back end.
@@ -137,3 +140,12 @@ own after repair, on estimates for the new nets. T12 is the pass of
 detailed route after its script was edited under it (OpenROAD reads its
 script as it runs); it had got past the net that stopped R21. T13 is
 407bd27's pass on the same input, to no pin over 304 ps.
+
+R23 and R24 are ``make signoff`` of 407bd27 on an empty ``build/``, in two
+parts on the same clone. R23 passed both the whole sign-off and the
+release run (figures are sign-off's). R24's second ECO round crashed in
+its repair step; its WNS and hold are that round's reading of the first
+round's extraction (SS and FF). T14 is R24's second round with the
+buffer-removal move taken out (the repair of efb699a without its new
+hold targets, ``efb699a-``), stopped by hand in its detailed route once
+its repair had passed the crash (setup +5.5 ps on estimates).

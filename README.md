@@ -54,21 +54,30 @@ row and the aspect goal, R20's second whole sign-off run reads SIGNOFF
 OPEN (27 passed; open: electrical, goals). No top has been built on its
 views.
 
-Release 1.1 is under way. Commit cf1394e adds a slew pass after the
+Release 1.1 is under way. Commit 407bd27 adds a slew pass after the
 partition's second ECO round (`runs/slew_pass.rst`), reads one Liberty
 release a corner, merges the partition's GDS into the top with one
 definition of each cell, writes the hand-off SDC with fixed port budgets
 and counts the flat check's top budgets from the top's own registers. Its
-`make signoff` on a clean clone with an empty `build/` (run R21) stopped
-in the slew pass on a register whose name has brackets
-(`runs/signoff_r21.rst`), before any top stage. Commit 407bd27 mends the
-pass (trial T13 on R21's second-round database: 6 pins over 304 ps
-mended, none left, setup +27.7 ps and hold +7.4 ps on its extraction).
-Its `make signoff` on a clean clone with an empty `build/` (run R23 for
-the partition, R24 for the top) started at 16:32:58 UTC on 2026-12-26; by
-18:06 UTC it had built the partition through its first ECO round, with
-the same figures as R21, and it had not ended when this README was
-written. The table below still gives Release 1.0's figures.
+`make signoff` on a clean clone with an empty `build/` (run R23 for the
+partition, R24 for the top, `runs/signoff_r23.rst`) gave the partition
+**SIGNOFF PASS**, in its whole run (27 passed) and in its release run
+(29 passed, the lock and the record among them): setup +27.7 ps at SS,
+hold +7.4 ps at FF, `clk_core` port skew 31.3 / 25.7 / 23.7 ps, clock-pin
+slew 43.1 ps at TT, worst data slew 273.9 ps at SS, static IR 0.427% /
+0.473%, 0 routing violations, DRC clean. The top routed with 0
+violations and its first ECO round routed incrementally with 0
+violations, but its second round stopped with a crash in the repair
+step's buffer-removal move, so R24 has no final top. Flat timing of the
+first round, run apart, read the lane inputs of the partitions up to
+15.5 ps worse than the top's session, because the partition's timing
+views are written without the SDC's 5% derate. Commit efb699a takes the
+buffer-removal move out of the top's repair, gives the partitions' input
+pins 18 ps more hold target in the top's ECO, and stops `make signoff`
+after a failed flow. Its `make signoff` on a clean clone with an empty
+`build/` (runs R25 and R26) started at 21:47:44 UTC on 2026-12-26 and had
+not ended when this README was written. The table below still gives
+Release 1.0's figures.
 
 | target (the specification's) | ldu_link | duddon_ldu | run |
 |---|---|---|---|
@@ -160,22 +169,29 @@ Closed
 Open
 - The locked aspect goals now divide the die figures that the sign-off
   command measures (`signoff/*.limits.toml`), so the pending rows of both
-  goals are gone; R14's and R15's dies lie inside their bounds (2.446
-  and 2.747). No run has judged them yet. The top's levels check needs
-  the partition's PASS.
+  goals are gone. The partition's goals pass in R23 (aspect 2.446); the
+  top's have not been judged on a final top yet (R15's die: 2.747).
+  The top's levels check needs the partition's PASS, which R23 gives on
+  407bd27; efb699a leaves the partition's flow unchanged.
 - Flat timing (R14 + R15, as R10 + R11): setup -2.6 ps at SS on one top
   input port, whose budget the flat session counted from a reference
   register of both levels; the top's own sign-off meets it by +8.4 ps.
   Since cf1394e the flat session ranks only the top's registers, as the
-  top's sign-off does (tried on the synthesized top only, which picks the
-  same three reference pins as a session of the top alone); the check has
-  not run on final netlists since.
+  top's sign-off does. Run apart on R24's first ECO round with R23's
+  partition, it gave setup +1.4 ps at SS (as the top's own session) and
+  hold -14.9 ps at FF, 623 of 625 misses on lane registers inside the
+  partitions: the partition's views carry no derate, and the top read
+  those pins up to 15.5 ps better than flat timing. Commit efb699a gives
+  a partition's input pin 18 ps more hold target in the top's ECO
+  (`runs/signoff_r23.rst`); no final top has been built with it yet.
 - Four-state simulation fails on the final netlists: `scan_out` is unknown
   after reset, since each chain ends on a latch behind unreset flops. The
   partition's chains now end on a reset flop, and the check passes on a
   global-placed netlist with that change (trial T4,
-  `runs/scan_out_reset.rst`) and on R16's routed partition netlist with
-  R15's top netlist; no `make signoff` of both levels has run on it.
+  `runs/scan_out_reset.rst`), on R16's routed partition netlist with
+  R15's top netlist, and on R23's final partition netlist with R24's
+  first-round top netlist (0 unknown); no final top netlist of this flow
+  exists yet.
 - Hold padding. Traced on R14 and R15 after the clock tree
   (`runs/scan_order.rst`): 2,146 of the partition's 3,091 delay cells sit
   on scan hops, nearly all between flops of different clock gates, and 320
@@ -208,16 +224,31 @@ Open
   407bd27 for names with brackets), and its pending list holds no row for
   them. A
   bounded cluster diameter in the clock tree stage (trial T8) hung single
-  sinks on trunk nets and is not taken (`runs/clock_sinks.rst`). No `make
-  signoff` has judged this flow, and no top has been built on its views.
+  sinks on trunk nets and is not taken (`runs/clock_sinks.rst`). R23
+  (`make signoff` of 407bd27) judged this flow: SIGNOFF PASS, whole and
+  under `--release`; the top of that run did not reach its final database.
 - The items of `signoff/pending`, each with its figure. Since cf1394e the
   list is empty, for the run of Release 1.1.
 
 ## Known weaknesses
 
-- `make signoff` goes on to the top's part when the partition's part
-  fails, and the top's `make final-top` then runs the failed partition
-  stage once more before it fails too (27 minutes in run R21).
+- The partition's timing views are written by `write_timing_model` at
+  nominal delays, without the SDC's 5% derate, so each input pin's hold
+  and setup constraint is optimistic by the derate on the partition's own
+  clock and path (13.4 to 17.7 ps of hold at FF on R23's partition). The
+  top's ECO covers it with a fixed 18 ps more hold target and 20 ps less
+  setup room at those pins, measured on R23's partition; a partition whose
+  clock or input paths grow needs it measured again. The sign-off
+  command's top run reads the same views.
+- The top's clock tree is balanced at SS. At FF the partitions' `clk_core`
+  registers sit 22.7 ps after the top's mean (R24), so the lane inputs
+  from the top's ports need that much more hold at the fast corner, which
+  the top's ECO pads with delay cells (1,219 in R24's first round).
+- Until efb699a, `make signoff` went on to the top's part when the
+  partition's part failed, and the top's `make final-top` then ran the
+  failed partition stage once more (27 minutes in run R21); it also
+  judged a top whose flow had failed (R24). It now stops after a failed
+  flow of either level.
 
 - A ring read of COUNT or STATUS can return a torn value, since its four
   bytes leave the node in four `clk_ring` cycles while the snapshot reloads
@@ -232,8 +263,10 @@ Open
   partition's GDS. Since cf1394e the flow writes the top with `ldu_link`
   empty and `scripts/merge_gds.py` fills it, keeping one definition of
   each cell (a partition via cell that differs from the top's own is
-  renamed), and `make gds-check` fails on the old merge; both were tried
-  on a small top that places the partition, not yet on the real top.
+  renamed), and `make gds-check` fails on the old merge. On the real top
+  (R24's routed GDS) the merge kept 133 shared cells from the top and took
+  31 library cells and 8 others from the partition, and `scripts/gds_check.py`
+  passed on it, run apart; no final top GDS of this flow exists yet.
 - The ECO's incremental detailed route (both levels, `flow/eco_route.tcl`)
   first routes again every net with a wire end on one of its pins in a
   router worker that holds none of the pin's access points, for the
@@ -243,9 +276,10 @@ Open
   open only workers with violations, and could still stop so; a stop then
   clears the named cell's nets and routes again, twice, before a full
   reroute. The search uses each pin's preferred access point from the
-  database, not all of them. The top's ECO has not run with the search
-  yet; in R11 its retry ended with 189 router violations after 64
-  iterations, and its second round's route with none.
+  database, not all of them. At the top (R24's first round) the search
+  routed 7,248 nets again beside the round's 2,464, and the round ended
+  with 0 violations in 37 minutes, with no stop (R11: its retry ended
+  with 189 router violations after 64 iterations).
 - The partition's most crowded routing lies in the channel between the
   transmit framer's entries and the frame banks' pins (x 35 to 46 um).
   Nets that an ECO round routes again there can detour: a clock leaf took
