@@ -37,8 +37,8 @@ R15 for the top, then `signoff run --release` at both levels on the same
 build (`runs/release_1_0.rst`, `runs/signoff_r14.rst`, `runs/table.rst`).
 Where a row names R10 or R11 (the earlier `make signoff` on commit
 fc1dad5), R14 and R15 gave the same figure; earlier runs are in `runs/`.
-`runs/signoff.csv` holds R15's figures for the top and, since run R20,
-R20's for the partition (below).
+`runs/signoff.csv` holds R15's figures for the top and R23's for the
+partition (below), as their whole sign-off runs wrote them.
 
 The flow has changed since 23db078: the partition's scan chains keep each
 clock gate's flops together (`runs/scan_order.rst`), and its chains that
