@@ -181,3 +181,56 @@ a partition's input pin and leave 20 ps more setup room there, and takes
 the buffer-removal move out of the top's ``repair_timing``. The four-state
 simulation passed on the first round's netlist with R23's final partition
 netlist (0 unknown after reset), run apart.
+
+Trial T15: the top's ECO rounds of efb699a on R24's routed database
+-------------------------------------------------------------------
+
+T15 ran both of efb699a's top ECO rounds, with the flow's own commands, on
+R24's routed database and R23's views, at 7 threads (R24: 11), beside
+R25's partition flow. The first round listed 2,743 pins (2,017 of them
+partition input pins, under their 28 ps target) and routed with 0
+violations (57 minutes)::
+
+    before   setup WNS     4.8 TNS       0.0  hold WNS   16.8 TNS      0.0 (ps, SS)
+    before   setup WNS   225.4 TNS       0.0  hold WNS  -16.7 TNS   -4026.2 (ps, FF)
+    repaired setup WNS     6.8 TNS       0.0  hold WNS   -0.1 TNS     -0.1 (ps, SS) (new nets without parasitics)
+    ... 2936 hold buffers by hand, 5715 nets routed again (incremental, 7130 nets for pins across a worker edge detailed route)
+
+Flat timing of that round (function mode, run apart): setup +2.7 ps at
+SS, hold -14.2 ps at FF on the top's own ``clk_ring`` scan hop
+(``return_data[0][13]`` to ``return_valid[0][0]``, behind the round's
+ring delay buffers, which the second round mends), and -1.8 ps on the
+worst path across the levels (``lane_rx_data[1248]``; R24's round: -12.3
+ps); hold total -23.2 ps (R24's round: -2,660.7 ps). Skew across levels:
+76.9 ps (``clk_core``) and 89.8 ps (``clk_ring``) at SS, 73.9 and 63.8 ps
+at FF.
+
+The second round's repair passed the point where R24's crashed and routed
+with 0 violations (57 minutes)::
+
+    before   setup WNS     2.7 TNS       0.0  hold WNS  -10.5 TNS    -10.5 (ps, SS)
+    before   setup WNS   227.9 TNS       0.0  hold WNS  -14.2 TNS    -14.2 (ps, FF)
+    repaired setup WNS     6.7 TNS       0.0  hold WNS   28.1 TNS      0.0 (ps, SS) (new nets without parasitics)
+    ... 573 hold buffers by hand, 1150 nets routed again (incremental, 7131 nets for pins across a worker edge detailed route)
+
+The top then holds 3,509 hold buffers from its two rounds, against R15's
+650: the price of the partition's lighter padding at its lane inputs, of
+the partitions' later clock at FF and of the views' missing derate.
+
+Flat timing of the second round (function mode, run apart, with R23's
+final partition and the round's own extraction) passes: setup +2.9 ps at
+SS (the worst path across the levels, ``lane_rx_data[1]`` into link 0's
+lane 0), hold +10.6 ps at SS and +6.2 ps at FF (``lane_rx_data[1155]``
+into link 4), skew across levels at most 90.6 ps (``clk_ring``, SS) and
+72.7 ps (``clk_core``, SS), every net annotated::
+
+    mode     corner  setup WNS   setup TNS   hold WNS    hold TNS    paths  skew (ps)  unannot
+    func     slow         2.9         0.0       10.6         0.0    49866       90.6        0
+    func     fast       227.7         0.0        6.2         0.0    49866       70.3        0
+    flat-timing: PASS, 2 sessions
+
+The other three modes were not run in the trial. The four-state
+simulation passed on the second round's netlist with R23's final
+partition netlist (0 unknown after reset). No final stage, sign-off run,
+scan or MBIST simulation ran on T15.
+

@@ -47,6 +47,7 @@ T13 407bd27  ldu_link   slew pass        +27.7    0        +7.4       0        -
 R23 407bd27  ldu_link   make signoff     +27.7    0        +7.4 (FF)  0        0   4,449             signoff_r23.rst
 R24 407bd27  duddon_ldu ECO 2 (crash)    +1.4     0        -14.9 (FF) 0        --  --                signoff_r23.rst
 T14 efb699a- duddon_ldu ECO 2 (stopped)  +5.5     0        --         --       --  --                signoff_r23.rst
+T15 efb699a  duddon_ldu ECO 1 + 2        +6.7     0        +28.1 (SS) 0        --  --                signoff_r23.rst
 === ======== ========== ================ ======== ======== ========== ======== === ================= ====================
 
 P1's flow is that of ef60ab0 with the edits committed later with the back end.
@@ -148,4 +149,8 @@ its repair step; its WNS and hold are that round's reading of the first
 round's extraction (SS and FF). T14 is R24's second round with the
 buffer-removal move taken out (the repair of efb699a without its new
 hold targets, ``efb699a-``), stopped by hand in its detailed route once
-its repair had passed the crash (setup +5.5 ps on estimates).
+its repair had passed the crash (setup +5.5 ps on estimates). T15 is
+efb699a's two top ECO rounds on R24's routed database (7 threads); its
+WNS and hold are the second round's own after repair (SS, new nets
+estimated), its overflow column the router's violations after each
+round.

@@ -74,9 +74,16 @@ first round, run apart, read the lane inputs of the partitions up to
 views are written without the SDC's 5% derate. Commit efb699a takes the
 buffer-removal move out of the top's repair, gives the partitions' input
 pins 18 ps more hold target in the top's ECO, and stops `make signoff`
-after a failed flow. Its `make signoff` on a clean clone with an empty
-`build/` (runs R25 and R26) started at 21:47:44 UTC on 2026-12-26 and had
-not ended when this README was written. The table below still gives
+after a failed flow. Trial T15 ran its two top ECO rounds on R24's
+routed database: both routed with 0 violations, the second round's repair
+passed where R24's crashed (setup +6.7 ps on estimates), and flat timing
+of its second round passed in the function mode (setup +2.9 ps at SS,
+hold +6.2 ps at FF, skew across levels at most 90.6 ps; R24's first
+round: hold -14.9 ps); the top then holds 3,509 hold buffers (R15: 650).
+Its `make signoff` on a clean clone with an empty `build/` (runs R25 and
+R26) started at 21:47:44 UTC on 2026-12-26; by 23:50 UTC its partition
+had given R23's figures through its first ECO round, and the run had not
+ended when this README was written. The table below still gives
 Release 1.0's figures.
 
 | target (the specification's) | ldu_link | duddon_ldu | run |
@@ -183,7 +190,9 @@ Open
   partitions: the partition's views carry no derate, and the top read
   those pins up to 15.5 ps better than flat timing. Commit efb699a gives
   a partition's input pin 18 ps more hold target in the top's ECO
-  (`runs/signoff_r23.rst`); no final top has been built with it yet.
+  (`runs/signoff_r23.rst`); with it, trial T15's second round passes the
+  check in the function mode (hold +6.2 ps at FF, setup +2.9 ps at SS
+  across the levels). No final top has been built with it yet.
 - Four-state simulation fails on the final netlists: `scan_out` is unknown
   after reset, since each chain ends on a latch behind unreset flops. The
   partition's chains now end on a reset flop, and the check passes on a
