@@ -36,8 +36,10 @@ Stages (part 1 unless named)::
     eco2 3296 s (part 2), final 266 s (part 2), views 60 s (part 2)
 
 Through its first ECO round the partition gives R21's figures to the
-picosecond (``runs/signoff_r21.rst``). The second round gives R21's lines,
-and the slew pass then gives trial T13's (``runs/slew_pass.rst``): six pins
+picosecond (*Run R21: make signoff of cf1394e, stopped in the partition's
+slew pass*). The second round gives R21's lines,
+and the slew pass then gives trial T13's (*Slew pass after the partition's
+second ECO round (trials T10 and T11)*): six pins
 over 304 ps on its own extraction (worst 439.9 ps), mended by three
 repeaters and two stronger drivers, and the judging pass finds none
 (``build/ldu_link/out/eco2.txt``)::

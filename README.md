@@ -81,9 +81,9 @@ of its second round passed in the function mode (setup +2.9 ps at SS,
 hold +6.2 ps at FF, skew across levels at most 90.6 ps; R24's first
 round: hold -14.9 ps); the top then holds 3,509 hold buffers (R15: 650).
 Its `make signoff` on a clean clone with an empty `build/` (runs R25 and
-R26) started at 21:47:44 UTC on 2026-12-26; by 23:50 UTC its partition
-had given R23's figures through its first ECO round, and the run had not
-ended when this README was written. The table below still gives
+R26, `runs/signoff_r25.rst`) started at 21:47:44 UTC on 2026-12-26; by
+00:11 UTC it had built the partition to its views with R23's reports line
+for line, and the run had not ended when this README was written. The table below still gives
 Release 1.0's figures.
 
 | target (the specification's) | ldu_link | duddon_ldu | run |
