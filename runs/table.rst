@@ -48,7 +48,9 @@ R23 407bd27  ldu_link   make signoff     +27.7    0        +7.4 (FF)  0        0
 R24 407bd27  duddon_ldu ECO 2 (crash)    +1.4     0        -14.9 (FF) 0        --  --                signoff_r23.rst
 T14 efb699a- duddon_ldu ECO 2 (stopped)  +5.5     0        --         --       --  --                signoff_r23.rst
 T15 efb699a  duddon_ldu ECO 1 + 2        +6.7     0        +28.1 (SS) 0        --  --                signoff_r23.rst
-R25 efb699a  ldu_link   views (part 1)   +27.7    0        +7.4       0        --  --                signoff_r25.rst
+R25 efb699a  ldu_link   make signoff     +27.7    0        +7.4 (FF)  0        0   4,449             release_1_1.rst
+R26 efb699a  duddon_ldu make signoff     +3.0     0        +7.7 (FF)  0        0   7,137             release_1_1.rst
+T16 00d94b3  both       hand-off (T15)   --       --       --         --       --  --                signoff_r25.rst
 === ======== ========== ================ ======== ======== ========== ======== === ================= ====================
 
 P1's flow is that of ef60ab0 with the edits committed later with the back end.
@@ -156,7 +158,9 @@ WNS and hold are the second round's own after repair (SS, new nets
 estimated), its overflow column the router's violations after each
 round.
 
-R25 is ``make signoff`` of efb699a on an empty ``build/``, first part:
-the partition to its views, with R23's final report (WNS and hold are the
-flow's final report at SS and FF); its sign-off runs and the top (R26)
-follow in the next part.
+R25 and R26 are ``make signoff`` of efb699a on an empty ``build/``, in two
+parts on the same clone, the run of Release 1.1: both levels SIGNOFF
+PASS (figures are sign-off's). The partition's stages and figures are
+R23's; the top's ECO rounds are T15's line for line. T16 is ``make
+handoff``'s script run on T15's second-round top with R25's partition,
+the first run of its top path; it built all 42 views.

@@ -11,113 +11,97 @@ and placed eight times, and the top `duddon_ldu`.
 
 ![duddon_ldu routed](doc/img/duddon_ldu.png)
 
-*duddon_ldu after routing and its two ECO rounds (run R15, Release 1.0),
-with the ldu_link GDS of run R14 merged into the eight partitions outlined in white.
-Macros are grey, the PLL keep-out in the south-west corner is red and the
-two placement fences are yellow. Standard-cell rows are slate, shaded from
-blue to cyan by the signal wiring on M2 to M7 in 2 um tiles. The thin
-magenta lines are the top's M7 straps and its M8 and M9 mesh. Written by
-`make picture-top` (`scripts/layout_picture.py`) from
-`build/duddon_ldu/out/final.gds`.*
+*duddon_ldu after routing and its two ECO rounds (run R26, Release 1.1),
+with the ldu_link GDS of run R25 merged into the eight partitions outlined
+in white. Macros are grey, the PLL keep-out in the south-west corner is red
+and the two placement fences are yellow. Standard-cell rows are slate,
+shaded from blue to cyan by the signal wiring on M2 to M7 in 2 um tiles.
+The thin magenta lines are the top's M7 straps and its M8 and M9 mesh.
+Written by `make picture-top` (`scripts/layout_picture.py`) from
+`build/duddon_ldu/out/final.gds` of the release build.*
 
 ![ldu_link routed](doc/img/ldu_link.png)
 
-*ldu_link after routing and its two ECO rounds (run R14), turned a quarter
-turn clockwise so that north is on the right. The four elastic buffers
-stand by the lane pins on the left and the two frame banks at the bottom
-right. Shading is as above, in 1 um tiles, and the magenta lines are the
-partition's M5 and M6 straps. Written by `make picture-link` from
-`build/ldu_link/out/final.gds`.*
+*ldu_link after routing and its two ECO rounds (run R25, Release 1.1),
+turned a quarter turn clockwise so that north is on the right. The four
+elastic buffers stand by the lane pins on the left and the two frame banks
+at the bottom right. Shading is as above, in 1 um tiles, and the magenta
+lines are the partition's M5 and M6 straps. Written by `make picture-link`
+from `build/ldu_link/out/final.gds`.*
 
 ## Targets and results
 
-Figures come from Release 1.0's run: one `make signoff` on a clean clone
-of commit 23db078 with an empty `build/`, run R14 for the partition and
-R15 for the top, then `signoff run --release` at both levels on the same
-build (`runs/release_1_0.rst`, `runs/signoff_r14.rst`, `runs/table.rst`).
-Where a row names R10 or R11 (the earlier `make signoff` on commit
-fc1dad5), R14 and R15 gave the same figure; earlier runs are in `runs/`.
-`runs/signoff.csv` holds R15's figures for the top and R23's for the
-partition (below), as their whole sign-off runs wrote them.
+Figures come from Release 1.1's run: one `make signoff` on a clean clone
+of commit efb699a with an empty `build/`, run R25 for the partition and
+R26 for the top, in two parts on the same clone, build folder and commit,
+then `signoff run --release` at both levels on the same build, `make
+handoff` and `make picture` (`runs/release_1_1.rst`,
+`runs/signoff_r25.rst`, `runs/table.rst`). `runs/signoff.csv` holds the
+figures that the whole sign-off runs of R25 and R26 wrote. Release 1.0's
+figures (runs R14 and R15, commit 23db078) are in `runs/release_1_0.rst`.
 
-The flow has changed since 23db078: the partition's scan chains keep each
-clock gate's flops together (`runs/scan_order.rst`), and its chains that
-end at `scan_out` end on a reset flop (`runs/scan_out_reset.rst`). No
-`make signoff` of both levels has run on that flow yet. Its partition went
-through its ECO rounds and a sign-off run apart in runs R16 to R20
-(`runs/signoff_r16.rst` to `runs/signoff_r20.rst`). On commit 79ebe3f (run
-R20, `runs/signoff_r20.rst`) its clocks check passes every item: clock-pin
-slew 43.8 ps at TT and `clk_core` port skew 32.0 / 26.1 / 24.1 ps at SS /
-TT / FF, setup +9.7 ps, hold +7.4 ps. Two data slews miss, 376.0 and
-371.6 ps at SS against 320, listed as open with their cause; with that
-row and the aspect goal, R20's second whole sign-off run reads SIGNOFF
-OPEN (27 passed; open: electrical, goals). No top has been built on its
-views.
-
-Release 1.1 is under way. Commit 407bd27 adds a slew pass after the
-partition's second ECO round (`runs/slew_pass.rst`), reads one Liberty
-release a corner, merges the partition's GDS into the top with one
-definition of each cell, writes the hand-off SDC with fixed port budgets
-and counts the flat check's top budgets from the top's own registers. Its
-`make signoff` on a clean clone with an empty `build/` (run R23 for the
-partition, R24 for the top, `runs/signoff_r23.rst`) gave the partition
-**SIGNOFF PASS**, in its whole run (27 passed) and in its release run
-(29 passed, the lock and the record among them): setup +27.7 ps at SS,
-hold +7.4 ps at FF, `clk_core` port skew 31.3 / 25.7 / 23.7 ps, clock-pin
-slew 43.1 ps at TT, worst data slew 273.9 ps at SS, static IR 0.427% /
-0.473%, 0 routing violations, DRC clean. The top routed with 0
-violations and its first ECO round routed incrementally with 0
-violations, but its second round stopped with a crash in the repair
-step's buffer-removal move, so R24 has no final top. Flat timing of the
-first round, run apart, read the lane inputs of the partitions up to
-15.5 ps worse than the top's session, because the partition's timing
-views are written without the SDC's 5% derate. Commit efb699a takes the
-buffer-removal move out of the top's repair, gives the partitions' input
-pins 18 ps more hold target in the top's ECO, and stops `make signoff`
-after a failed flow. Trial T15 ran its two top ECO rounds on R24's
-routed database: both routed with 0 violations, the second round's repair
-passed where R24's crashed (setup +6.7 ps on estimates), and flat timing
-of its second round passed in the function mode (setup +2.9 ps at SS,
-hold +6.2 ps at FF, skew across levels at most 90.6 ps; R24's first
-round: hold -14.9 ps); the top then holds 3,509 hold buffers (R15: 650).
-Its `make signoff` on a clean clone with an empty `build/` (runs R25 and
-R26, `runs/signoff_r25.rst`) started at 21:47:44 UTC on 2026-12-26; by
-00:11 UTC it had built the partition to its views with R23's reports line
-for line, and the run had not ended when this README was written. The table below still gives
-Release 1.0's figures.
-
-| target (the specification's) | ldu_link | duddon_ldu | run |
+| target (the specification's) | ldu_link (R25) | duddon_ldu (R26) | run |
 |---|---|---|---|
-| throughput, slot words per 66 cycles each way, at least 64 | 64 / 64 | 64 / 64 (minimum over 8 links) | sign-off bench, R14, R15 |
-| lane word to its frame bank, at most 8 cycles | 7 cycles (`FIGURE lane_to_bank_cycles`) | | sign-off bench, R14 |
-| last token to the swap in all eight partitions, at most 4 cycles | | 3 cycles (`FIGURE token_to_swap_cycles`, from the ports less two stated latencies) | sign-off bench, R15 |
-| supported one-way link delay | 12 cycles (64.00 at 12, 63.52 at 14) | same | bench `+test=workload +delay=12` (earlier runs, `runs/verification.rst`) |
-| mutants caught, all / control (bars 85% / 70%) | 93.3% / 85.0% (survivors 2, 6, 98, 101, 108) | 90.0% / 95.0% (survivors 7, 16, 31, 102) | sign-off, R14, R15 |
-| coverage, lines / branches (bar 90%) | 99.65% / 99.61% | 99.77% / 99.53% | sign-off, R14, R15 |
-| cells (planned 24,000 / 16,000 of own logic; 208,000 assembled as placed) | 23,928 synthesized, 22,344 logic cells, 30,179 as placed | 48,998 placed in the top; 202,045 logic cells over both levels (sign-off); 290,430 standard cells counted by `make slvt-share` | R14, R15 |
-| SLVT at most 32% of cells | 8.8% | 7.6% of the assembled cells | `make slvt-share`, R14 + R15 |
-| outline about 1:2.5 at 53% / about 11:4 | die 80.352 x 196.560 um (2.446:1), 15,794 um2 | die 741.744 x 270.000 um (2.747:1), 200,271 um2 | R14, R15 |
-| setup at SS and hold at FF after routing (sign-off) | setup +50.5 ps, hold +8.0 ps | setup +8.4 ps, hold +8.9 ps, met in every mode (R11: setup +4.8 ps) | R14, R15 |
-| data slew at most 320 ps | met | met at SS, TT and FF (worst 264.5 ps at SS) | R14, R15 |
-| port skew at most 50 ps at SS, TT and FF | 44.5 / 37.9 / 34.4 ps | 28.9 / 26.2 / 26.0 ps | R14, R15 |
-| clock-pin slew at most 60 ps at TT | 45.7 ps | 53.7 ps, 0 of 9,043 pins over (R11: 62.5 ps on 2 pins, `scan_lockup_24_1/CLK` behind link 6's `ring_reset_q` flops) | R14, R15 |
-| skew across levels at most 100 ps, flat timing | | between registers 60.0 ps (`clk_core`) and 86.7 ps (`clk_ring`) at SS, 57.7 and 60.6 ps at FF; flat hold +2.8 ps at FF; flat setup -2.6 ps at SS on one top input port (`fab_tx_data[1162]`) | `make flat-timing`, R14 + R15 |
-| static IR, 0.6% partition / 1.8% top | VDD 0.43%, VSS 0.48% | VDD 1.37%, VSS 1.27% | R14, R15 |
-| DRC, LVS and routing | clean | clean | R14, R15 |
-| scan shift through every chain and one capture cycle, final netlists | 4 chains, every bit as expected at both skews; capture 5,452 bits, none wrong | 32 chains through the partitions, every bit as expected at both skews; capture 52,283 bits, none wrong, 256 unknown (frame-bank read data) | `make scan-sim`, R14 + R15 |
-| MBIST March C- through the TAP, final netlists | all 48 macros pass; a forced read bit sets exactly its macro's fail bit (link 5 macro 4, link 2 macro 1) | same run, flat | `make mbist-sim`, R14 + R15 |
-| no control output unknown after reset | RTL passes | netlist fails: `scan_out` is unknown after reset | `make fourstate-sim`, R14 + R15 |
-| floorplan targets (outline, utilization, pins, chains) | pass | pass | `make check-floorplan`, R14, R15 |
-| sign-off (`signoff run`, whole) | OPEN: only the locked aspect goal, which names figures the command does not measure | FAIL only on the stale pending row of R11's clock-pin slew, which nothing fails under any more (the row is gone after 23db078); 26 checks pass, DRC, LVS, routing, IR, equivalence, RTL, gate-level simulation, electrical, slack, bench, mutants and coverage among them; open on levels and the aspect goal | R14, R15 |
-| sign-off (`signoff run --release`) | FAIL on the aspect goal alone (28 passed, record 19 of 19) | SIGNOFF FAIL: 27 passed; failed: clocks (the stale row), levels, goals (the aspect goal); record 19 of 19 | R14, R15 |
+| throughput, slot words per 66 cycles each way, at least 64 | 64 / 64 | 64 / 64 (minimum over 8 links) | sign-off bench, R25, R26 |
+| lane word to its frame bank, at most 8 cycles | 7 cycles (`FIGURE lane_to_bank_cycles`) | | sign-off bench, R25 |
+| last token to the swap in all eight partitions, at most 4 cycles | | 3 cycles (`FIGURE token_to_swap_cycles`, from the ports less two stated latencies) | sign-off bench, R26 |
+| supported one-way link delay | 12 cycles (64.00 at 12, 63.52 at 14) | same | bench `+test=workload +delay=12` (earlier runs, `runs/verification.rst`; not run again on the RTL, which is unchanged since) |
+| mutants caught, all / control (bars 85% / 70%) | 93.3% / 85.0% (survivors 2, 6, 98, 101, 108) | 90.0% / 95.0% (survivors 7, 16, 31, 102) | sign-off, R25, R26 |
+| coverage, lines / branches (bar 90%) | 99.65% / 99.61% | 99.77% / 99.53% | sign-off, R25, R26 |
+| cells (planned 24,000 / 16,000 of own logic; about 208,000 assembled as placed) | 23,928 synthesized, 22,344 logic cells, 27,641 placed (sign-off, final database) | 24,500 synthesized, 23,293 logic cells, 53,367 placed in the top; 202,045 logic cells over both levels; assembled 274,495 on the final databases (32% over the estimate) and 233,200 at the placement stage (the flow's count, tap cells aside) | sign-off and `make slvt-share`, R25 + R26 |
+| SLVT at most 32% of cells | 9.7% of 27,641 | 2.1% of the top's 53,367; 8.2% of the 274,495 assembled cells | `make slvt-share`, R25 + R26 |
+| outline about 1:2.5 at 53% / about 11:4 | die 80.352 x 196.560 um (2.446:1), 15,794 um2, utilization 56.4% | die 741.744 x 270.000 um (2.747:1), 200,271 um2, utilization 67.5% | sign-off goals, R25, R26 |
+| setup at SS and hold at FF after routing (sign-off, every mode) | setup +27.7 ps, hold +7.4 ps | setup +3.0 ps (`fab_tx_data[45]` into link 0's transmit slice), hold +7.7 ps | R25, R26 |
+| data slew at most 320 ps | worst 273.9 ps at SS, 0 pins over | worst 269.8 ps at SS, 280.2 at TT, 300.1 at FF (`_33757_/B`), 0 pins over | R25, R26 |
+| port skew at most 50 ps at SS, TT and FF (`clk_core`, function mode) | 31.3 / 25.7 / 23.7 ps | 23.7 / 20.3 / 18.5 ps | R25, R26 |
+| clock-pin slew at most 60 ps at TT | 43.1 ps, 0 of 5,458 pins over | 48.5 ps, 0 of 9,043 pins over | R25, R26 |
+| skew across levels at most 100 ps, flat timing | | between registers 72.7 ps (`clk_core`) and 90.6 ps (`clk_ring`) at SS, 70.3 and 64.5 ps at FF; across the levels setup +2.9 ps at SS and hold +6.2 ps at FF, every mode passes | `make flat-timing`, R25 + R26 |
+| static IR, 0.6% partition / 1.8% top | VDD 0.427%, VSS 0.473% | VDD 1.37%, VSS 1.27% | R25, R26 |
+| DRC, LVS and routing | clean, 0 router violations | clean, 0 router violations in the route and both ECO rounds | R25, R26 |
+| scan shift through every chain and one capture cycle, final netlists | 4 chains, every bit as expected at both skews; capture 5,452 bits, none wrong | 32 chains through the partitions, every bit as expected at both skews; capture 52,539 bits, none wrong, none unknown | `make scan-sim`, R25 + R26 |
+| MBIST March C- through the TAP, final netlists | all 48 macros pass; a forced read bit sets exactly its macro's fail bit (link 5 macro 4, link 2 macro 1) | same run, flat | `make mbist-sim`, R25 + R26 |
+| no control output unknown after reset | RTL and netlists pass | RTL and netlists pass (2,000 samples after reset, 0 unknown) | `make fourstate-sim`, R25 + R26 |
+| floorplan targets (outline, utilization, pins, chains) | pass | pass | `make check-floorplan`, R25, R26 |
+| power, TT workload | 62.1 mW | 522.7 mW (macros 496.6 mW) | sign-off, R25, R26 |
+| sign-off (`signoff run`, whole) | **SIGNOFF PASS**: 28 passed | **SIGNOFF PASS**: 29 passed | R25, R26 |
+| sign-off (`signoff run --release`) | **SIGNOFF PASS**: 29 passed, record 20 of 20 | **SIGNOFF PASS**: 30 passed, record 20 of 20 | R25, R26 |
+
+## Release 1.1
+
+Release 1.1 is commit **efb699a**. On a clean clone of it with an empty
+`build/`, `make signoff` built both levels and ran every sign-off and
+check (run R25 for the partition, R26 for the top), in two parts on the
+same clone, build folder and commit: the first part from 21:47:44 UTC on
+2026-12-26 to about 00:20 (the partition to its timing views, the top's
+synthesis), the second from 00:22:33 UTC on 2026-12-27, which kept every
+stage of the first and ended at 04:14 UTC. `signoff run --release` then
+ran at both levels on the same build, with the locked limits beside the
+clone so that each lock check compared them, and `make handoff` and `make
+picture` ran on the final databases (`runs/release_1_1.rst`, stage times
+in `runs/signoff_r25.rst`). The top's release run began 61 s before its
+whole run ended, in that run's last check, and its record check compared
+the figures that the whole run wrote.
+
+| level | `make signoff` (whole) | `signoff run --release` |
+|---|---|---|
+| `ldu_link` (R25) | SIGNOFF PASS: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record | SIGNOFF PASS: 29 passed (lock 2 of 2, record 20 of 20); not applicable: frozen, antenna, rebuilt, levels, faults |
+| `duddon_ldu` (R26) | SIGNOFF PASS: 29 passed (levels 1 of 1, goals 5 of 5); not applicable: frozen, antenna, rebuilt, faults, record | SIGNOFF PASS: 30 passed (lock 2 of 2, levels 1 of 1, goals 5 of 5, record 20 of 20); not applicable: frozen, antenna, rebuilt, faults |
+
+The project's own checks pass on both levels' final netlists and
+databases in the same `make signoff`: flat timing in all four modes,
+scan shift and capture, MBIST through the TAP with both forced faults,
+four-state on the RTL and the netlists, SLVT share, floorplan and scan
+stitching, and one definition of each cell in both GDS files. `make
+handoff` built all 42 hand-off views of both levels with a manifest
+(1,236 s).
 
 ## Release 1.0
 
 Release 1.0 is commit **23db078**. On a clean clone of it with an empty
 `build/`, `make signoff` built both levels and ran every sign-off and
 check (runs R14 and R15), and `signoff run --release` ran at both levels
-on the same build (`runs/release_1_0.rst`). The table above gives that
-run's figures.
+on the same build (`runs/release_1_0.rst`), which gives that run's
+figures; the table of targets above is Release 1.1's.
 
 | level | `make signoff` (whole) | `signoff run --release` |
 |---|---|---|
@@ -138,9 +122,10 @@ of the release build with
 
 ## Status
 
-The design is **not signed off**: neither level has SIGNOFF PASS. Release
-1.0 is marked on commit 23db078 with the verdicts above. What is closed
-and what is open, as of the commit that carries this README:
+Both levels are **signed off** at Release 1.1 (commit efb699a): SIGNOFF
+PASS in the whole runs of one `make signoff` and in the release runs on
+the same build (runs R25 and R26). What is closed and what is open, as
+of the commit that carries this README:
 
 Closed
 - Specification (`doc/`), with the interface, register map, design review
@@ -151,93 +136,54 @@ Closed
   (`model/`).
 - RTL of both levels, frozen at commit 0071c68 (last RTL change b416b12).
 - Benches of both levels pass under the sign-off command, with 64 slot
-  words per 66 cycles each way and both latency figures within bounds;
-  mutants and coverage meet their bars.
-- One `make signoff` from a clean checkout with an empty `build/` builds
-  both levels and runs every sign-off and check (R14, R15, Release 1.0).
-- The partition (R14): every sign-off check passes but the aspect goal.
-- The top (R15): setup and hold in every mode, data slew, port skew,
-  clock-pin slew (53.7 ps against 60, which R11 missed), static IR (1.37%
-  against 1.8%), equivalence, RTL, DRC, LVS, gate-level simulation and
-  routing; its ECO rounds end with 0 router violations.
-- Skew across levels between registers, flat on R14 + R15: 60.0 and
-  86.7 ps at SS, within 100 ps.
+  words per 66 cycles each way, 7 cycles from a lane word to its frame
+  bank and 3 from the last token to the swap; mutants and coverage meet
+  their bars (R25, R26).
+- One `make signoff` of one commit (efb699a) from a clean checkout with
+  an empty `build/` builds both levels and gives SIGNOFF PASS at both
+  (R25, R26), in two parts on the same build folder and commit.
+- The partition (R25): every sign-off check passes, the aspect goal
+  among them (2.446), in its whole run and its release run; the top's
+  levels check passes on it.
+- The partition's data slew: a slew pass after its second ECO round
+  judges the round's own extraction and repairs what is over 304 ps (a
+  16 ps margin under 320 for a later detour) with only the changed nets
+  routed again; worst 273.9 ps at SS (R20's two misses were 376.0 and
+  371.6 ps).
+- The top on this flow's partition views, through both ECO rounds with
+  the router's worker-edge search: 0 router violations in the route and
+  both rounds; setup +3.0 ps at SS and hold +7.7 ps at FF in every mode;
+  port skew 23.7 ps, clock-pin slew 48.5 ps, static IR 1.37%.
+- Flat timing on the final netlists: every mode passes (setup +2.9 ps at
+  SS, hold +6.2 ps at FF across the levels; skew across levels 90.6 ps
+  at most). The flat session counts the top's port budgets from the top's
+  own registers, as the top's sign-off does. With that counting it failed
+  on R24's first-round top netlist (hold -14.9 ps at FF on the
+  partitions' lane inputs, `runs/signoff_r23.rst`).
+- Four-state simulation passes on the RTL and on the final netlists.
 - Scan shift through all 32 chains of the assembled block and one capture
-  cycle, and MBIST March C- over all 48 macros through the TAP, on the
-  final netlists of R14 + R15.
-- `make handoff` builds all 26 hand-off views of both levels with a
-  manifest (R14 + R15, 266 s).
-- The integration notes and the scan chapter give the as-built figures of
-  R10 and R11 (clock arrivals, IR drop, power, the TDO delay, the scan and
-  MBIST simulations); R14 and R15 gave the same static IR, power and
-  `clk_core` arrivals, and `clk_ring` arrivals at the top up to 0.3 ps
-  earlier.
+  cycle (0 wrong, 0 unknown), and MBIST March C- over all 48 macros
+  through the TAP with both forced faults, on the final netlists.
+- Hand-off: the top's GDS holds one definition of each cell
+  (`scripts/merge_gds.py`; `make gds-check` passes); `flow/read_libs.tcl`
+  reads one library of each kind at each corner; the hand-off SDC files
+  state port budgets as fixed delays, one file per mode and corner, and
+  the manifest gives each reference register and its arrival; `make
+  handoff` builds all 42 views of both levels (R25 + R26).
+- `signoff/pending` is empty.
 
 Open
-- The locked aspect goals now divide the die figures that the sign-off
-  command measures (`signoff/*.limits.toml`), so the pending rows of both
-  goals are gone. The partition's goals pass in R23 (aspect 2.446); the
-  top's have not been judged on a final top yet (R15's die: 2.747).
-  The top's levels check needs the partition's PASS, which R23 gives on
-  407bd27; efb699a leaves the partition's flow unchanged.
-- Flat timing (R14 + R15, as R10 + R11): setup -2.6 ps at SS on one top
-  input port, whose budget the flat session counted from a reference
-  register of both levels; the top's own sign-off meets it by +8.4 ps.
-  Since cf1394e the flat session ranks only the top's registers, as the
-  top's sign-off does. Run apart on R24's first ECO round with R23's
-  partition, it gave setup +1.4 ps at SS (as the top's own session) and
-  hold -14.9 ps at FF, 623 of 625 misses on lane registers inside the
-  partitions: the partition's views carry no derate, and the top read
-  those pins up to 15.5 ps better than flat timing. Commit efb699a gives
-  a partition's input pin 18 ps more hold target in the top's ECO
-  (`runs/signoff_r23.rst`); with it, trial T15's second round passes the
-  check in the function mode (hold +6.2 ps at FF, setup +2.9 ps at SS
-  across the levels). No final top has been built with it yet.
-- Four-state simulation fails on the final netlists: `scan_out` is unknown
-  after reset, since each chain ends on a latch behind unreset flops. The
-  partition's chains now end on a reset flop, and the check passes on a
-  global-placed netlist with that change (trial T4,
-  `runs/scan_out_reset.rst`), on R16's routed partition netlist with
-  R15's top netlist, and on R23's final partition netlist with R24's
-  first-round top netlist (0 unknown); no final top netlist of this flow
-  exists yet.
-- Hold padding. Traced on R14 and R15 after the clock tree
-  (`runs/scan_order.rst`): 2,146 of the partition's 3,091 delay cells sit
-  on scan hops, nearly all between flops of different clock gates, and 320
-  on its input paths; three in four of the top's 13,730 pad its input
-  paths, whose locked `-min 0` budgets count from a reference register on
-  another branch of its tree, and 2,919 sit on its scan hops. Lane inputs
-  are padded at both levels (818 cells at the top, 264 in each partition).
-  The partition's chains now keep each clock gate's flops together: in a
-  trial to detailed routing (T3) its delay cells after global routing fell
-  from 3,117 to 1,376, with 0 routing violations, but no `make signoff`
-  has run on it. The port budgets of the partition are still its own
-  `-min 0`, and the flat setup miss above sits behind two hold cells on a
-  top input port.
-- The partition's flow after 23db078 (runs R16 to R20,
-  `runs/signoff_r16.rst` to `runs/signoff_r20.rst`): its routed netlist
-  has 1,118 delay cells against R14's 3,090, and the four-state check
-  passes on R16's final netlist with Release 1.0's top netlist. Both ECO
-  rounds route incrementally to 0 violations since d40e5c9 (R17). Its
-  clocks close in R20 (79ebe3f): the first ECO round moves a register far
-  from its clock leaf onto a nearer leaf of its own tree, takes split
-  buffers out in pairs, and gives the clock nets it changes their global
-  routes before the repair's nets; clock-pin slew 43.8 ps at TT (R17:
-  224.6) and `clk_core` port skew 32.0 ps at SS (R17: 96.2). Two data
-  slews miss, 376.0 and 371.6 ps at SS against 320 (R18: 320.1 ps on one),
-  on 40 um nets that the second round's route laid with a detour through
-  the channel beside the frame banks; the second round judged slew before
-  its own route. With them listed as open, R20's verdict is SIGNOFF OPEN
-  (27 passed; open: electrical and the aspect goal). Commit cf1394e adds
-  the slew pass that closed both in trials T10 and T11 (mended in
-  407bd27 for names with brackets), and its pending list holds no row for
-  them. A
-  bounded cluster diameter in the clock tree stage (trial T8) hung single
-  sinks on trunk nets and is not taken (`runs/clock_sinks.rst`). R23
-  (`make signoff` of 407bd27) judged this flow: SIGNOFF PASS, whole and
-  under `--release`; the top of that run did not reach its final database.
-- The items of `signoff/pending`, each with its figure. Since cf1394e the
-  list is empty, for the run of Release 1.1.
+- Hold padding and cell count, recorded for the next job (area and
+  power recovery): the assembled block holds 274,495 standard cells on
+  the final databases against the specification's estimate of about
+  208,000 as placed (233,200 at the placement stage); the top's final
+  netlist holds 7,808 HB4xp67 delay cells (7,179 routed) and the two ECO
+  rounds placed 3,509 hold cells by hand (R15: 650), each partition 1,447
+  (1,118 routed). Causes are listed under known weaknesses.
+- The top's worst data slew is 300.1 ps at FF against 320
+  (`_33757_/B`), with 19.9 ps left; at SS it is 269.8 ps.
+- The partition views' missing derate is covered by a fixed margin in
+  the top's ECO (known weaknesses), not by views that carry it.
 
 ## Known weaknesses
 
@@ -248,16 +194,33 @@ Open
   top's ECO covers it with a fixed 18 ps more hold target and 20 ps less
   setup room at those pins, measured on R23's partition; a partition whose
   clock or input paths grow needs it measured again. The sign-off
-  command's top run reads the same views.
+  command's top run reads the same views. Release 1.1's partition (R25)
+  is R23's to the figure, so the margin was measured on it; flat timing,
+  which reads the partition's own netlist and parasitics with the derate,
+  passes on R25 + R26.
 - The top's clock tree is balanced at SS. At FF the partitions' `clk_core`
-  registers sit 22.7 ps after the top's mean (R24), so the lane inputs
-  from the top's ports need that much more hold at the fast corner, which
-  the top's ECO pads with delay cells (1,219 in R24's first round).
+  registers sit 22.7 ps after the top's mean after the clock tree and up
+  to 37.2 ps after it on the final database (R26; 24.1 ps at SS), so the
+  lane inputs from the top's ports need that much more hold at the fast
+  corner, which the top's ECO pads with hold cells (2,936 in R26's first
+  round and 573 in its second, with the 18 ps derate margin above).
 - Until efb699a, `make signoff` went on to the top's part when the
   partition's part failed, and the top's `make final-top` then ran the
   failed partition stage once more (27 minutes in run R21); it also
   judged a top whose flow had failed (R24). It now stops after a failed
   flow of either level.
+
+- The assembled block is 32% over the specification's cell estimate
+  (274,495 standard cells on the final databases against about 208,000
+  as placed). Much of the growth after placement is hold padding: in the
+  top the flow's own repair leaves 7,179 HB4xp67 delay cells at routing
+  and the ECO rounds add 3,509 hold cells by hand: of the 3,316 pins the
+  two rounds listed, 2,538 are the partitions' lane inputs and 750 the
+  top's transmit-slice registers behind the fabric ports
+  (`eco_hold_misses.txt`, `eco2_hold_misses.txt`); in each partition
+  1,447 delay cells. The top's worst data slew, 300.1 ps at FF
+  against 320 (`_33757_/B`), is read higher at FF than at SS (269.8 ps)
+  and was not traced.
 
 - A ring read of COUNT or STATUS can return a torn value, since its four
   bytes leave the node in four `clk_ring` cycles while the snapshot reloads
@@ -272,10 +235,10 @@ Open
   partition's GDS. Since cf1394e the flow writes the top with `ldu_link`
   empty and `scripts/merge_gds.py` fills it, keeping one definition of
   each cell (a partition via cell that differs from the top's own is
-  renamed), and `make gds-check` fails on the old merge. On the real top
-  (R24's routed GDS) the merge kept 133 shared cells from the top and took
-  31 library cells and 8 others from the partition, and `scripts/gds_check.py`
-  passed on it, run apart; no final top GDS of this flow exists yet.
+  renamed), and `make gds-check` fails on the old merge. On Release 1.1's
+  final top (R26) the merge kept 133 shared cells from the top and took
+  31 library cells and 8 others from the partition, and `make gds-check`
+  passed in its `make signoff`.
 - The ECO's incremental detailed route (both levels, `flow/eco_route.tcl`)
   first routes again every net with a wire end on one of its pins in a
   router worker that holds none of the pin's access points, for the
@@ -288,7 +251,11 @@ Open
   database, not all of them. At the top (R24's first round) the search
   routed 7,248 nets again beside the round's 2,464, and the round ended
   with 0 violations in 37 minutes, with no stop (R11: its retry ended
-  with 189 router violations after 64 iterations).
+  with 189 router violations after 64 iterations). In Release 1.1's top
+  (R26) the search routed 7,130 and 7,131 nets again beside the rounds'
+  5,715 and 1,150, and both rounds ended with 0 violations and no stop;
+  the nets it moves after the repair are judged by the next round's
+  reading and by sign-off, not by the round that moves them.
 - The partition's most crowded routing lies in the channel between the
   transmit framer's entries and the frame banks' pins (x 35 to 46 um).
   Nets that an ECO round routes again there can detour: a clock leaf took
@@ -308,7 +275,11 @@ Open
   cf1394e `make handoff` writes one SDC per mode and corner with the
   budgets as fixed delays, and the manifest gives each reference pin and
   its arrival; tried on R20's partition (every port within 0.005 ps of the
-  sign-off procedures), not yet on a top.
+  sign-off procedures). The top's files were built from Release 1.1's
+  final top (R26) and, before it, from trial T16 on T15's top. Read back
+  on R26 in the function mode, they give the sign-off's worst slacks at
+  SS and FF within 0.006 ps on the same endpoints (`runs/release_1_1.rst`);
+  the other modes, TT and each port's budget were not compared.
 
 ## Using the repository
 
