@@ -2,7 +2,7 @@
 // from a flushed buffer, so one read pointer serves all four: a word is read once every lane
 // holds it, which lines the lanes up on their frame starts, and the four start flags must then
 // agree. Skew and overrun are judged on the write pointers, and the occupancy high-water mark
-// is kept through a short max pipeline.
+// of the earliest lane comes out of a short max pipeline for the credits and the high-water mark.
 module ldu_deskew (
   input  logic        clk,
   input  logic        rst_n,
@@ -18,6 +18,7 @@ module ldu_deskew (
   output logic        read_first,
   input  logic        clear_high_water,
   output logic [6:0]  high_water,
+  output logic [6:0]  level,
   output logic        overrun_error,
   output logic        skew_error,
   output logic        framing_error
@@ -96,7 +97,6 @@ module ldu_deskew (
   // Occupancy high-water mark
   logic [3:0][6:0] occupancy;
   logic [1:0][6:0] pair_level;
-  logic [6:0]      level;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

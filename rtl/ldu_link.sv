@@ -146,6 +146,7 @@ module ldu_link #(
   logic       read_first;
   logic       clear;
   logic [6:0] high_water;
+  logic [6:0] level;
   logic       overrun_error;
   logic       skew_error;
   logic       align_framing_error;
@@ -165,6 +166,7 @@ module ldu_link #(
     .read_first       (read_first),
     .clear_high_water (clear),
     .high_water       (high_water),
+    .level            (level),
     .overrun_error    (overrun_error),
     .skew_error       (skew_error),
     .framing_error    (align_framing_error)
@@ -183,6 +185,7 @@ module ldu_link #(
   logic         frame_good;
   logic         crc_error;
   logic         number_error;
+  logic [7:0]   unread;
 
   // The fabric side empties on the restart edge, so that fab_rx_valid is low while fab_resync is high
   ldu_slot_rx u_slot_rx (
@@ -208,6 +211,7 @@ module ldu_link #(
     .bank_read_data     (bank_read_data),
     .swap               (swap),
     .token              (sync_token),
+    .unread             (unread),
     .fab_rx_data        (fab_rx_data),
     .fab_rx_valid       (fab_rx_valid),
     .fab_rx_last        (fab_rx_last),
@@ -232,6 +236,8 @@ module ldu_link #(
     .control_swaps  (control_swaps[7:0]),
     .frame_start    (frame_start),
     .swap           (swap),
+    .level          (level),
+    .unread         (unread),
     .credit         (credit),
     .frame_number   (frame_number),
     .swaps          (swaps),

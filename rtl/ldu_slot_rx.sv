@@ -27,6 +27,7 @@ module ldu_slot_rx (
   input  logic [511:0] bank_read_data,
   input  logic         swap,
   output logic         token,
+  output logic [7:0]   unread,
   output logic [255:0] fab_rx_data,
   output logic         fab_rx_valid,
   output logic         fab_rx_last,
@@ -284,6 +285,15 @@ module ldu_slot_rx (
       busy <= 2'b00;
     end else begin
       busy <= busy_set | (busy & ~busy_clear);
+    end
+  end
+
+  // Words in the banks not yet read
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      unread <= 8'd0;
+    end else begin
+      unread <= unread + {7'd0, store_write} - {7'd0, issue};
     end
   end
 
