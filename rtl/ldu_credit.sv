@@ -19,10 +19,10 @@ module ldu_credit (
   output logic       credit_error
 );
 
-  // At full rate with 24 words of lane skew the link holds up to 97 words on its earliest lane at the
-  // swap, so the swap is counted at once. A far chip that is ahead of the swap brings the count nearer
-  // 128, and its next frame then waits until the banks have drained below the limit.
-  localparam logic [8:0] ROOM_LIMIT = 9'd104;
+  // At full rate the link holds one frame and the first words of the next at the swap, 66 words without
+  // lane skew and about 90 with 24, so the swap is counted at once. A far chip that is ahead of the swap
+  // brings the count near 128, and its next frame then waits until the banks have drained to the limit.
+  localparam logic [8:0] ROOM_LIMIT = 9'd96;
 
   logic [7:0] far_swaps;
   logic       backwards;
