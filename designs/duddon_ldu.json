@@ -75,7 +75,10 @@
       "+test=resets +seed=1",
       "+test=resets +seed=2",
       "+test=reset_phases",
-      "+test=ring"
+      "+test=ring",
+      "+test=far_behind +seed=4",
+      "+test=budget +seed=1",
+      "+test=port_bursts +seed=1"
     ]
   },
   "macros": [
