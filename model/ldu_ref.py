@@ -9,6 +9,9 @@ MIDDLE_POSITION = 33
 ELASTIC_DEPTH = 64
 SKEW_LIMIT = 24
 CREDITS = 2
+ROOM_LIMIT = 104
+LEVEL_LATENCY = 3
+TX_SKID_DEPTH = 7
 
 KIND_NORMAL = 0xA
 KIND_RESYNC = 0x5
@@ -192,7 +195,7 @@ class Credits:
 class TxFramer:
     """One link's transmit side, one lane cycle per step."""
 
-    def __init__(self, slots_for, crc_for=None):
+    def __init__(self, slots_for, crc_for=None, paced=False):
         self.slots_for = slots_for
         self.crc_for = crc_for or (lambda index: frame_crc(slots_for(index)))
         self.credits = Credits()
@@ -201,16 +204,28 @@ class TxFramer:
         self.slots = None
         self.ending_crc = None
         self.starts = []
+        self.skid = 0 if paced else None
 
-    def step(self, cycle, far_swaps_view, swaps, fabric_has_frame, resync_word=None):
+    def step(self, cycle, far_swaps_view, swaps, fabric_has_frame, resync_word=None, offered=True):
         if resync_word is not None:
             return control_lanes(resync_word)
+        holds_word = self.skid is None or self.skid > 0
+        lanes = self._send(cycle, far_swaps_view, swaps, fabric_has_frame and holds_word)
+        if self.skid is not None and offered and self.skid < TX_SKID_DEPTH:
+            self.skid += 1
+        return lanes
 
-        # frame body
+    def _send(self, cycle, far_swaps_view, swaps, can_start):
+        # frame body, with a gap where the skid runs dry
         if self.position is not None and self.position < FRAME_CYCLES - 1:
-            self.position += 1
-            if self.position == MIDDLE_POSITION:
+            if self.position + 1 == MIDDLE_POSITION:
+                self.position += 1
                 return control_lanes(control_encode(middle=1, swaps=swaps))
+            if self.skid is not None:
+                if not self.skid:
+                    return [GAP] * LANES
+                self.skid -= 1
+            self.position += 1
             slot = self.position - 1 if self.position < MIDDLE_POSITION else self.position - 2
             return slot_lanes(self.slots[slot])
 
@@ -218,7 +233,7 @@ class TxFramer:
         end = self.position is not None
         crc = self.ending_crc if end else 0
         self.position = None
-        if self.credits.available(far_swaps_view) > 0 and fabric_has_frame:
+        if self.credits.available(far_swaps_view) > 0 and can_start:
             self.credits.take()
             self.slots = self.slots_for(self.frame)
             word = control_encode(start=1, end=end, swaps=swaps, number=self.frame & 0xFF, crc=crc)
@@ -233,8 +248,9 @@ class TxFramer:
 class LinkReceiver:
     """One link's receive side: lane input registers, elastic buffers, slot pipeline, banks and stream."""
 
-    def __init__(self, pipeline=6, token_delay=1, gate_at_read=False, keep_data=True):
+    def __init__(self, pipeline=6, token_delay=1, gate_at_read=False, keep_data=True, room_limit=ROOM_LIMIT):
         self.pipeline_depth = pipeline
+        self.room_limit = room_limit
         self.token_delay = token_delay
         self.gate_at_read = gate_at_read
         self.keep_data = keep_data
@@ -259,9 +275,16 @@ class LinkReceiver:
         self.swap_queue = deque()
         self.swapped = 0
         self.swaps = 0
+        self.owed = 0
+        self.room = room_limit is None
+        self.level_line = [0] * LEVEL_LATENCY
+        self.unread = 0
+        self.owed_cycles = 0
+        self.peak_held_at_swap = 0
         self.stream_frame = None
         self.stream_slot = 0
         self.streamed = 0
+        self.words_read = 0
         self.last_read = [-1, -1]
         self.stream_stall = None
         self.output = deque()
@@ -340,6 +363,7 @@ class LinkReceiver:
         if self.last_read[bank] == cycle:
             self.bank_collisions += 1
         self.banks[bank][slot] = (frame, slot, word)
+        self.unread += 1
         if self.keep_data:
             self.running_crc = crc32_slot(self.running_crc, word)
         if slot == SLOTS - 1:
@@ -374,6 +398,8 @@ class LinkReceiver:
         if entry is None or entry[:2] != (self.stream_frame, self.stream_slot):
             self.flags["framing"] = True
         self.last_read[bank] = cycle
+        self.unread -= 1
+        self.words_read += 1
         self.output.append((cycle, self.stream_frame, self.stream_slot, entry[2] if entry else None))
         self.stream_slot += 1
         if self.stream_slot == SLOTS:
@@ -383,6 +409,9 @@ class LinkReceiver:
     def step(self, cycle, lane_words, swap, fabric_ready=lambda frame, slot, cycle: True):
         if self.stopped():
             lane_words = [GAP] * LANES
+        depth = self.occupancy()
+        level = self.level_line[-1]
+        unread = self.unread
 
         # bank read stream
         self._stream(cycle, fabric_ready)
@@ -411,8 +440,24 @@ class LinkReceiver:
             else:
                 self.pending -= 1
             self.swap_queue.append(cycle)
-            self.swaps = (self.swaps + 1) & 0xFF
+            self.owed += 1
+            self.peak_held_at_swap = max(self.peak_held_at_swap, level + unread)
+        self._release_credit()
         self.token_line = self.token_line[1:] + [int(self.pending > 0 and not self.stopped())]
+
+        # room for the frame a credit releases, from the registers of the last cycle
+        self.room = self.room_limit is None or level + unread <= self.room_limit
+        self.level_line = [depth] + self.level_line[:-1]
+
+    # The count sent to the far chip rises at most once a cycle, for a swap that is owed and only with room set.
+    def _release_credit(self):
+        if not self.owed:
+            return
+        if not self.room:
+            self.owed_cycles += 1
+            return
+        self.owed -= 1
+        self.swaps = (self.swaps + 1) & 0xFF
 
     def _elastic_read(self, cycle):
         if not all(buffer and buffer[0][0] <= cycle for buffer in self.elastic):

@@ -4,6 +4,7 @@
 import argparse
 import functools
 import multiprocessing
+import random
 from collections import deque
 
 import ldu_ref as ref
@@ -35,10 +36,10 @@ def _slots(number):
 
 
 class Link:
-    def __init__(self, settings):
-        self.framer = ref.TxFramer(lambda index: _slots(index & 0xFF), lambda index: _frame_crc(index & 0xFF))
-        self.receiver = ref.LinkReceiver(token_delay=settings["token_delay"],
-                                         gate_at_read=settings["gate_at_read"], keep_data=settings["keep_data"])
+    def __init__(self, settings, paced=False):
+        self.framer = ref.TxFramer(lambda index: _slots(index & 0xFF), lambda index: _frame_crc(index & 0xFF), paced)
+        self.receiver = ref.LinkReceiver(token_delay=settings["token_delay"], gate_at_read=settings["gate_at_read"],
+                                         keep_data=settings["keep_data"], room_limit=settings["room_limit"])
         self.resync = ref.Resync()
         self.far_swaps_view = Delay(settings["start_latency"])
         self.swaps_view = Delay(settings["swap_to_lane"] - 1)
@@ -47,9 +48,10 @@ class Link:
 
 
 class Chip:
-    def __init__(self, name, settings, fabric_start, stall):
+    def __init__(self, name, settings, fabric_start, stall, offer=None):
         self.name = name
-        self.links = [Link(settings) for _ in range(settings["links"])]
+        self.offer = offer or Offer()
+        self.links = [Link(settings, self.offer.paced(index)) for index in range(settings["links"])]
         self.sync = ref.CycleSync(settings["links"])
         self.fabric_start = fabric_start
         self.stall = stall
@@ -79,7 +81,8 @@ class Chip:
             far_view = link.far_swaps_view.push(receiver.far_swaps)
             swaps_view = link.swaps_view.push(receiver.swaps)
             resync_word = link.resync.word(self.sync_out["sync_hold"])
-            lanes = link.framer.step(cycle, far_view, swaps_view, fabric_has_frame, resync_word)
+            lanes = link.framer.step(cycle, far_view, swaps_view, fabric_has_frame, resync_word,
+                                     self.offer(index, cycle))
             link.framer.credits.update(receiver.far_swaps)
             if link.framer.credits.error:
                 receiver.flags["credit"] = True
@@ -147,19 +150,63 @@ class StallPattern:
         return True
 
 
+class PeriodicStalls:
+    """Chip A's fab_rx_ready low for length cycles in every period, link l's bursts stagger x l cycles late."""
+
+    def __init__(self, period=1320, length=20, stagger=0, start=300):
+        self.period = period
+        self.length = length
+        self.stagger = stagger
+        self.start = start
+
+    def __call__(self, link, frame, slot, cycle):
+        since = cycle - self.start - self.stagger * link
+        return since < 0 or since % self.period >= self.length
+
+
+class Offer:
+    """Chip B's transmit fabric: a word with probability rate a cycle on the paced links, always on the others."""
+
+    def __init__(self, rate=1.0, links=(), seed=0):
+        self.rate = rate
+        self.links = set(links) if rate < 1.0 else set()
+        self.generators = {link: random.Random(seed * 1000 + link) for link in self.links}
+
+    def paced(self, link):
+        return link in self.links
+
+    def __call__(self, link, cycle):
+        if link not in self.links:
+            return True
+        return self.generators[link].random() < self.rate
+
+
 def run(delay, phase, links=1, frames=120, token_delay=1, gate_at_read=False, keep_data=False,
-        skews=(0, 0, 0, 0), link_spread=0, stall=None, swap_to_lane=SWAP_TO_LANE, start_latency=START_LATENCY):
+        skews=(0, 0, 0, 0), link_spread=0, stall=None, swap_to_lane=SWAP_TO_LANE, start_latency=START_LATENCY,
+        room_limit=ref.ROOM_LIMIT, link_delays=None, skew_one_way=False, bursts=None, offer=None):
     settings = {"links": links, "token_delay": token_delay, "gate_at_read": gate_at_read, "keep_data": keep_data,
-                "swap_to_lane": swap_to_lane, "start_latency": start_latency}
-    chip_a = Chip("A", settings, 0, StallPattern(**stall) if stall else no_stall)
-    chip_b = Chip("B", settings, phase, StallPattern(**stall) if stall else no_stall)
-    to_b = [Channel([delay + (link * link_spread) % 8 + skew for skew in skews]) for link in range(links)]
-    to_a = [Channel([delay + (link * link_spread) % 8 + skew for skew in skews]) for link in range(links)]
+                "swap_to_lane": swap_to_lane, "start_latency": start_latency, "room_limit": room_limit}
+    stall_a = PeriodicStalls(**bursts) if bursts else StallPattern(**stall) if stall else no_stall
+    chip_a = Chip("A", settings, 0, stall_a)
+    chip_b = Chip("B", settings, phase, StallPattern(**stall) if stall and not bursts else no_stall,
+                  Offer(**offer) if offer else None)
+    if link_delays is None:
+        link_delays = [delay + (link * link_spread) % 8 for link in range(links)]
+    to_b = [Channel([link_delays[link] + (0 if skew_one_way else skew) for skew in skews]) for link in range(links)]
+    to_a = [Channel([link_delays[link] + skew for skew in skews]) for link in range(links)]
     cycles = 200 + (frames + 4) * ref.FRAME_CYCLES
+    window = cycles // 2
     for cycle in range(cycles):
+        if cycle == window:
+            read_at_window = [link.receiver.words_read for link in chip_a.links]
         chip_a.step(cycle, lambda l: to_a[l].arrive(cycle), lambda l, lanes: to_b[l].send(cycle, lanes))
         chip_b.step(cycle, lambda l: to_b[l].arrive(cycle), lambda l, lanes: to_a[l].send(cycle, lanes))
-    return summarize((chip_a, chip_b), frames)
+    result = summarize((chip_a, chip_b), frames)
+    result["links"] = [{"peak": link.receiver.peak_occupancy, "held_at_swap": link.receiver.peak_held_at_swap,
+                        "owed_cycles": link.receiver.owed_cycles,
+                        "rate": (link.receiver.words_read - read) * ref.FRAME_CYCLES / (cycles - window)}
+                       for link, read in zip(chip_a.links, read_at_window)]
+    return result
 
 
 def summarize(chips, frames):

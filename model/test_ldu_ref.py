@@ -197,6 +197,32 @@ def credits_count_and_wrap():
     assert credits.error
 
 
+@check
+def credit_waits_for_room():
+    frames = [random_frame(random.Random(12)) for _ in range(2)]
+    cycles = ref.encode_stream(frames)
+    first_count = {}
+    for limit in (ref.ROOM_LIMIT, None):
+        receiver = ref.LinkReceiver(room_limit=limit)
+        sync = ref.CycleSync(1)
+        swap_register = 0
+        counts, held = [], []
+        for cycle in range(600):
+            out = sync.step(cycle, [receiver.token()], [True], [0])
+            lanes = cycles[cycle] if cycle < len(cycles) else [ref.GAP] * ref.LANES
+            receiver.step(cycle, lanes, swap_register, lambda frame, slot, cycle: cycle >= 400)
+            swap_register = out["swap"]
+            counts.append(receiver.swaps)
+            held.append(receiver.occupancy() + receiver.unread)
+        first_count[limit] = counts.index(2)
+        assert receiver.swaps == 2 and receiver.owed == 0
+    # with both frames unread the second credit waits until 24 reads, then two registers
+    assert first_count[None] == sync.swap_cycles[1]
+    drained = next(cycle for cycle in range(400, 600) if held[cycle] <= ref.ROOM_LIMIT)
+    assert drained == 400 + 128 - ref.ROOM_LIMIT - 1
+    assert first_count[ref.ROOM_LIMIT] == drained + 2
+
+
 # Resync
 @check
 def resync_handshake():
