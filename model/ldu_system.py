@@ -282,6 +282,27 @@ def bursts(delay, phases, processes=4, **options):
         return pool.map(_burst_point, points)
 
 
+def _seed_point(arguments):
+    seed, options = arguments
+    generator = random.Random(seed)
+    options = dict(options)
+    options["link_delays"] = [generator.randint(0, 12) if value == "r" else int(value)
+                              for value in options["link_delays"]] if options["link_delays"] else None
+    if options["bursts"]:
+        options["bursts"] = dict(options["bursts"], start=300 + generator.randrange(options["bursts"]["period"]))
+    if options["offer"]:
+        options["offer"] = dict(options["offer"], seed=seed)
+    phase = generator.randrange(ref.FRAME_CYCLES)
+    return seed, phase, options["link_delays"], run(0, phase, **options)
+
+
+def seeds(count, processes=4, **options):
+    """Chip B's start phase, chip A's first burst, random link delays and fabric gaps drawn from each seed."""
+    points = [(seed, options) for seed in range(count)]
+    with multiprocessing.Pool(processes) as pool:
+        return pool.map(_seed_point, points)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--delays", default="0:40")
@@ -293,33 +314,64 @@ def main():
     parser.add_argument("--link-spread", type=int, default=0)
     parser.add_argument("--phase-step", type=int, default=1)
     parser.add_argument("--skews", default="0,0,0,0")
+    parser.add_argument("--skew-one-way", action="store_true", help="skew only from chip B to chip A")
     parser.add_argument("--stall-per-frame", type=int, default=0)
     parser.add_argument("--stall-split", type=int, default=1)
     parser.add_argument("--stall-burst", type=int, default=0)
+    parser.add_argument("--stall-period", type=int, default=1320)
+    parser.add_argument("--stall-length", type=int, default=0, help="chip A's fab_rx_ready low this long every period")
+    parser.add_argument("--stall-stagger", type=int, default=0)
+    parser.add_argument("--tx-rate", type=float, default=1.0, help="chip B's fab_tx_valid probability a cycle")
+    parser.add_argument("--tx-links", default="0")
+    parser.add_argument("--link-delays", default="", help="one-way delay per link, r for 0 to 12 at random")
+    parser.add_argument("--room-limit", type=int, default=ref.ROOM_LIMIT)
+    parser.add_argument("--room-off", action="store_true", help="swaps count rises on every swap")
     parser.add_argument("--swap-to-lane", type=int, default=SWAP_TO_LANE)
     parser.add_argument("--start-latency", type=int, default=START_LATENCY)
     parser.add_argument("--bursts", action="store_true")
+    parser.add_argument("--seeds", type=int, default=0, help="per-link figures of chip A over this many seeds")
     parser.add_argument("--processes", type=int, default=4)
     arguments = parser.parse_args()
     first, last = (int(value) for value in arguments.delays.split(":"))
     low, high = (int(value) for value in arguments.phases.split(":"))
+    skews = tuple(int(value) for value in arguments.skews.split(","))
+    room_limit = None if arguments.room_off else arguments.room_limit
     if arguments.bursts:
         print("delay  phase  full rate  burst without a late frame  burst without error  peak occupancy")
         for delay in range(first, last):
             for phase, full, lossless, clean, peak in bursts(
                     delay, range(low, high, arguments.phase_step), arguments.processes, links=arguments.links,
-                    frames=arguments.frames, skews=tuple(int(value) for value in arguments.skews.split(","))):
+                    frames=arguments.frames, skews=skews, room_limit=room_limit):
                 print(f"{delay:5d}  {phase:5d}  {full!s:9}  {lossless:26d}  {clean:19d}  {peak:14d}")
         return
     stall = None
     if arguments.stall_per_frame or arguments.stall_burst:
         stall = {"per_frame": arguments.stall_per_frame, "split": arguments.stall_split,
                  "burst": arguments.stall_burst}
+    if arguments.seeds:
+        bursts_a = None
+        if arguments.stall_length:
+            bursts_a = {"period": arguments.stall_period, "length": arguments.stall_length,
+                        "stagger": arguments.stall_stagger}
+        offer = None
+        if arguments.tx_rate < 1.0:
+            offer = {"rate": arguments.tx_rate, "links": [int(value) for value in arguments.tx_links.split(",")]}
+        link_delays = arguments.link_delays.split(",") if arguments.link_delays else None
+        print("seed  phase  full rate  peak occupancy per link          lowest rate  delays  errors")
+        for seed, phase, delays, result in seeds(
+                arguments.seeds, arguments.processes, links=arguments.links, frames=arguments.frames, skews=skews,
+                skew_one_way=arguments.skew_one_way, room_limit=room_limit, link_delays=link_delays,
+                bursts=bursts_a, offer=offer):
+            peaks = " ".join(f"{link['peak']:2d}" for link in result["links"])
+            rate = min(link["rate"] for link in result["links"])
+            print(f"{seed:4d}  {phase:5d}  {result['full_rate']!s:9}  {peaks:31}  {rate:11.1f}  "
+                  f"{','.join(str(value) for value in delays) if delays else '-'}  {','.join(result['errors']) or '-'}")
+        return
     results = sweep(range(first, last), range(low, high, arguments.phase_step), arguments.processes,
                     links=arguments.links, frames=arguments.frames, token_delay=arguments.token_delay,
-                    gate_at_read=arguments.gate_at_read, link_spread=arguments.link_spread,
-                    skews=tuple(int(value) for value in arguments.skews.split(",")), stall=stall,
-                    swap_to_lane=arguments.swap_to_lane, start_latency=arguments.start_latency)
+                    gate_at_read=arguments.gate_at_read, link_spread=arguments.link_spread, skews=skews,
+                    skew_one_way=arguments.skew_one_way, stall=stall, swap_to_lane=arguments.swap_to_lane,
+                    start_latency=arguments.start_latency, room_limit=room_limit)
     print("delay  full-rate phases  settle frames  peak occupancy  errors")
     for delay, row in sorted(by_delay(results).items()):
         print(f"{delay:5d}  {row['full']:3d} of {row['phases']:3d}      {row['settle']:5d}          "
