@@ -46,5 +46,5 @@ model-pipeline:
 	$(call model_run,pipeline_bounds,$(PIPELINE),$(PIPELINE_SETTINGS))
 	$(call model_run,pipeline_full_rate,$(PIPELINE),STALL_RATE=0 STALL_BURST=0 OTHER_LINKS_LATE=0 BOUND=1)
 	$(call model_run,pipeline_stall,$(PIPELINE),STALL_RATE=1 STALL_BURST=1 OTHER_LINKS_LATE=0 BOUND=2)
-	$(call model_run,pipeline_burst,$(PIPELINE),STALL_RATE=1 STALL_BURST=20 OTHER_LINKS_LATE=0 BOUND=59)
-	$(call model_run,pipeline_budget,$(PIPELINE),STALL_RATE=1 STALL_BURST=20 OTHERS_FREE=1 SKEW=24 BOUND=61)
+	$(call model_run,pipeline_burst,$(PIPELINE),STALL_RATE=1 STALL_BURST=20 OTHER_LINKS_LATE=0 BOUND=52)
+	$(call model_run,pipeline_budget,$(PIPELINE),STALL_RATE=1 STALL_BURST=20 OTHERS_FREE=1 SKEW=24 BOUND=55)

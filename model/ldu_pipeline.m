@@ -21,8 +21,8 @@ const
   CREDIT_MIN: 3;        -- our count rising to the far credit, fastest
   CREDIT_MAX: 0;        -- and slowest, 0 for no upper bound
   SKEW: 0;              -- words the latest lane arrives after the earliest
-  ROOM_LIMIT: 104;      -- earliest lane level plus unread bank words
-  BOUND: 47;            -- earliest lane occupancy to prove
+  ROOM_LIMIT: 96;       -- earliest lane level plus unread bank words
+  BOUND: 39;            -- earliest lane occupancy to prove
   LEVEL_LATENCY: 3;     -- lane occupancy to level, through the max pipeline
   AGE_TOP: CREDIT_MAX = 0 ? CREDIT_MIN : CREDIT_MAX;
 
