@@ -7,8 +7,10 @@ clock, reset, ring, test and TAP pins are on the west edge, just above the
 60 x 60 um keep-out that the chip's link PLL takes at the strip's
 south-west corner. These notes give what the chip must provide and what it
 may rely on. The ports and their timing are in *Duddon-LDU interface*, and
-the registers in *Duddon-LDU register map*. Neither level has passed
-sign-off yet, and the open items are listed in *Duddon-LDU*, Status.
+the registers in *Duddon-LDU register map*. Both levels are signed off at
+Release 1.1 (runs R25 and R26). The design described here adds the credit
+room rule and one 50 um bump array to it and is not yet signed off again;
+the open items are listed in *Duddon-LDU*, Status.
 
 Floorplan and abutment
 ----------------------
@@ -158,20 +160,20 @@ Supplies
 
 The block has one supply pair, VDD and VSS, at the kit's 0.7 V, and is
 signed off down to 0.63 V at the slow corner. The M8-M9 mesh takes bumps on
-a 50 um grid over the whole die, counted from its south-west corner. Each
-bump is a 16 um pad over the M9 straps of its net, and sign-off feeds it at
-three points along each strap under the pad. The bump script of the top's
-flow writes these points into the sign-off configuration.
+one 50 um array over the whole die, counted from its south-west corner,
+with VDD and VSS alternating, so that no two bumps are closer than 50 um.
+Each bump is a 16 um pad over the M9 straps of its net, and sign-off feeds
+it at three points along each strap under the pad. The bump script of the
+top's flow writes these points into the sign-off configuration.
 
-======= ====== ================================ ================================
-net     bumps  x (um)                           y (um)
-======= ====== ================================ ================================
-VDD     75     25 + 50 i, i = 0 to 14           25 + 50 j, j = 0 to 4
-VSS     70     50 + 50 i, i = 0 to 13           50 + 50 j, j = 0 to 4
-======= ====== ================================ ================================
+======= ====== ========================================================
+net     bumps  position (um), i = 0 to 14, j = 0 to 4
+======= ====== ========================================================
+VDD     38     (25 + 50 i, 25 + 50 j) with i + j even
+VSS     37     (25 + 50 i, 25 + 50 j) with i + j odd
+======= ====== ========================================================
 
-The VDD bump at (25, 25) and the VSS bump at (50, 50) stand over the PLL
-keep-out.
+The VDD bump at (25, 25) stands over the PLL keep-out.
 
 ============ ================================================================
 level        grid
@@ -181,8 +183,9 @@ ldu_link     M1 and M2 rails on every row. M5 strap pairs every 2.7 um, M6
              M5 straps every 1.08 um over each macro reach its M4 pins.
 duddon_ldu   M1 and M2 rails, M5 and M6 strap pairs every 5.4 um, stopping
              0.54 um from each partition. M7 strap pairs every 5.4 um cross
-             the partitions and meet their M6 pins. M8 and M9 straps 1.6 um
-             wide, VDD and VSS alternating every 5 um.
+             the partitions and meet their M6 pins. M8 and M9 straps 1.8 um
+             wide with each rail every 5 um, so VDD and VSS alternate every
+             2.5 um.
 ============ ================================================================
 
 Static IR drop may be at most 3% at 1.25 times full load, that is 2.4% at
@@ -193,12 +196,14 @@ outside this budget.
 ============================================ ================= =====
 figure                                       value             run
 ============================================ ================= =====
-static IR drop in the partition              VDD 0.43%,        R10
-                                             VSS 0.48%
-static IR drop in the top (M7 every 5.4 um)  VDD 1.37%,        R11
-                                             VSS 1.27%
-power at TT on the full-rate workload        522.5 mW, of      R11
-                                             which 62.2 mW in
+static IR drop in the partition              VDD 0.427%,       R25
+                                             VSS 0.473%
+static IR drop in the top, on Release 1.1's  VDD 1.37%,        R26
+two interleaved bump arrays                  VSS 1.27%
+static IR drop in the top on the single      1.67% on each     T17
+array, estimated on the floorplan            rail (estimate)
+power at TT on the full-rate workload        522.7 mW, of      R26
+                                             which 62.1 mW in
                                              each partition
 ============================================ ================= =====
 
@@ -290,11 +295,15 @@ sign-off), ``rst_core_n`` high and ``trst_n`` high:
 
 1. Clock five ``tck`` cycles with TMS high, then one with TMS low, to reach
    Run-Test/Idle. IDCODE can be read now as a check of the chain.
-2. Load MBIST_CTRL and shift ``2'b01``, start first. Update-DR starts the
-   test. A test started during traffic first puts every link into resync, so
-   the emulation stops on all links and the far chips resync too.
+2. Load MBIST_CTRL and shift ``2'b01``, start first. The test starts on the
+   rising edge of ``tck`` that leaves Update-DR, and ``fab_resync`` rises
+   about 5 ``clk_core`` cycles later. A test started during traffic first
+   puts every link into resync, so the emulation stops on all links and the
+   far chips resync too.
 3. Load MBIST_STAT and read it until done = 1 and busy = 0. The test is busy
    for about 670 ``clk_core`` cycles, 640 of them March C- commands.
+   ``busy`` and ``done`` cross into ``tck`` separately, so a read as a test
+   starts or ends can show both set or both clear.
 4. Read the 48 fail bits. All zero means that every macro passed. Each
    link's STATUS register shows its own six bits as well.
 5. The links leave the resync with the far chips on their own, and the
@@ -303,10 +312,9 @@ sign-off), ``rst_core_n`` high and ``trst_n`` high:
 6. Optionally shift ``2'b10`` into MBIST_CTRL to clear done.
 
 ``make mbist-sim`` runs this procedure on the final netlists of both levels.
-On those of R10 and R11 March C- over all 48 macros passed in 2,400
-``clk_core`` cycles, and forced read bits in link 5 macro 4 and link 2
-macro 1 set exactly fail bits 34 and 13 (*One make signoff from a clean
-checkout (runs R10, R11)*, Checks on the final netlists of R10 and R11).
+On those of Release 1.1 (R25 and R26) March C- over all 48 macros passed,
+and forced read bits in link 5 macro 4 and link 2 macro 1 set only their
+macros' fail bits (*Release 1.1 (commit efb699a, runs R25 and R26)*, Figures of the release).
 
 Scan test
 ---------
@@ -346,6 +354,7 @@ it requests no MBIST while the chains shift.
 own enable register is on a chain. A pattern that loads it with 1 lets the
 scan-loaded MBIST command registers drive the macros during capture, so
 patterns should load it with 0. The scan shift and capture
-simulation ran on the final netlists of R10 and R11 (*One make signoff from a clean
-checkout (runs R10, R11)*, Checks on the final netlists of R10 and R11). Pattern generation is not covered by this
-repository.
+simulation ran on the final netlists of Release 1.1 (R25 and R26): every
+bit of all 32 chains as expected at both skews, and 52,539 capture bits
+with none wrong or unknown (*Release 1.1 (commit efb699a, runs R25 and R26)*, Figures of the release).
+Pattern generation is not covered by this repository.

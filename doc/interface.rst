@@ -316,8 +316,9 @@ bits        field
 [58]        ``end``: the previous slot word was slot 63, ``crc`` valid
 [57]        ``middle``: the previous slot word was slot 31
 [56]        ``ready`` (resync words only)
-[55:48]     ``swaps``: swaps of this chip's receive side since resync,
-            modulo 256, 0 in resync words
+[55:48]     ``swaps``: swaps of this chip's receive side since resync
+            whose credit it has returned (see Credits), modulo 256,
+            0 in resync words
 [47:40]     ``number``: frame number of the frame that starts
             (``start`` = 1), else 0
 [39:32]     ``check``: CRC-8 (x^8 + x^2 + x + 1, initial 0, bits 63
@@ -360,7 +361,8 @@ flag           condition
 All four lanes write the same slot sequence, so they share one read pointer,
 and a word is read once every lane holds it. The four frame-start flags must
 agree at the read. The frame number and CRC are checked against each lane's
-own copy, and all four must match. Far swaps and resync words are taken from
+own copy, and all four must match. The CRC and the number of a frame are
+both judged when its slot 63 is written into the bank. Far swaps and resync words are taken from
 lane 0. A start word while a frame is open, other than one combined with its
 end, is a framing error. Idle control words inside a frame are ignored, and
 gaps are never written.
@@ -375,6 +377,21 @@ idle words. The credits are ``2 - (frames started - far swaps)`` modulo 256,
 where far swaps is the ``swaps`` field of the last good control word on lane
 0. Because every control word carries the running count, a lost or
 corrupted word costs at most the time to the next good word, never a credit.
+
+The receive side returns the credit of each swap by raising its ``swaps``
+count, but only while it has room for the frame that the credit lets the
+far chip start. The room is counted on the earliest lane: the words in its
+elastic buffer and the slot words in the two banks that the stream has not
+yet read. While these are at most 96, the count rises in the cycle of the
+swap. Otherwise the credit waits, and the count rises once the stream has
+brought the words down to 96, one waiting credit a cycle. At full rate the
+link holds one frame and the start of the next at a swap (66 words without
+skew), so the credit leaves with the swap and the round trip of
+*Duddon-LDU specification*, Link round trip, holds. A far chip that is
+ahead of the swap, for example because the swap waited for a slower link,
+gets its next credit only after 32 or more words of the streaming frame have
+been read. The frame that the credit releases then fits in the elastic
+buffers while the bank that it needs drains.
 
 Resync
 ------
@@ -395,7 +412,11 @@ link:
 
 A far resync word counts for step 2 only if it arrives at least 64 cycles
 after ``sync_hold`` has dropped, and each lane accepts words again only from
-its own first such resync word. The quiet time lets the words that the far
+its own first such resync word. At the lane ports this means that a far
+resync word counts if the lane input register takes it on the 71st edge
+after the first edge on which the core logic runs after a reset, or later,
+and on the 76th edge after the far ``ready`` = 0 word that started the
+resync, or later. The quiet time lets the words that the far
 chip sent before it saw our resync drain off the link, for one-way delays up
 to 20 cycles with 24 words of lane skew. In the running state a resync word
 with ``ready`` = 1 is ignored, since the far chip keeps sending them until it
@@ -408,7 +429,11 @@ cause, so all eight links flush before any leaves. A link drops
 Swaps and ``fab_dclk_en`` stay low until all eight links have left resync.
 
 ``fab_resync`` is high from the resync cause until all eight links have
-left resync. ``fab_rx_valid`` and ``fab_tx_ready`` fall in the cycle in
+left resync. A running link acts on a far resync word with ``ready`` = 0 on
+the second edge after its lane input takes it: it enters resync and pulses
+``sync_resync_request``. If that edge comes after the last link has left
+resync, ``fab_resync`` falls for one cycle and then rises for the new
+resync. ``fab_rx_valid`` and ``fab_tx_ready`` fall in the cycle in
 which it rises, stay low while it is high, and ``fab_tx_ready`` rises in the
 cycle in which it falls. The fabric slices and
 TX skids are empty throughout. When ``fab_resync`` falls, both directions
@@ -423,14 +448,20 @@ token and raises no further one, so swaps and ``fab_dclk_en`` stop, and a
 sticky flag is set in its STATUS register. The link keeps sending control
 words with its ``swaps`` count, and stops starting frames once the far
 chip's swaps stop. Only a resync clears the stop. ``check_error`` alone does
-not stop the link.
+not stop the link. A frame swapped before the stop still streams, and its
+``fab_dclk_en`` pulse still comes. After a ``credit`` error the link goes on
+taking the far ``swaps`` count from every good control word without judging
+it, and its own frame starts are free to follow that count until the
+resync.
 
 Fabric interface
 ----------------
 
 Both directions use valid/ready, and a word moves in a cycle where both are
 high. Receive words leave in frame order, slot 0 first, with ``fab_rx_last``
-on slot 63. Transmit words are taken in slot order, 64 to a frame.
+on slot 63. An offered receive word stays on ``fab_rx_data``, with
+``fab_rx_valid`` and ``fab_rx_last``, until it is taken, except in the cycle
+in which ``fab_resync`` rises. Transmit words are taken in slot order, 64 to a frame.
 
 ``fab_dclk_en`` is high for one cycle per design cycle. The pulse for design
 cycle n comes in the fourth cycle after the cycle in which slot 63 of frame
@@ -446,7 +477,9 @@ At full rate the fabric may hold ``fab_rx_ready`` low for one cycle in every
 frame without loss of throughput (*Duddon-LDU specification*, Fabric stall
 bound and elastic occupancy bound). Longer stalls delay the token, the swap
 and, through the credits, the far chip's next frame, so throughput drops but
-nothing is lost. Bursts of up to 20 cycles on top of that lose no data. A
+nothing is lost. Bursts of up to 20 cycles on top of that lose no data. The
+bound holds for each link's ``fab_rx_ready`` on its own, so every port may
+take its stall cycles and bursts at its own time, whatever the others do. A
 stall long enough to fill an elastic buffer ends in an ``overrun`` error.
 
 Synchronizer interface
@@ -464,9 +497,14 @@ both ends:
 * A swap that arrives while the previous frame is still streaming is queued,
   and the stream of the new frame starts right after slot 63 of the old one.
 * The link's receive side returns one credit (its ``swaps`` count rises by
-  one) on each swap.
+  one) for each swap, in the cycle of the swap while it has room for the
+  frame that the credit releases, else as soon as the stream has made that
+  room (see Credits).
 * ``sync_resync_request`` pulses for one cycle when the running link sees a
   far resync word with ``ready`` = 0, and the top takes it as a resync cause.
+  The link acts on such a word on the second edge after its lane input
+  takes it, so if the last link leaves resync on the edge before,
+  ``fab_resync`` falls for one cycle and then rises again.
 
 MBIST command interface
 -----------------------
@@ -509,8 +547,8 @@ Every node holds each byte for one ``clk_ring`` cycle, and the return path
 along the strip adds three, so a byte that enters ``ring_in`` in cycle n
 leaves the top's ``ring_out`` in cycle n+12, whatever its hop. At
 ``ldu_link`` it leaves in cycle n+1. A cycle with ``valid`` low ends a
-packet. The bytes received so far are passed on, and a write in it is not
-carried out. A packet cut by ``rst_ring_n`` leaves ``ring_out`` shorter than
+packet. The node passes on the bytes received so far, changed as it would
+change the whole packet, and a write in it is not carried out. A packet cut by ``rst_ring_n`` leaves ``ring_out`` shorter than
 six bytes or not at all, and the master must discard it.
 
 TAP

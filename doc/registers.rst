@@ -106,7 +106,8 @@ bits   name             after        meaning
 ====== ================ ============ =============================================
 
 COUNT at hop 0 counts ``fab_dclk_en`` pulses, that is design cycles, modulo
-2^32. It is 0 after ``rst_core_n`` and stays 0 while a resync is in progress.
+2^32. It is 0 after ``rst_core_n``. A resync clears it to 0, and it stays 0
+until all eight links have left resync.
 
 CONTROL at hop 0
 
@@ -140,8 +141,9 @@ bits   name             after        meaning
 12     skew             0
 13     credit           0
 14     check_error      0            sticky, a control word failed its CRC-8 or
-                                     kind check outside the flush of a resync.
-                                     It does not stop the link
+                                     kind check, except for words that arrive
+                                     before the quiet time of a resync has
+                                     ended. It does not stop the link
 21:16  mbist_fail       0            sticky MBIST fail bits of the elastic
                                      buffers of lanes 0 to 3, then banks 0 and 1
 30:24  high_water       0            highest elastic occupancy seen, 0 to 64

@@ -58,8 +58,9 @@ listed here.
   a transfer while it is low. When it ends, the chip starts a resync (see
   *Resync*), so the far chips resync too. The ring keeps its registers, and
   STATUS reads show the core side's reset values within 16 ``clk_ring``
-  cycles. A ring command caught in the crossing is carried out once after the
-  reset or dropped, never twice.
+  cycles. A ring command caught in the crossing is dropped, or was carried
+  out before the reset took hold. It is never carried out twice or after
+  the reset.
 * ``rst_ring_n`` clears the ring nodes and their ring-side registers.
   Traffic goes on. A command that the core side had not taken
   yet is dropped.
@@ -166,14 +167,34 @@ frame may start only with a credit. The credits are
 ``2 - (frames started - far swaps)`` modulo 256, with far swaps taken from
 the last good control word. The ``swaps`` count rises on every swap and goes
 out in every control word, so it leaves at least every 33 cycles at full
-rate. A corrupted control word fails its CRC-8 check and is dropped. That
+rate. While our transmit side sends gaps inside a frame, the count waits
+too. So a transmit fabric that falls behind also delays the far chip's
+credits and can lower the receive rate. A corrupted control word fails its CRC-8 check and is dropped. That
 costs only the time to the next good word, never a credit. A count that goes
 backwards or would give more than two credits sets the ``credit`` error.
 
-A credit comes back at the swap, before the bank has drained. Frame k+2 can
-therefore arrive while frame k still streams from its bank, and its words
-wait in the elastic buffers (the backlog). The bounds on that backlog are
-given below.
+A credit comes back at the swap, before the bank has drained, but only
+when the link has room for the frame it releases. Frame k+2 can therefore
+arrive while frame k still streams from its bank, and its words wait in
+the elastic buffers (the backlog). The room is counted in words on the
+earliest lane: the occupancy of that lane's elastic buffer, as the
+high-water mark reads it, plus the slot words in the two banks that the
+stream has not yet read. A swap raises the ``swaps`` count in its own cycle
+while this count is at most 104. Otherwise the swap is owed, and the count
+rises in the first cycle in which the stream has brought the count down
+to 104. At full rate the link holds one frame in its bank and the first
+words of the next, up to 66 words at the swap without skew and about 90
+with 24 words of skew, so the count rises with the swap and the round
+trip below is unchanged.
+
+The limit matters when the far chip is ahead of our swap, because the
+chip-wide swap waited for a slower link, for a fabric stall or for a far
+transmitter that fell behind. Frame k+1 has then arrived already and the
+link holds 128 words, so the credit for frame k+2 waits until 24 words of
+frame k have streamed. A credit given at the swap itself would let the far
+chip start frame k+2 about 8 cycles later at a one-way delay of 0, and
+nearly all of that frame would then wait in the elastic buffers while
+frame k streams. The bounds on the backlog are given below.
 
 Fabric and design cycle
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -233,10 +254,10 @@ step                                                        cycles
 =========================================================== =========
 far start word of frame k to its slot 63 at our lane port   65 + d
 lane port to bank write of slot 63                          8
-token to swap, and ``swaps`` count on our lane port         3 + 3
+token to swap, and ``swaps`` count on our lane port         5
 wait for our next control word                              w, 0 to 32
 our lane port to the far lane port                          d
-control word to credit count, credit to start word          2 + 2
+far control word to our start word on the lane port         5
 =========================================================== =========
 
 Frame k+2 may start 132 cycles after frame k, so 2d + w must stay within
@@ -278,54 +299,81 @@ Fabric stall bound and elastic occupancy bound
 ----------------------------------------------
 
 At full rate the fabric may hold ``fab_rx_ready`` low for 1 cycle per frame,
-sustained, without loss of throughput. This is the spare cycle of the
-receive path: the middle control word gives the elastic buffer one spare
-read before slot 63, which drains one stall cycle per frame and keeps the
-token on time. This needs the planned 3-cycle swap. With the swap at its
-4-cycle limit (or the token one cycle late) the link still runs at full
-rate but has no stall margin left. At 2 cycles per frame the token is late by one cycle each
-time, the credits slow the far transmitter down and throughput drops (frame
-starts at 66, 67 and 73 cycles in the reference model), with the elastic
-occupancy settling at 27 to 37 words.
+sustained, without loss of throughput, and may save these cycles up into
+bursts of up to 20 cycles with no loss of data. The bound holds for each
+link's ``fab_rx_ready`` on its own, so the eight ports may use it at
+different times. The spare cycle per frame is that of the receive path: the
+middle control word gives the elastic buffer one spare read before slot 63,
+which drains one stall cycle per frame and keeps the token on time. This
+needs the planned 3-cycle swap. With the swap at its 4-cycle limit (or the
+token one cycle late) the link still runs at full rate but has no stall
+margin left. At 2 cycles per frame the token is late by one cycle each
+time, and the credits slow the far transmitter down.
 
-The occupancy of the earliest lane's buffer is the lane skew plus the
-backlog, and it must stay within the 64 entries:
+The occupancy of the earliest lane's buffer must stay within the 64
+entries. Because the credit's room is counted on that lane (see Tokens,
+swaps and credits), lane skew, the backlog that a late chip-wide swap
+leaves and the words of a far chip that is ahead all fall under one limit,
+and the budget has these terms:
 
-* lane skew: at most 24 words (the ``skew`` error beyond);
-* backlog from the other links: a link whose frames arrive early waits for
-  the slowest link's swap, 9 to 15 words in the reference model with link
-  delays spread over 7 cycles, and we allow 20 for the full spread of 12;
-* backlog from a stall burst: one word per stall cycle that the spare reads
-  have not drained yet.
+=========================================================== =======
+term                                                        words
+=========================================================== =======
+``level + unread`` at most when a credit goes out           96
+less the frame that streams before the released frame's     -64
+bank is free
+register lag less the fastest credit loop                   0
+fabric burst after the credit has gone out                  20
+1 stall cycle per frame, not yet drained                    1
+total                                                       53
+=========================================================== =======
 
-With 24 words of skew, the reference model absorbs a single burst of up to
-41 stall cycles without overrun. We specify a burst bound of 20 cycles, on
-top of the 1 cycle per frame, so that 24 words of skew, 20 of link spread
-and 20 of burst fit in the 64 entries. A burst of up to 3 cycles (at
-d = 12, worst phase) costs no late frame. A longer one delays a frame start
-by the excess, and the link returns to full rate afterwards. Near the delay
-limit a burst can move a link into the slow mode, so the 20 cycles are the
-limit for no loss of data, not for no loss of throughput. Without skew no
-burst overruns, because the far chip runs out of credits first.
+The register lag (``level`` three cycles, ``room`` one) and the fastest
+loop from our count to the far start word at our lane port cancel. The
+pipeline model below proves 55 for the worst case it covers (24 words of
+skew, bursts of 20 and the other links late without bound), 2 words above
+this sum. An ``overrun`` is judged on the accumulated occupancy, that is a
+write to a lane buffer whose 64 entries are all taken.
 
-The pipeline model gives the backlog, beyond the skew, for one link with
-the planned swap (first read 4 cycles after the last write):
+Within the supported delay (d at most 12 cycles, skew included) a link
+holds at most 66 words at a swap plus its skew, so the limit never holds a
+credit back at full rate, and the round trip and its sweep are those of
+*Link round trip*. Beyond it, where a link's latest lane is more than 12
+cycles away, early links can hold more than 96 words at full rate, the
+rule then delays credits that full rate would need, and the links can lock
+into a slow mode. With link 1 at d = 12, the others at 0 and one lane of
+every link 24 words late, the reference model gives 46 to 52 slot words
+per 66 cycles from every one of 16 start phases, with no stalls (the count
+rising at every swap kept full rate there in 15 of 16, but overran with the
+bursts below).
 
-=========================================================== ==========
-case                                                        backlog
-=========================================================== ==========
-full rate, no stalls                                        1
-1 stall cycle per frame, sustained                          2
-1 stall cycle per frame, saved up to bursts of 20           36
-1 per frame, bursts of 4, links 2 late, credit in 26 to 30  34
-swap at its 4-cycle limit, no stalls                        2
-swap at its 4-cycle limit, 1 stall cycle per frame          18
-2 stall cycles per frame                                    19
-=========================================================== ==========
+The reference model's two-chip run gives the peak occupancy of chip A's
+links and the lowest receive rate of a link, in slot words per 66 cycles,
+over 8 seeds each (chip B's start phase, the first burst and the far
+fabric's gaps). Every port's ``fab_rx_ready`` is low for 20 cycles in
+every 1,320. The cases are:
 
-With 24 words of skew the 36 give 60 of the 64 entries. An ``overrun`` is
-judged on the accumulated occupancy, that is a write to a lane buffer whose
-64 entries are all taken.
+* a: one far transmit fabric offers a word with probability 0.9 a cycle,
+  bursts on all ports together;
+* b: link 1 at one-way delay 12 and the others at 0, one lane of every link
+  24 words after the other three, bursts together;
+* b2: as b with the others at 0 to 12 at random;
+* c: delay 0, link l's bursts 165 x l cycles after link 0's.
+
+====== ================================ ================================
+case   count rising at every swap       with the room limit of 96
+====== ================================ ================================
+a      58 to 62 words, 59.1 to 60.2     44 to 52 words, 59.1 to 60.2
+b      overrun from 6 of 8 seeds        24 to 44 words, 51.2 to 56.0
+b2     overrun from 5 of 8 seeds        25 to 52 words, 46.5 to 51.5
+c      overrun from 8 of 8 seeds        20 to 52 words, 51.0 to 56.7
+====== ================================ ================================
+
+In case c the chip-wide swap waits for each of the eight bursts, so 20
+stall cycles fall in every 165 and the rate would be at most 56.2 even with
+no credit held. The top bench runs the same three kinds of case on the RTL
+with a far chip that starts each frame as soon as it holds a credit
+(``far_behind``, ``budget`` and ``port_bursts``).
 
 Protocol models
 ---------------
@@ -356,35 +404,44 @@ exactly what the quiet time guarantees in the hardware, where the count
 itself never goes on the lanes.
 
 The pipeline model steps one link cycle by cycle: the far transmitter with
-its credits, the elastic buffer as an occupancy count, the five-stage slot
+its credits, the elastic buffers as occupancy counts of the earliest and
+the latest lane (the skew as a delay between them), the five-stage slot
 pipeline to the bank write, both single-port banks, the token, the
-synchronizer with its hold-off, the queued swap, fabric stalls and the
-credit returning to the far chip. It checks that no bank is read and written
-in one cycle, that no first slot is written before its bank drained, that no
-swap is lost or taken out of order, and the occupancy against 40 words
-(64 less the 24 of skew).
+synchronizer with its hold-off, the queued swap, fabric stalls, the room
+rule with its owed swaps and register lags, and the credit returning to
+the far chip. A credit reaches the far chip any time from 3 cycles after
+our count rises, with no upper bound, which covers every one-way delay and
+every wait for a control word. The other links' tokens come at most a
+set number of cycles after ours, or any number of cycles later. The model
+checks that no bank is read and written in one cycle, that no first slot
+is written before its bank drained, that no swap is lost or taken out of
+order, and the earliest lane's occupancy against a bound.
 
 Results
 ~~~~~~~
 
-``make model`` runs each model in the variants below, with 4 threads, and
-fails on any error and on a run past five minutes. Every run passes.
+``make model`` runs each model in the variants below, and fails on any
+error and on a run past five minutes. Every run passes (3 threads). Each
+pipeline bound is the smallest that passes: one word less fails.
 
 ================== ========================================= ========= ======
 run                what varies                               states    time
 ================== ========================================= ========= ======
-message_base       no faults                                 176,772   7 s
-message_frame      one frame lost or failing its CRC         908,229   45 s
-message_word       one control word failing its check        898,506   40 s
-message_command    one resync command at any time            2,503,412 120 s
-message_reset      one core reset of one chip                3,218,206 160 s
-pipeline_bounds    stalls 1 per frame, bursts of 4, other    344,210   1 s
-                   links up to 2 late, credit back in 26-30,
-                   occupancy within 40
-pipeline_full_rate no stalls, occupancy within 2             214       0 s
-pipeline_stall     1 stall per frame, occupancy within 3     475       0 s
-pipeline_burst     1 stall per frame, bursts of 20,          4,202,448 19 s
-                   occupancy within 40
+message_base       no faults                                 176,772   8 s
+message_frame      one frame lost or failing its CRC         908,229   49 s
+message_word       one control word failing its check        898,506   43 s
+message_command    one resync command at any time            2,503,412 115 s
+message_reset      one core reset of one chip                3,218,206 156 s
+pipeline_bounds    stalls 1 per frame, bursts of 4, other    395,560   3 s
+                   links up to 2 late, occupancy within 39
+pipeline_full_rate no stalls, occupancy within 1             11,026    0 s
+pipeline_stall     1 stall per frame, occupancy within 2     22,632    0 s
+pipeline_burst     1 stall per frame, bursts of 20,          2,803,974 16 s
+                   occupancy within 52
+pipeline_budget    bursts of 20, 24 words of skew, other     6,898,624 34 s
+                   links late without bound, occupancy
+                   within 55 (it overruns without the room
+                   rule)
 ================== ========================================= ========= ======
 
 Counterexamples and decisions
@@ -423,6 +480,13 @@ becomes a bench run.
    frame (3 words by cycle 275) until the credits throttle the far chip, at
    18 and 19 words. This fixes the stall bound at 1 cycle per frame and
    makes the token on the last write edge a rule.
+6. With the credit returned at every swap, the pipeline model's budget
+   case overran: the far chip, ahead of a swap that the other links held
+   back, started the next frame a few cycles after the swap, and with 24
+   words of skew and a burst of 20 the frame filled the earliest lane while
+   its bank still streamed. We decided on the room rule, whose limit moves
+   the proved bound one for one (55 words at 96, 61 at 104, an overrun
+   from 108).
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -436,10 +500,11 @@ A core reset together with a dropped control word explored 13 million
 states and did not finish its liveness check within five minutes. The
 resync that MBIST starts is the same as a command. A control word
 that stands behind a frame waiting for its bank waits in the model, while in
-the hardware it is taken off at the lane input. The pipeline model has one
-link, the other links only as a bounded delay of the swap, and a fixed
-window of credit round trip. Round trip, phase and throughput figures come
-from the reference model.
+the hardware it is taken off at the lane input. The message model raises
+the ``swaps`` count at every swap: it has no room rule, so it does not
+check a credit that is owed across a flush. The pipeline model has one
+link, the other links only as a delay of the swap, and one skewed lane.
+Round trip, phase and throughput figures come from the reference model.
 
 Top
 ---

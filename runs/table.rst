@@ -51,6 +51,7 @@ T15 efb699a  duddon_ldu ECO 1 + 2        +6.7     0        +28.1 (SS) 0        -
 R25 efb699a  ldu_link   make signoff     +27.7    0        +7.4 (FF)  0        0   4,449             release_1_1.rst
 R26 efb699a  duddon_ldu make signoff     +3.0     0        +7.7 (FF)  0        0   7,137             release_1_1.rst
 T16 00d94b3  both       hand-off (T15)   --       --       --         --       --  --                signoff_r25.rst
+T17 49816cc+ duddon_ldu IR estimate      --       --       --         --       --  --                ir_bumps.rst
 === ======== ========== ================ ======== ======== ========== ======== === ================= ====================
 
 P1's flow is that of ef60ab0 with the edits committed later with the back end.
@@ -164,3 +165,8 @@ PASS (figures are sign-off's). The partition's stages and figures are
 R23's; the top's ECO rounds are T15's line for line. T16 is ``make
 handoff``'s script run on T15's second-round top with R25's partition,
 the first run of its top path; it built all 42 views.
+
+T17 is a drop analysis of the top's floorplan, built from 49816cc with the
+new bump script, with the feed points of Release 1.1's bumps and of the new
+array: 1.67% estimated on each rail with the new array (an estimate
+calibrated on R26's sign-off figure, not sign-off).

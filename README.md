@@ -39,6 +39,9 @@ handoff` and `make picture` (`runs/release_1_1.rst`,
 `runs/signoff_r25.rst`, `runs/table.rst`). `runs/signoff.csv` holds the
 figures that the whole sign-off runs of R25 and R26 wrote. Release 1.0's
 figures (runs R14 and R15, commit 23db078) are in `runs/release_1_0.rst`.
+The design on main has changed since Release 1.1 (see *Since Release 1.1*)
+and is not yet laid out and signed off again, so the table is still
+Release 1.1's and does not describe main's RTL or bumps.
 
 | target (the specification's) | ldu_link (R25) | duddon_ldu (R26) | run |
 |---|---|---|---|
@@ -51,7 +54,7 @@ figures (runs R14 and R15, commit 23db078) are in `runs/release_1_0.rst`.
 | cells (planned 24,000 / 16,000 of own logic; about 208,000 assembled as placed) | 23,928 synthesized, 22,344 logic cells, 27,641 placed (sign-off, final database) | 24,500 synthesized, 23,293 logic cells, 53,367 placed in the top; 202,045 logic cells over both levels; assembled 274,495 on the final databases (32% over the estimate) and 233,200 at the placement stage (the flow's count, tap cells aside) | sign-off and `make slvt-share`, R25 + R26 |
 | SLVT at most 32% of cells | 9.7% of 27,641 | 2.1% of the top's 53,367; 8.2% of the 274,495 assembled cells | `make slvt-share`, R25 + R26 |
 | outline about 1:2.5 at 53% / about 11:4 | die 80.352 x 196.560 um (2.446:1), 15,794 um2, utilization 56.4% | die 741.744 x 270.000 um (2.747:1), 200,271 um2, utilization 67.5% | sign-off goals, R25, R26 |
-| setup at SS and hold at FF after routing (sign-off, every mode) | setup +27.7 ps, hold +7.4 ps | setup +3.0 ps (`fab_tx_data[45]` into link 0's transmit slice), hold +7.7 ps | R25, R26 |
+| setup at SS and hold at FF after routing (sign-off, every mode) | setup +27.7 ps, hold +7.4 ps (estimates on paths through the SRAM macros, see below) | setup +3.0 ps (`fab_tx_data[45]` into link 0's transmit slice), hold +7.7 ps | R25, R26 |
 | data slew at most 320 ps | worst 273.9 ps at SS, 0 pins over | worst 269.8 ps at SS, 280.2 at TT, 300.1 at FF (`_33757_/B`), 0 pins over | R25, R26 |
 | port skew at most 50 ps at SS, TT and FF (`clk_core`, function mode) | 31.3 / 25.7 / 23.7 ps | 23.7 / 20.3 / 18.5 ps | R25, R26 |
 | clock-pin slew at most 60 ps at TT | 43.1 ps, 0 of 5,458 pins over | 48.5 ps, 0 of 9,043 pins over | R25, R26 |
@@ -62,9 +65,48 @@ figures (runs R14 and R15, commit 23db078) are in `runs/release_1_0.rst`.
 | MBIST March C- through the TAP, final netlists | all 48 macros pass; a forced read bit sets exactly its macro's fail bit (link 5 macro 4, link 2 macro 1) | same run, flat | `make mbist-sim`, R25 + R26 |
 | no control output unknown after reset | RTL and netlists pass | RTL and netlists pass (2,000 samples after reset, 0 unknown) | `make fourstate-sim`, R25 + R26 |
 | floorplan targets (outline, utilization, pins, chains) | pass | pass | `make check-floorplan`, R25, R26 |
-| power, TT workload | 62.1 mW | 522.7 mW (macros 496.6 mW) | sign-off, R25, R26 |
+| power, TT workload | 62.1 mW (estimate for the SRAM macros' share) | 522.7 mW (the eight partitions 496.6 mW, with their SRAM macros' share an estimate) | sign-off, R25, R26 |
 | sign-off (`signoff run`, whole) | **SIGNOFF PASS**: 28 passed | **SIGNOFF PASS**: 29 passed | R25, R26 |
 | sign-off (`signoff run --release`) | **SIGNOFF PASS**: 29 passed, record 20 of 20 | **SIGNOFF PASS**: 30 passed, record 20 of 20 | R25, R26 |
+
+The SRAM macros (`fakeram7_64x256` for the frame banks, `fakeregfile_64x64`
+for the elastic buffers) have typical Liberty views only. Sign-off and the
+flow read them at SS and FF with a 10% derate on their cell delays (late
+1.10, early 0.90, `constraints/ldu_link/flow.sdc`), so setup at SS and hold
+at FF on paths into and out of the macros are estimates, and so is the
+macros' share of the power. The partition's worst setup and hold slacks
+are taken over all its paths, those that start or end at a macro among
+them, so they rest on these views, and so does the power of both levels.
+The partition's ports reach no macro without a register between, so the
+top's own slacks do not rest on them.
+
+## Since Release 1.1
+
+Main changes the design in two places, and neither is signed off yet.
+
+- Credits (`rtl/ldu_credit.sv`, `ldu_slot_rx.sv`, `ldu_deskew.sv`,
+  `ldu_link.sv`): a link returns the credit of a swap only while its
+  earliest lane and its banks hold at most 96 words, so that a far chip
+  that waits for credits can no longer start a frame that the elastic
+  buffers must hold while its bank still streams. Release 1.1 overran its
+  elastic buffers with fabric stalls inside the stated bound when the
+  chip-wide swap waited for a slower link, a far transmitter that fell
+  behind or another port's stall. Three new top bench runs (`far_behind`,
+  `budget`, `port_bursts`) fail on Release 1.1's RTL and pass on main's;
+  the pipeline model proves the earliest lane within 55 of 64 words in
+  its worst case; the reference model's round-trip sweep is unchanged
+  (`runs/credit_room.rst`).
+- Supply bumps (`flow/duddon_ldu/bumps.py`, the `[power]` table of
+  `signoff/duddon_ldu.toml`): one 50 um array with VDD and VSS
+  alternating, 38 + 37 bumps, where Release 1.1 had two interleaved 50 um
+  arrays (75 + 70) with bumps of the two rails 35.4 um apart. The top's
+  static IR on the new array has only been estimated (trial T17, a drop
+  analysis of the top's floorplan with the partitions' power, calibrated on
+  Release 1.1's array): 1.67% on each rail against the top's 1.8% share.
+  The sign-off figure comes with run R28.
+
+Runs R27 (partition) and R28 (top) lay out and sign off main's design;
+their state is under *Status*.
 
 ## Release 1.1
 
@@ -124,8 +166,10 @@ of the release build with
 
 Both levels are **signed off** at Release 1.1 (commit efb699a): SIGNOFF
 PASS in the whole runs of one `make signoff` and in the release runs on
-the same build (runs R25 and R26). What is closed and what is open, as
-of the commit that carries this README:
+the same build (runs R25 and R26). Main's design, with the credit room
+rule and the new bump array, is **not signed off**: its partition and top
+are laid out again in runs R27 and R28, which have not finished. What is
+closed and what is open, as of the commit that carries this README:
 
 Closed
 - Specification (`doc/`), with the interface, register map, design review
@@ -134,7 +178,14 @@ Closed
 - Murphi models of the message protocol and the token-to-swap pipeline
   (`make model`), Python reference model and its two-chip analysis
   (`model/`).
-- RTL of both levels, frozen at commit 0071c68 (last RTL change b416b12).
+- RTL of Release 1.1 (last RTL change b416b12). Main's RTL changed after
+  it in ea375cf and 5458ebe (the credit room rule).
+- The credit room rule: the top bench's `far_behind`, `budget` and
+  `port_bursts` runs fail on Release 1.1's RTL and pass on main's, with
+  the elastic high-water mark at 46 to 51 of 64 over seeds 1 to 3; the
+  pipeline model proves 39, 52 and 55 words in its burst cases; the
+  reference model's one-link round-trip sweep equals the specification's
+  table (`runs/credit_room.rst`).
 - Benches of both levels pass under the sign-off command, with 64 slot
   words per 66 cycles each way, 7 cycles from a lane word to its frame
   bank and 3 from the last token to the swap; mutants and coverage meet
@@ -173,6 +224,14 @@ Closed
 - `signoff/pending` is empty.
 
 Open
+- Main's design is not laid out or signed off: runs R27 (partition) and
+  R28 (top) are to give its sign-off, its figures and a release that
+  carries the credit room rule and the bump array. Until then the
+  targets table and the integration notes' figures are Release 1.1's or
+  earlier runs', and the integration notes' clock insertion delays are
+  still those of R10 and R11.
+- The top's static IR on the single 50 um bump array is estimated at
+  1.67% (trial T17), not yet measured by sign-off.
 - Hold padding and cell count, recorded for the next job (area and
   power recovery): the assembled block holds 274,495 standard cells on
   the final databases against the specification's estimate of about
@@ -186,6 +245,27 @@ Open
   the top's ECO (known weaknesses), not by views that carry it.
 
 ## Known weaknesses
+
+- The credit room rule costs throughput beyond the supported delay. With
+  one lane 24 words late and link 1 at a one-way delay of 12 (skew
+  included the latest lane is 36 cycles away, past the supported 12), the
+  reference model gives 46 to 52 slot words per 66 cycles without any
+  stall, where a count rising at every swap kept full rate in 15 of 16
+  seeds (and overran with bursts). Within the supported delay the rule
+  never holds a credit at full rate.
+- A fabric stall of several frames can still overrun, in phases where an
+  owed swap finds room while the frame before it still streams. The
+  benches' 400-cycle stalls do not overrun in their phases, and their
+  overrun check uses a far chip that starts frames without credits.
+- The benches test the credits against the far-chip model, which starts
+  each frame as soon as it holds a credit, not against a second copy of
+  the design. The message model still raises the count at every swap.
+- On a test layout of the top's M8 and M9 straps (1.8 um wide, 0.7 um
+  apart) the flow's deck flags its wide-metal spacing rules M8.S.8 and
+  M9.S.8 (1.0 um). Sign-off counts those rules as stock markers, which
+  stock blocks also break, so they do not fail it; the top's own markers
+  of them were not counted. A mesh that passes them (1.5 um straps 1.0 um
+  apart) was estimated at 1.88% of static IR (trial T17).
 
 - The partition's timing views are written by `write_timing_model` at
   nominal delays, without the SDC's 5% derate, so each input pin's hold
