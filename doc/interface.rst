@@ -389,9 +389,10 @@ link holds one frame and the start of the next at a swap (66 words without
 skew), so the credit leaves with the swap and the round trip of
 *Duddon-LDU specification*, Link round trip, holds. A far chip that is
 ahead of the swap, for example because the swap waited for a slower link,
-gets its next credit only after 32 or more words of the streaming frame have
-been read. The frame that the credit releases then fits in the elastic
-buffers while the bank that it needs drains.
+gets its next credit only once enough of the streaming frame has been read,
+32 words when it has already sent the whole next frame. The frame that the
+credit releases then fits in the elastic buffers while the bank that it
+needs drains.
 
 Resync
 ------
