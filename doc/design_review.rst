@@ -5,7 +5,7 @@ The plan was reviewed twice, each time from the requirements and the plan
 alone. Concrete cases were worked through it, and only faults that could be
 shown were kept. Rows R1 to R8 are from the first review, S1 to S5 from the
 second, which checked the frame format and resync rules that came out of
-the first. The fixes are in *Duddon-LDU specification* and *Duddon-LDU
+the first. Row F1 is a fault of Release 1.1 found after its sign-off. The fixes are in *Duddon-LDU specification* and *Duddon-LDU
 interface*. Bench runs are named by their plusargs, link bench
 (``ldu_link_tb``) or top bench (``duddon_ldu_tb``).
 
@@ -134,6 +134,20 @@ interface*. Bench runs are named by their plusargs, link bench
      - Running ``swaps`` count in every control word with a CRC-8 check. A
        bad word is dropped and flagged, an impossible count stops the link.
      - link ``+test=errors`` (bad check), message model (word run)
+   * - F1
+     - Release 1.1 returned a credit on every swap. When the chip-wide swap
+       waits for a slower link, a far transmitter that fell behind or
+       another port's stall, the far chips are ahead and start frame k+2 a
+       few cycles after swap k, while frame k streams from its bank for 64
+       cycles or more. The frame waits in the elastic buffers, and a burst
+       within the stall bound overruns them.
+     - serious
+     - A credit goes out only while the earliest lane and the banks hold
+       at most 96 words (*Duddon-LDU specification*, Tokens, swaps and
+       credits), and the occupancy budget is derived again from that
+       limit.
+     - top ``+test=far_behind``, ``+test=budget`` and ``+test=port_bursts``
+       (each fails on Release 1.1's RTL), pipeline model (budget run)
 
 The protocol models then found four faults in the first drafts of the
 resync and bank rules (stale handshake words, a count cleared by the core
