@@ -165,12 +165,13 @@ after slot 63 of the old one, so no swap is ever lost.
 Each chip starts a resync holding two credits per link, one per far bank. A
 frame may start only with a credit. The credits are
 ``2 - (frames started - far swaps)`` modulo 256, with far swaps taken from
-the last good control word. The ``swaps`` count rises on every swap and goes
-out in every control word, so it leaves at least every 33 cycles at full
-rate. While our transmit side sends gaps inside a frame, the count waits
-too. So a transmit fabric that falls behind also delays the far chip's
-credits and can lower the receive rate. A corrupted control word fails its CRC-8 check and is dropped. That
-costs only the time to the next good word, never a credit. A count that goes
+the last good control word. The ``swaps`` count rises once for every swap
+(when, is given below) and goes out in every control word, so it leaves at
+least every 33 cycles at full rate. While our transmit side sends gaps
+inside a frame, the count waits too. So a transmit fabric that falls behind
+also delays the far chip's credits and can lower the receive rate. A
+corrupted control word fails its CRC-8 check and is dropped. That costs
+only the time to the next good word, never a credit. A count that goes
 backwards or would give more than two credits sets the ``credit`` error.
 
 A credit comes back at the swap, before the bank has drained, but only
@@ -180,9 +181,9 @@ the elastic buffers (the backlog). The room is counted in words on the
 earliest lane: the occupancy of that lane's elastic buffer, as the
 high-water mark reads it, plus the slot words in the two banks that the
 stream has not yet read. A swap raises the ``swaps`` count in its own cycle
-while this count is at most 104. Otherwise the swap is owed, and the count
-rises in the first cycle in which the stream has brought the count down
-to 104. At full rate the link holds one frame in its bank and the first
+while this count is at most 96 (``ROOM_LIMIT`` of ``ldu_credit``). Otherwise
+the swap is owed, and the count rises in the first cycle in which the
+stream has brought the count down to 96, by one owed swap a cycle. At full rate the link holds one frame in its bank and the first
 words of the next, up to 66 words at the swap without skew and about 90
 with 24 words of skew, so the count rises with the swap and the round
 trip below is unchanged.
@@ -190,7 +191,7 @@ trip below is unchanged.
 The limit matters when the far chip is ahead of our swap, because the
 chip-wide swap waited for a slower link, for a fabric stall or for a far
 transmitter that fell behind. Frame k+1 has then arrived already and the
-link holds 128 words, so the credit for frame k+2 waits until 24 words of
+link holds 128 words, so the credit for frame k+2 waits until 32 words of
 frame k have streamed. A credit given at the swap itself would let the far
 chip start frame k+2 about 8 cycles later at a one-way delay of 0, and
 nearly all of that frame would then wait in the elastic buffers while
@@ -484,9 +485,9 @@ becomes a bench run.
    case overran: the far chip, ahead of a swap that the other links held
    back, started the next frame a few cycles after the swap, and with 24
    words of skew and a burst of 20 the frame filled the earliest lane while
-   its bank still streamed. We decided on the room rule, whose limit moves
-   the proved bound one for one (55 words at 96, 61 at 104, an overrun
-   from 108).
+   its bank still streamed. We decided on the room rule. Its limit moves
+   the proved bound (55 words at 96, 61 at 104, 64 at 107, an overrun from
+   108).
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
