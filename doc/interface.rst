@@ -414,10 +414,10 @@ link:
 A far resync word counts for step 2 only if it arrives at least 64 cycles
 after ``sync_hold`` has dropped, and each lane accepts words again only from
 its own first such resync word. At the lane ports this means that a far
-resync word counts if the lane input register takes it on the 71st edge
-after the first edge on which the core logic runs after a reset, or later,
-and on the 76th edge after the far ``ready`` = 0 word that started the
-resync, or later. The quiet time lets the words that the far
+resync word counts if the lane input register takes it on these edges or
+later: after a core reset, the 71st edge after the first edge on which the
+core logic runs, and in a resync that a far ``ready`` = 0 word started, the
+76th edge after that word. The quiet time lets the words that the far
 chip sent before it saw our resync drain off the link, for one-way delays up
 to 20 cycles with 24 words of lane skew. In the running state a resync word
 with ``ready`` = 1 is ignored, since the far chip keeps sending them until it
