@@ -182,7 +182,7 @@ Closed
   it in ea375cf and 5458ebe (the credit room rule).
 - The credit room rule: the top bench's `far_behind`, `budget` and
   `port_bursts` runs fail on Release 1.1's RTL and pass on main's, with
-  the elastic high-water mark at 46 to 51 of 64 over seeds 1 to 3; the
+  the elastic high-water mark at most 51 of 64 over seeds 1 to 36; the
   pipeline model proves 39, 52 and 55 words in its burst cases; the
   reference model's one-link round-trip sweep equals the specification's
   table (`runs/credit_room.rst`).
