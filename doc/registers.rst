@@ -142,8 +142,9 @@ bits   name             after        meaning
 13     credit           0
 14     check_error      0            sticky, a control word failed its CRC-8 or
                                      kind check, except for words that arrive
-                                     before the quiet time of a resync has
-                                     ended. It does not stop the link
+                                     in a resync before its quiet time has
+                                     ended and a far resync word has come
+                                     after it. It does not stop the link
 21:16  mbist_fail       0            sticky MBIST fail bits of the elastic
                                      buffers of lanes 0 to 3, then banks 0 and 1
 30:24  high_water       0            highest elastic occupancy seen, 0 to 64
