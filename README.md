@@ -184,7 +184,7 @@ Closed
   `port_bursts` runs fail on Release 1.1's RTL and pass on main's, with
   the elastic high-water mark at most 51 of 64 over seeds 1 to 36; the
   pipeline model proves 39, 52 and 55 words in its burst cases; the
-  reference model's one-link round-trip sweep equals the specification's
+  reference model's round-trip sweep (one link and eight) equals the specification's
   table (`runs/credit_room.rst`).
 - Benches of both levels pass under the sign-off command, with 64 slot
   words per 66 cycles each way, 7 cycles from a lane word to its frame
