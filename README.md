@@ -105,8 +105,8 @@ Main changes the design in two places, and neither is signed off yet.
   Release 1.1's array): 1.67% on each rail against the top's 1.8% share.
   The sign-off figure comes with run R28.
 
-Runs R27 (partition) and R28 (top) lay out and sign off main's design;
-their state is under *Status*.
+Runs R27 (partition) and R28 (top) lay out and sign off main's design
+(`runs/signoff_r27.rst`); their state is under *Status*.
 
 ## Release 1.1
 
@@ -167,8 +167,10 @@ of the release build with
 Both levels are **signed off** at Release 1.1 (commit efb699a): SIGNOFF
 PASS in the whole runs of one `make signoff` and in the release runs on
 the same build (runs R25 and R26). Main's design, with the credit room
-rule and the new bump array, is **not signed off**: its partition and top
-are laid out again in runs R27 and R28, which have not finished. What is
+rule and the new bump array, is **not signed off**. Its partition (run
+R27, `make signoff` of 8330947) is routed through both ECO rounds and the
+slew passes, but misses on three transmit data ports; its top (R28) has
+not been laid out. What is
 closed and what is open, as of the commit that carries this README:
 
 Closed
@@ -224,9 +226,16 @@ Closed
 - `signoff/pending` is empty.
 
 Open
-- Main's design is not laid out or signed off: runs R27 (partition) and
-  R28 (top) are to give its sign-off, its figures and a release that
-  carries the credit room rule and the bump array. Until then the
+- Main's design is not signed off. R27's partition misses setup by
+  7.5 ps at SS (`fab_tx_data[235]` into the transmit framer, function
+  mode) and hold by 23.0 ps at FF in the shift mode and 5.5 ps in the
+  function mode (`fab_tx_data[247]`), on nets behind the second ECO
+  round's hold buffers that came back from its route with long detours
+  (slews to 696 ps, mended by 21 repeaters in the slew passes). Those
+  last violations need a scripted ECO on R27's routed database, not yet
+  written; then the top (R28) on the partition's views, the sign-off at
+  both levels and a release that carries the credit room rule and the
+  bump array. Until then the
   targets table and the integration notes' figures are Release 1.1's or
   earlier runs', and the integration notes' clock insertion delays are
   still those of R10 and R11.
