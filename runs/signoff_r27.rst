@@ -14,7 +14,7 @@ part         start (UTC)           what it built
 ============ ===================== ==================================================
 1            2026-12-27 22:15:17   ``make final-link views-link`` at 5458ebe: the
                                    partition from synthesis to its views
-2            2026-12-28 01:55:28          ``make signoff`` at 8330947 on the same clone and
+2            2026-12-28 01:55:28   ``make signoff`` at 8330947 on the same clone and
                                    build, which changes no input of a partition
                                    stage: the partition's stages kept, its sign-off
                                    (beside the top), the top from synthesis on
@@ -72,9 +72,39 @@ the transmit framer's entries::
     hold  FF shift  fab_tx_data[247] -> u_tx_framer.g_entry[0].entry[247]  -23.0 ps
     hold  FF func   fab_tx_data[247] -> u_tx_framer.g_entry[0].entry[247]   -5.5 ps
 
+The three ports sit on the north edge (y about 196 um), and their input
+buffers and the framer's entries 110 to 160 um to the south, so the port
+nets themselves are long (``fab_tx_data[234]`` 176 um to its input buffer
+at y 39.7, ``[247]`` 127 um to y 85.3). On ``[235]`` the second round's
+hold buffers legalized far to the west of the path and the slew pass put
+repeaters between them: port, hold buffer at (71.2, 185.5), repeater at
+(43.2, 164.7), hold buffer at (43.5, 143.1), repeater at (43.5, 115.0),
+input buffer at (71.1, 86.1), about 185 um of wire in all (read from
+``final.odb``).
+
 So the partition of main's RTL is not closed: its last violations need a
 scripted ECO on this routed database (those three ports' nets), which has
 not been written. The partition's views and the top (R28) therefore stand
 on a partition that will change.
 
-PARTITION_SIGNOFF
+The partition's whole sign-off run of part 2 (``signoff run
+signoff/ldu_link.toml -j 4 --record``, beside the top's first stages,
+01:56 to 02:14 UTC) fails on these and on port skew::
+
+    FAIL  slack        65 of 72 items passed, 641 s
+    FAIL  clocks       23 of 32 items passed, 1094 s
+    SIGNOFF FAIL ldu_link (not signed off): 26 passed; failed: slack, clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``clk_core`` port skew is 101.4 ps at SS (limit 50), 90.3 at TT and 83.5
+at FF in every mode: 4 of 3,226 port registers over, the worst
+``u_tx_framer.g_entry[3].entry[218]`` with its clock at 421.2 ps against
+the mean of 319.9 ps (Release 1.1: 31.3 / 25.7 / 23.7 ps). These are
+transmit framer entries too, so the clock leaves beside the same crowded
+channel (x 35 to 46 um) came back late, which the README's weakness on
+that channel describes. Every other check passes, the bench, mutants and
+coverage among them: static IR 0.503% (VSS), power 62.3 mW, 27,881
+placed cells, cell area 4,483.2 um2, 0 router violations, 0 DRC
+violations, clock-pin slew 50.0 ps, aspect 2.473.
+
+The top's flow (R28) began beside it on these views and was stopped at
+its clock tree when this record landed, since the partition must change.

@@ -52,6 +52,7 @@ R25 efb699a  ldu_link   make signoff     +27.7    0        +7.4 (FF)  0        0
 R26 efb699a  duddon_ldu make signoff     +3.0     0        +7.7 (FF)  0        0   7,137             release_1_1.rst
 T16 00d94b3  both       hand-off (T15)   --       --       --         --       --  --                signoff_r25.rst
 T17 49816cc+ duddon_ldu IR estimate      --       --       --         --       --  --                ir_bumps.rst
+R27 8330947  ldu_link   make signoff     -7.5     -12.8    -23.0 (FF) 0        0   4,483             signoff_r27.rst
 === ======== ========== ================ ======== ======== ========== ======== === ================= ====================
 
 P1's flow is that of ef60ab0 with the edits committed later with the back end.
@@ -170,3 +171,8 @@ T17 is a drop analysis of the top's floorplan, built from 49816cc with the
 new bump script, with the feed points of Release 1.1's bumps and of the new
 array: 1.67% estimated on each rail with the new array (an estimate
 calibrated on R26's sign-off figure, not sign-off).
+
+R27 is ``make signoff`` of 8330947 (main's credit room rule), its
+partition stages from a first part at 5458ebe: SIGNOFF FAIL on slack (the
+figures are sign-off's, hold in the shift mode) and on ``clk_core`` port
+skew (101.4 ps), all on transmit framer entries.

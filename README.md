@@ -226,13 +226,16 @@ Closed
 - `signoff/pending` is empty.
 
 Open
-- Main's design is not signed off. R27's partition misses setup by
-  7.5 ps at SS (`fab_tx_data[235]` into the transmit framer, function
-  mode) and hold by 23.0 ps at FF in the shift mode and 5.5 ps in the
-  function mode (`fab_tx_data[247]`), on nets behind the second ECO
-  round's hold buffers that came back from its route with long detours
-  (slews to 696 ps, mended by 21 repeaters in the slew passes). Those
-  last violations need a scripted ECO on R27's routed database, not yet
+- Main's design is not signed off. R27's partition gives SIGNOFF FAIL
+  (26 passed; failed: slack, clocks): setup -7.5 ps at SS
+  (`fab_tx_data[235]` into the transmit framer, function mode), hold
+  -23.0 ps at FF in the shift mode and -5.5 ps in the function mode
+  (`fab_tx_data[247]`), on nets behind the second ECO round's hold
+  buffers that came back from its route with long detours (slews to
+  696 ps, mended by 21 repeaters in the slew passes), and `clk_core` port
+  skew 101.4 ps against 50 (4 transmit framer entries with late clocks).
+  All lie at the transmit framer beside the crowded channel of the known
+  weaknesses. They need a scripted ECO on R27's routed database, not yet
   written; then the top (R28) on the partition's views, the sign-off at
   both levels and a release that carries the credit room rule and the
   bump array. Until then the
