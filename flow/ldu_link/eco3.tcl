@@ -5,10 +5,12 @@
 #   its own beside it. That buffer adds a level, about 60 ps at SS, and in run R27 two transmit framer
 #   entries (g_entry[3].entry[218], g_entry[0].entry[208]) then ran 101 and 82 ps after the port registers'
 #   mean at sign-off, against 50. Where its register runs more than LATE_PS after the mean of the clk_core
-#   registers, such a buffer takes its input one level up the same tree (below the same clock gate): from
-#   the net that drives that tree's leaf buffers whose driver is predicted to reach the buffer first (its
-#   output arrival plus 0.5 ps a micrometre of distance), so that the buffer stands in for a leaf buffer.
-#   The register's clock pin keeps its short, fast net.
+#   registers, the buffer comes out, and the register moves beside the nearest leaf buffer of the same
+#   tree (below the same clock gate) that lies within LEAF_REACH_UM and arrives at most LEAF_WINDOW_PS
+#   after the mean, and hangs on it. Only leaf nets are routed again: feeding the buffer from the trunk
+#   net above the leaves instead (this round's first form) routed that trunk net again, and on R27's
+#   database the other leaves of g_entry[0] then arrived 12 to 24 ps later at FF and four hold paths into
+#   them missed by up to 15.3 ps.
 # - Input ports: the second round's hold buffers on a port net can legalize far from the path in the
 #   crowded channel beside the frame banks, and its slew passes then add repeaters between them; in R27
 #   fab_tx_data[235] ran through two hold buffers and two repeaters over about 185 um and missed setup at
@@ -42,6 +44,8 @@ set_propagated_clock [all_clocks]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 
 set LATE_PS 35.0
+set LEAF_WINDOW_PS 30.0
+set LEAF_REACH_UM 30.0
 set SETUP_MARGIN_PS 5.0
 set HOLD_MARGIN_PS 8.0
 set HOLD_TARGET_PS 12.0
@@ -182,44 +186,70 @@ proc clock_root_net { inst } {
   return $net
 }
 set clock_moves 0
+set moved_registers {}
 dict for {name latest} $late_buffers {
   set buffer [$block findInst $name]
   set leaf_net [[$buffer findITerm A] getNet]
-  set leaf [[$leaf_net getFirstOutput] getInst]
-  set root [clock_root_net $leaf]
-  lassign [$buffer getLocation] bx by
+  set root [clock_root_net [[$leaf_net getFirstOutput] getInst]]
+  set loads {}
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  set xs 0.0
+  set ys 0.0
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    set xs [expr { $xs + $x }]
+    set ys [expr { $ys + $y }]
+  }
+  set lx [expr { $xs / [llength $loads] }]
+  set ly [expr { $ys / [llength $loads] }]
   set best ""
-  set best_cost 1e9
-  foreach other [$block getInsts] {
-    if { ![string match clkbuf_leaf_* [$other getName]] || [clock_root_net $other] != $root } {
+  set best_distance $LEAF_REACH_UM
+  foreach leaf [$block getInsts] {
+    if { ![string match clkbuf_leaf_* [$leaf getName]] || [[$leaf findITerm Y] getNet] == "NULL" } {
       continue
     }
-    set net [[$other findITerm A] getNet]
-    set driver [$net getFirstOutput]
-    if { $driver == "NULL" } {
+    if { [clock_root_net $leaf] != $root
+         || [dict get $clock_driver_arrivals [$leaf getName]] - $mean_arrival > $LEAF_WINDOW_PS } {
       continue
     }
-    lassign [[$driver getInst] getLocation] x y
-    set distance [expr { (abs($x - $bx) + abs($y - $by)) / double($dbu) }]
-    set cost [expr { [dict get $clock_driver_arrivals [[$driver getInst] getName]] + 0.5 * $distance }]
-    if { $cost < $best_cost } {
-      set best $net
-      set best_cost $cost
-      set best_driver [$driver getInst]
+    lassign [$leaf getLocation] x y
+    set distance [expr { (abs($x - $lx) + abs($y - $ly)) / double($dbu) }]
+    if { $distance < $best_distance } {
+      set best $leaf
       set best_distance $distance
     }
   }
   if { $best == "" } {
-    note [format "%s kept: no net one level up its tree (register at %.1f ps, mean %.1f ps)" $name $latest $mean_arrival]
+    note [format "%s kept: no leaf of its tree within %.0f um arrives within %.0f ps of the mean (register at %.1f ps, mean %.1f ps)" \
+      $name $LEAF_REACH_UM $LEAF_WINDOW_PS $latest $mean_arrival]
     continue
   }
+  set new_net [[$best findITerm Y] getNet]
+  set out_net [[$buffer findITerm Y] getNet]
+  lassign [$best getLocation] bx by
+  set names {}
+  foreach iterm $loads {
+    set register [$iterm getInst]
+    $iterm disconnect
+    $iterm connect $new_net
+    # beside the leaf buffer; legalization finds the nearest free sites
+    $register setLocation $bx $by
+    lappend moved_registers [list $register $best]
+    lappend names [$register getName]
+  }
   [$buffer findITerm A] disconnect
-  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $out_net
   dict set extra_nets [$leaf_net getName] $leaf_net
-  dict set extra_nets [$best getName] $best
-  note [format "%s (register at %.1f ps, mean %.1f ps) fed from %s, driven by %s %.1f um away (output %.1f ps), in place of %s" \
-    $name $latest $mean_arrival [$best getName] [$best_driver getName] $best_distance \
-    [dict get $clock_driver_arrivals [$best_driver getName]] [$leaf_net getName]]
+  dict set extra_nets [$new_net getName] $new_net
+  note [format "%s taken out (register at %.1f ps, mean %.1f ps): %s moved %.1f um to %s (output %.1f ps) and hung on it" \
+    $name $latest $mean_arrival [join $names ", "] $best_distance [$best getName] \
+    [dict get $clock_driver_arrivals [$best getName]]]
   incr clock_moves
 }
 
@@ -376,6 +406,13 @@ if { $judge_only } {
 
 # ---------------------------------------------------------------- legalization, route, fill
 eco_legalize $block $before
+foreach pair $moved_registers {
+  lassign $pair register leaf
+  lassign [$register getLocation] x y
+  lassign [$leaf getLocation] lx ly
+  note [format "%s legalized at %s, %.1f um from %s" [$register getName] [loc_um $register] \
+    [expr { (abs($x - $lx) + abs($y - $ly)) / double($dbu) }] [$leaf getName]]
+}
 set touched [eco_touched_nets $block $before $extra_nets]
 set routing [eco_route $block $touched [file rootname $::env(ECO_REPORT)]_drc.rpt 0]
 eco_fill
@@ -383,7 +420,7 @@ eco_fill
 write_db $::env(ECO_OUTPUT).odb
 write_sdc $::env(ECO_OUTPUT).sdc
 
-note "$clock_moves clock buffers fed one level up, $chains_removed port chains taken out ($cells_removed cells), $delay_cells delay cells, [dict size $touched] nets routed again ($routing detailed route)"
+note "$clock_moves clock buffers taken out with their registers moved, $chains_removed port chains taken out ($cells_removed cells), $delay_cells delay cells, [dict size $touched] nets routed again ($routing detailed route)"
 set report [open $::env(ECO_REPORT) w]
 puts $report [join $summary \n]
 close $report
