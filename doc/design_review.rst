@@ -98,10 +98,12 @@ interface*. Bench runs are named by their plusargs, link bench
      - serious
      - Middle control word, so the ``swaps`` count leaves every 33 cycles.
        Supported round trip derived from the worst start phase: one-way
-       delay 12 cycles.
-     - link ``+test=workload`` and ``+test=workload +delay=12`` (the
-       supported limit; 14 cycles gives 63.52), top ``+test=workload`` (64
-       per 66 on every link), reference model delay and phase sweep
+       delay 11 cycles.
+     - link ``+test=workload`` and ``+test=workload +delay=12`` (64.00 from
+       the bench's one start phase, one cycle past the supported limit,
+       where some phases lock into a slow mode; 14 cycles gives 63.52), top
+       ``+test=workload`` (64 per 66 on every link), reference model delay
+       and phase sweep with the RTL's split of the loop
    * - S2
      - Resync of one link restarts it at frame 0 while the other seven go
        on, and the synchronizer combines frames of different design cycles.

@@ -300,7 +300,7 @@ After slot 63 the next control word always has ``end`` = 1. A sender with no
 credit or no fabric data sends idle control words (no flag set) until it can
 start the next frame. For 64 slot words per 66 cycles from every start
 phase, the one-way delay from a lane output to the far chip's lane input,
-lane skew included, must be at most 12 cycles (*Duddon-LDU specification*,
+lane skew included, must be at most 11 cycles (*Duddon-LDU specification*,
 Link round trip).
 
 Control word
@@ -432,9 +432,10 @@ Swaps and ``fab_dclk_en`` stay low until all eight links have left resync.
 ``fab_resync`` is high from the resync cause until all eight links have
 left resync. A running link acts on a far resync word with ``ready`` = 0 on
 the second edge after its lane input takes it: it enters resync and pulses
-``sync_resync_request``. If that edge comes after the last link has left
-resync, ``fab_resync`` falls for one cycle and then rises for the new
-resync. ``fab_rx_valid`` and ``fab_tx_ready`` fall in the cycle in
+``sync_resync_request``. If that edge comes k edges after the edge on
+which the last link left resync, ``fab_resync`` falls for k cycles and then
+rises for the new resync. For k of 1 or 2 the link's lanes carry resync
+words already when it falls. ``fab_rx_valid`` and ``fab_tx_ready`` fall in the cycle in
 which it rises, stay low while it is high, and ``fab_tx_ready`` rises in the
 cycle in which it falls. The fabric slices and
 TX skids are empty throughout. When ``fab_resync`` falls, both directions
@@ -504,8 +505,8 @@ both ends:
 * ``sync_resync_request`` pulses for one cycle when the running link sees a
   far resync word with ``ready`` = 0, and the top takes it as a resync cause.
   The link acts on such a word on the second edge after its lane input
-  takes it, so if the last link leaves resync on the edge before,
-  ``fab_resync`` falls for one cycle and then rises again.
+  takes it; what ``fab_resync`` then does when the last link has just left
+  resync is given under *Resync* above.
 
 MBIST command interface
 -----------------------

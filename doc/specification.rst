@@ -231,7 +231,7 @@ handshake that was just finishing) completes our new handshake, and we
 leave resync while the far chip still runs its old session. The message
 model found exactly this (see *Protocol models*). The quiet time covers one
 way delays up to 20 cycles with 24 words of lane skew, well beyond the
-supported 12 cycles below.
+supported 11 cycles below.
 
 Errors
 ~~~~~~
@@ -248,7 +248,9 @@ Link round trip
 A credit has to cross the link and back in time for frame k+2 to follow
 frame k+1 without a gap. The loop, in cycles of ``clk_core``, with d the
 one-way delay from our lane port to the far lane port (latest lane, skew
-included):
+included; d = 0 is a direct wire, on which a word that one chip's lane
+output register launches on an edge is taken by the other chip's lane input
+register on the next edge):
 
 =========================================================== =========
 step                                                        cycles
@@ -267,28 +269,36 @@ waits are tied, ``w(A) + w(B)`` being fixed modulo 33 by d, and a late
 credit only moves the phase along that line. The worst start phase has
 w = 32 in one direction.
 
-The reference model's two-chip cycle run swept d from 1 to 40 over all 66
-start phases of the second chip, with one link and with eight:
+The reference model's two-chip cycle run, with the split of the loop above
+(13 cycles from slot 63 at the lane port to the ``swaps`` count on the lane
+port, 5 from a far control word to the start word), swept d from 1 to 40
+over all 66 start phases of the second chip, with one link and with eight:
 
 ========= ====================== =========================================
 d         phases at full rate    behaviour
 ========= ====================== =========================================
 1 to 8    66 of 66               periodic from the first frame
-9 to 12   66 of 66               frame 2 starts late once, up to 6 cycles
-13        30 of 66               the others lock into a slow mode
-16        18 of 66               starts alternate 66 and 73 cycles
-20        2 of 66
-21 to 40  0 of 66
+9 to 11   66 of 66               frame 2 starts late once, up to 5 cycles
+12        38 of 66               the others lock into a slow mode
+13        34 of 66
+16        22 of 66
+20        6 of 66
+21        2 of 66
+22 to 40  0 of 66
 ========= ====================== =========================================
 
-The supported one-way delay is therefore d = 12 cycles, a link round trip of
-24 cycles (24 ns), with the slowest lane and all eight links included.
+The supported one-way delay is therefore d = 11 cycles, a link round trip of
+22 cycles (22 ns), with the slowest lane and all eight links included.
 Within it a link reaches 64 slot words per 66 cycles in both directions from
 every start phase, after at most one late frame start. Past it the chips can
 lock into a slow mode and never leave it. Every cycle taken out of the loop
-adds half a cycle to d. The sweep is repeated with::
+adds half a cycle to d. The sum of the loop alone does not decide the limit:
+where its two waits fall in the frame decides it too. With a split of 14 and
+4, which has the same sum, the same sweep reaches full rate from every phase
+up to d = 12. The sweep is repeated with::
 
    python3 model/ldu_system.py --delays 1:41
+   python3 model/ldu_system.py --delays 1:41 --links 8
 
 With a credit carried only in the boundary word (every 66 cycles), two chips
 that start together never reach full rate: the credit always misses the next
@@ -336,10 +346,10 @@ skew, bursts of 20 and the other links late without bound), 2 words above
 this sum. An ``overrun`` is judged on the accumulated occupancy, that is a
 write to a lane buffer whose 64 entries are all taken.
 
-Within the supported delay (d at most 12 cycles, skew included) a link
+Within the supported delay (d at most 11 cycles, skew included) a link
 holds at most 66 words at a swap plus its skew, so the limit never holds a
 credit back at full rate, and the round trip and its sweep are those of
-*Link round trip*. Beyond it, where a link's latest lane is more than 12
+*Link round trip*. Beyond it, where a link's latest lane is more than 11
 cycles away, early links can hold more than 96 words at full rate, the
 rule then delays credits that full rate would need, and the links can lock
 into a slow mode. With link 1 at d = 12, the others at 0 and one lane of
@@ -695,7 +705,7 @@ lane word at the partition port to its frame bank   8 cycles, lanes
 last token at a partition to swap in all eight      4 cycles (3 planned)
 throughput per link and direction                   64 slot words per 66
                                                     cycles
-link round trip for full rate from every phase      24 cycles (d = 12)
+link round trip for full rate from every phase      22 cycles (d = 11)
 fabric stall at full rate                           1 cycle per frame,
                                                     bursts to 20
 lane skew                                           24 words

@@ -9,8 +9,13 @@ from collections import deque
 
 import ldu_ref as ref
 
-SWAP_TO_LANE = 3
-START_LATENCY = 2
+# The RTL's split of the link loop (specification, Link round trip): 8 + 5 cycles from slot 63 at the lane
+# port to the swaps count on the lane port, and 5 from a far control word to the start word. With the
+# model's token-to-swap step of 3, the count reaches the lane 2 cycles after the swap, and the far count
+# is held 3 cycles on its way to the credit count. Until the specification's sweep was made again the
+# model had 3 and 2 here, a split of 14 and 4 with the same sum.
+SWAP_TO_LANE = 2
+START_LATENCY = 3
 TAKE_LATENCY = 3
 
 

@@ -48,7 +48,7 @@ Release 1.1's and does not describe main's RTL or bumps.
 | throughput, slot words per 66 cycles each way, at least 64 | 64 / 64 | 64 / 64 (minimum over 8 links) | sign-off bench, R25, R26 |
 | lane word to its frame bank, at most 8 cycles | 7 cycles (`FIGURE lane_to_bank_cycles`) | | sign-off bench, R25 |
 | last token to the swap in all eight partitions, at most 4 cycles | | 3 cycles (`FIGURE token_to_swap_cycles`, from the ports less two stated latencies) | sign-off bench, R26 |
-| supported one-way link delay | 12 cycles (64.00 at 12, 63.52 at 14) | same | bench `+test=workload +delay=12` (earlier runs, `runs/verification.rst`; not run again on the RTL, which is unchanged since) |
+| supported one-way link delay | 11 cycles: reference model with the RTL's split of the loop, full rate from all 66 start phases up to 11, from 38 of 66 at 12 (*Duddon-LDU specification*, Link round trip) | same | model sweep `python3 model/ldu_system.py --delays 1:41`; bench `+test=workload +delay=12` gives 64.00 from its one start phase and 63.52 at 14 (earlier runs, `runs/verification.rst`; not run again on the RTL, whose loop is unchanged since) |
 | mutants caught, all / control (bars 85% / 70%) | 93.3% / 85.0% (survivors 2, 6, 98, 101, 108) | 90.0% / 95.0% (survivors 7, 16, 31, 102) | sign-off, R25, R26 |
 | coverage, lines / branches (bar 90%) | 99.65% / 99.61% | 99.77% / 99.53% | sign-off, R25, R26 |
 | cells (planned 24,000 / 16,000 of own logic; about 208,000 assembled as placed) | 23,928 synthesized, 22,344 logic cells, 27,641 placed (sign-off, final database) | 24,500 synthesized, 23,293 logic cells, 53,367 placed in the top; 202,045 logic cells over both levels; assembled 274,495 on the final databases (32% over the estimate) and 233,200 at the placement stage (the flow's count, tap cells aside) | sign-off and `make slvt-share`, R25 + R26 |
@@ -260,7 +260,7 @@ Open
 
 - The credit room rule costs throughput beyond the supported delay. With
   one lane 24 words late and link 1 at a one-way delay of 12 (skew
-  included the latest lane is 36 cycles away, past the supported 12), the
+  included the latest lane is 36 cycles away, past the supported 11), the
   reference model gives 46 to 52 slot words per 66 cycles without any
   stall, where a count rising at every swap kept full rate in 15 of 16
   seeds (and overran with bursts). Within the supported delay the rule
