@@ -353,16 +353,17 @@ credit back at full rate, and the round trip and its sweep are those of
 cycles away, early links can hold more than 96 words at full rate, the
 rule then delays credits that full rate would need, and the links can lock
 into a slow mode. With link 1 at d = 12, the others at 0 and one lane of
-every link 24 words late, the reference model gives 46 to 52 slot words
-per 66 cycles from every one of 16 start phases, with no stalls (the count
-rising at every swap kept full rate there in 15 of 16, but overran with the
-bursts below).
+every link 24 words late, the reference model gives 49.4 to 49.5 slot
+words per 66 cycles from every one of 16 start phases, with no stalls (a
+count rising at every swap gave 62.0 there in all 16, and no overrun with
+the bursts of case b below).
 
 The reference model's two-chip run gives the peak occupancy of chip A's
 links and the lowest receive rate of a link, in slot words per 66 cycles,
 over 8 seeds each (chip B's start phase, the first burst and the far
-fabric's gaps). Every port's ``fab_rx_ready`` is low for 20 cycles in
-every 1,320. The cases are:
+fabric's gaps), with the split of the loop of *Link round trip*. Every
+port's ``fab_rx_ready`` is low for 20 cycles in every 1,320. The cases
+are:
 
 * a: one far transmit fabric offers a word with probability 0.9 a cycle,
   bursts on all ports together;
@@ -374,10 +375,11 @@ every 1,320. The cases are:
 ====== ================================ ================================
 case   count rising at every swap       with the room limit of 96
 ====== ================================ ================================
-a      58 to 62 words, 59.1 to 60.2     44 to 52 words, 59.1 to 60.2
-b      overrun from 6 of 8 seeds        24 to 44 words, 51.2 to 56.0
-b2     overrun from 5 of 8 seeds        25 to 52 words, 46.5 to 51.5
-c      overrun from 8 of 8 seeds        20 to 52 words, 51.0 to 56.7
+a      overrun from 1 of 8 seeds, the   43 to 52 words, 59.1 to 60.2
+       others 58 to 64 words
+b      45 to 60 words, 60.6 to 61.3     25 to 43 words, 49.3 to 51.3
+b2     43 to 64 words, 55.0 to 56.3     31 to 52 words, 46.4 to 47.1
+c      overrun from 8 of 8 seeds        19 to 51 words, 51.0 to 56.7
 ====== ================================ ================================
 
 In case c the chip-wide swap waits for each of the eight bursts, so 20

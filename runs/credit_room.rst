@@ -121,4 +121,7 @@ Not checked
 * Full rate is lost beyond the supported delay: with one lane 24 words late
   and link 1 at delay 12, the reference model gives 46 to 52 slot words per
   66 cycles without stalls, where the count rising at every swap kept full
-  rate in 15 of 16 seeds.
+  rate in 15 of 16 seeds. These model figures are from the model's former
+  split of the link loop (14 and 4 cycles); with the RTL's split (13 and
+  5), which the model has since, they are 49.4 to 49.5 and 62.0 in all 16
+  (*Duddon-LDU link round trip, results of the cycle model*, section 5).

@@ -261,10 +261,10 @@ Open
 - The credit room rule costs throughput beyond the supported delay. With
   one lane 24 words late and link 1 at a one-way delay of 12 (skew
   included the latest lane is 36 cycles away, past the supported 11), the
-  reference model gives 46 to 52 slot words per 66 cycles without any
-  stall, where a count rising at every swap kept full rate in 15 of 16
-  seeds (and overran with bursts). Within the supported delay the rule
-  never holds a credit at full rate.
+  reference model (with the RTL's split of the loop) gives 49.4 to 49.5
+  slot words per 66 cycles without any stall, where a count rising at
+  every swap gave 62.0 in all 16 seeds. Within the supported delay the
+  rule never holds a credit at full rate.
 - A fabric stall of several frames can still overrun, in phases where an
   owed swap finds room while the frame before it still streams. The
   benches' 400-cycle stalls do not overrun in their phases, and their
