@@ -236,8 +236,11 @@ dict for {name latest} $late_buffers {
     set register [$iterm getInst]
     $iterm disconnect
     $iterm connect $new_net
-    # beside the leaf buffer; legalization finds the nearest free sites
+    # beside the leaf buffer; legalization finds the nearest free sites. eco_legalize holds every cell of
+    # the snapshot whose master is unchanged, so the register leaves the snapshot and is legalized (and its
+    # nets routed again) like a new cell.
     $register setLocation $bx $by
+    dict unset before [$register getName]
     lappend moved_registers [list $register $best]
     lappend names [$register getName]
   }
