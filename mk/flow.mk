@@ -151,7 +151,7 @@ $(LINK_OUT)/placed.odb: place-link ;
 $(LINK_OUT)/synth.v: synth-link ;
 
 # Clock tree, routing, GDS, ECO and final database of ldu_link, each stage keyed on the one before
-.PHONY: cts-link route-link gds-link eco-link eco2-link eco3-link final-link views-link
+.PHONY: cts-link route-link gds-link eco-link eco2-link eco3-link eco4-link final-link views-link
 
 LINK_ECO_RESULTS := $(LINK_BUILD)/results/asap7/ldu_link/eco
 FLOW_ENV_LINK_CTS = $(FLOW_ENV_LINK) DATABASE=$(LINK_OUT)/cts.odb
@@ -243,17 +243,39 @@ LINK_ECO3 = mkdir -p $(LINK_ECO3_RESULTS) && \
 eco3-link: eco2-link
 	$(call keyed,$(LINK_STAMPS)/eco3,$(LINK_STAMPS)/eco2 flow/eco_extract.tcl flow/ldu_link/eco3.tcl flow/eco_route.tcl flow/read_libs.tcl $(LINK_SDC),$(LINK_ECO3))
 
-LINK_FINAL = cp $(LINK_ECO3_RESULTS)/6_1_fill.sdc $(LINK_ECO3_RESULTS)/6_final.sdc && \
-             $(ORFS_LINK) FLOW_VARIANT=eco3 do-6_report do-gds && \
-             for kind in odb gds v spef; do cp $(LINK_ECO3_RESULTS)/6_final.$$kind $(LINK_OUT)/final.$$kind || exit 1; done && \
+# Fourth round, on the third round's database with its own extraction, written as the flow variant eco4:
+# leaves of the clock tree that drive port registers more than 42 ps before the mean arrival get a buffer
+# stage below them, and data inputs on them with little hold slack a delay cell (flow/ldu_link/eco4.tcl)
+LINK_ECO4_RESULTS := $(LINK_BUILD)/results/asap7/ldu_link/eco4
+LINK_ECO4 = mkdir -p $(LINK_ECO4_RESULTS) && \
+            $(FLOW_ENV_LINK) DATABASE=$(LINK_ECO3_RESULTS)/6_1_fill.odb SPEF=$(LINK_ECO4_RESULTS)/eco3.spef \
+              $(OPENROAD) -exit -no_splash -threads $(FLOW_CORES) flow/eco_extract.tcl \
+              > $(LINK_OUT)/eco4_extract.log 2>&1 || { tail -30 $(LINK_OUT)/eco4_extract.log; exit 1; }; \
+            $(FLOW_ENV_LINK) PHASE=select SELECTION=$(LINK_OUT)/eco4_selection.txt \
+              DATABASE=$(LINK_ECO3_RESULTS)/6_1_fill.odb SPEF=$(LINK_ECO4_RESULTS)/eco3.spef \
+              $(OPENROAD) -exit -no_splash -threads $(FLOW_CORES) flow/ldu_link/eco4.tcl \
+              > $(LINK_OUT)/eco4_select.log 2>&1 || { tail -30 $(LINK_OUT)/eco4_select.log; exit 1; }; \
+            $(FLOW_ENV_LINK) PHASE=edit SELECTION=$(LINK_OUT)/eco4_selection.txt ROUTING_LAYERS=M2-M6 CLOCK_LAYERS=M4-M6 \
+              ECO_REPORT=$(LINK_OUT)/eco4.txt ECO_OUTPUT=$(LINK_ECO4_RESULTS)/6_1_fill \
+              DATABASE=$(LINK_ECO3_RESULTS)/6_1_fill.odb SPEF=$(LINK_ECO4_RESULTS)/eco3.spef \
+              $(OPENROAD) -exit -no_splash -threads $(FLOW_CORES) flow/ldu_link/eco4.tcl \
+              > $(LINK_OUT)/eco4.log 2>&1 || { tail -30 $(LINK_OUT)/eco4.log; exit 1; }; \
+            cat $(LINK_OUT)/eco4.txt
+
+eco4-link: eco3-link
+	$(call keyed,$(LINK_STAMPS)/eco4,$(LINK_STAMPS)/eco3 flow/eco_extract.tcl flow/ldu_link/eco4.tcl flow/eco_route.tcl flow/read_libs.tcl flow/open_clock_gates.tcl $(LINK_SDC) constraints/ldu_link/func.sdc,$(LINK_ECO4))
+
+LINK_FINAL = cp $(LINK_ECO4_RESULTS)/6_1_fill.sdc $(LINK_ECO4_RESULTS)/6_final.sdc && \
+             $(ORFS_LINK) FLOW_VARIANT=eco4 do-6_report do-gds && \
+             for kind in odb gds v spef; do cp $(LINK_ECO4_RESULTS)/6_final.$$kind $(LINK_OUT)/final.$$kind || exit 1; done && \
              $(call scan_check,$(LINK_OUT)/final.odb,$(LINK_OUT)/chains_final.json) && \
              $(FLOW_ENV_LINK) DATABASE=$(LINK_OUT)/final.odb SPEF=$(LINK_OUT)/final.spef LIB_CORNER=TT \
                $(OPENROAD) -exit -no_splash flow/ldu_link/clock_report.tcl > $(LINK_OUT)/clock_final.log 2>&1 && \
              cat $(LINK_OUT)/clock_final.txt && \
              $(call tree_timing,$(FLOW_ENV_LINK) DATABASE=$(LINK_OUT)/final.odb SPEF=$(LINK_OUT)/final.spef,constraints/ldu_link,$(LINK_OUT),final)
 
-final-link: eco3-link
-	$(call keyed,$(LINK_STAMPS)/final,$(LINK_STAMPS)/eco3 flow/ldu_link/clock_report.tcl flow/placed_timing.tcl $(wildcard constraints/ldu_link/*.sdc),$(LINK_FINAL))
+final-link: eco4-link
+	$(call keyed,$(LINK_STAMPS)/final,$(LINK_STAMPS)/eco4 flow/ldu_link/clock_report.tcl flow/placed_timing.tcl $(wildcard constraints/ldu_link/*.sdc),$(LINK_FINAL))
 
 # Abstract and timing views of the final database, one session a corner
 LINK_VIEWS = for corner in SS TT FF; do \
