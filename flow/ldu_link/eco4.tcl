@@ -232,8 +232,8 @@ foreach entry $chosen {
   insert_buffer -buffer_cell $stage_cell -load_pins $loads \
     -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
     -buffer_name eco4_clkbuf_$stages -net_name eco4_clknet_$stages
-  set new_inst [$block findInst eco4_clkbuf_$stages]
-  [[$new_inst findITerm Y] getNet] setSigType CLOCK
+  # insert_buffer may add a number to the names it is given, so the new net is read from a load
+  [[sta::sta_to_db_pin [lindex $loads 0]] getNet] setSigType CLOCK
   dict set extra_nets [$leaf_net getName] $leaf_net
   note [format "%s: a %s stage below it for its %d sinks (%d port registers early, down to %.1f ps; latest %+.1f ps)" \
     $leaf $stage_cell [llength $loads] $early $low $high]
