@@ -16,7 +16,8 @@
 # selection goes to SELECTION.
 # Phase "edit" (both corners): the stage goes in, placed at the leaf buffer, and a data input of a register
 # on a changed leaf whose hold slack is under HOLD_NEED_PS (the stage's delay at FF plus a margin) gets a
-# delay cell in front of it, beside the register, where its setup slack allows. Only the leaf nets, the new
+# delay cell in front of it, beside the register, where its setup slack allows, unless its worst hold path
+# starts on a chosen leaf as well. Only the leaf nets, the new
 # nets and the delay cells' nets are routed again; the trunk nets above the leaves keep their wires.
 # Environment: PHASE (select or edit), SELECTION, DATABASE, SPEF, FLOW_SDC, CONSTRAINTS, MACRO_LIBS, PLATFORM_DIR, and
 # for edit ECO_OUTPUT, ECO_REPORT, ROUTING_LAYERS, CLOCK_LAYERS.
@@ -196,8 +197,33 @@ set_global_routing_layer_adjustment $::env(ROUTING_LAYERS) 0.25
 set_routing_layers -clock $::env(CLOCK_LAYERS) -signal $::env(ROUTING_LAYERS)
 global_route -start_incremental
 
-# Data inputs on the chosen leaves with little hold slack, read before any edit
+# Data inputs on the chosen leaves with little hold slack, read before any edit. A pin whose worst hold path
+# starts at a register on a chosen leaf as well is left alone, since both ends move later together: on the
+# first run of this round every scan input below the nine leaves got a delay cell (139), and the route
+# beside the lane receivers ended with 37 violations.
+set chosen_leaves {}
+foreach entry $chosen {
+  dict set chosen_leaves [string map {\\ {}} [lindex $entry 0]] 1
+}
+proc launched_on_chosen_leaf { pin } {
+  global chosen_leaves
+  set paths [find_timing_paths -to $pin -path_delay min -group_path_count 1 -endpoint_path_count 1]
+  if { [llength $paths] == 0 } {
+    return 0
+  }
+  set start [get_property [lindex $paths 0] startpoint]
+  if { [$start is_top_level_port] } {
+    return 0
+  }
+  set clock_pins [get_pins -quiet -of_objects [get_cells -of_objects $start] -filter "is_clock"]
+  if { [llength $clock_pins] != 1 } {
+    return 0
+  }
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $clock_pins] -filter "direction == output"]
+  return [expr { [llength $driver] == 1 && [dict exists $chosen_leaves [get_full_name [get_cells -of_objects $driver]]] }]
+}
 set hold_pins {}
+set same_leaf_pins 0
 foreach entry $chosen {
   set leaf [lindex $entry 0]
   set net [get_nets -of_objects [get_pins [sta_name $leaf]/Y]]
@@ -210,12 +236,17 @@ foreach entry $chosen {
       set hold [get_property $pin slack_min]
       set setup [get_property $pin slack_max]
       if { $hold ne "" && $hold < $HOLD_NEED_PS } {
-        lappend hold_pins [list $pin $hold $setup]
+        if { [launched_on_chosen_leaf $pin] } {
+          incr same_leaf_pins
+        } else {
+          lappend hold_pins [list $pin $hold $setup]
+        }
       }
     }
   }
 }
 
+note "$same_leaf_pins data inputs under $HOLD_NEED_PS ps of hold slack left alone: their worst hold paths start on a chosen leaf too"
 unset_dont_use [get_lib_cells */HB*]
 set stages 0
 set extra_nets {}
