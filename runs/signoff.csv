@@ -17,21 +17,21 @@ duddon_ldu,setup_slack_ns,0.003018
 duddon_ldu,synth_cells,24500
 duddon_ldu,timed_endpoints,106664
 duddon_ldu,wire_length_um,513699
-ldu_link,aspect_height_to_width,2.44624
+ldu_link,aspect_height_to_width,2.47312
 ldu_link,bench_cycles,4449
 ldu_link,bench_lane_to_bank_cycles,7
 ldu_link,bench_rx_slots_per_66,64
 ldu_link,bench_tx_slots_per_66,64
-ldu_link,cell_area_um2,4449.12
-ldu_link,core_area_um2,15200.5
-ldu_link,die_area_um2,15794
+ldu_link,cell_area_um2,4485.42
+ldu_link,core_area_um2,15369.4
+ldu_link,die_area_um2,15967.5
 ldu_link,excepted_endpoints,516
 ldu_link,exceptions,15
-ldu_link,hold_slack_ns,0.007382
+ldu_link,hold_slack_ns,0.005069
 ldu_link,max_delays_ns,1
 ldu_link,period_ns,1
-ldu_link,power_mw,62.0712
-ldu_link,setup_slack_ns,0.02772
-ldu_link,synth_cells,23928
-ldu_link,timed_endpoints,49223
-ldu_link,wire_length_um,324777
+ldu_link,power_mw,62.345
+ldu_link,setup_slack_ns,0.048752
+ldu_link,synth_cells,24015
+ldu_link,timed_endpoints,49311
+ldu_link,wire_length_um,337730

@@ -53,6 +53,8 @@ R26 efb699a  duddon_ldu make signoff     +3.0     0        +7.7 (FF)  0        0
 T16 00d94b3  both       hand-off (T15)   --       --       --         --       --  --                signoff_r25.rst
 T17 49816cc+ duddon_ldu IR estimate      --       --       --         --       --  --                ir_bumps.rst
 R27 8330947  ldu_link   make signoff     -7.5     -12.8    -23.0 (FF) 0        0   4,483             signoff_r27.rst
+R29 7e38dce  ldu_link   ECO 3, sign-off  +40.8    0        +5.1 (FF)  0        0   4,483             signoff_r29.rst
+R30 4021e00  ldu_link   ECO 4, sign-off  +48.8    0        +5.1 (FF)  0        0   4,485             signoff_r29.rst
 === ======== ========== ================ ======== ======== ========== ======== === ================= ====================
 
 P1's flow is that of ef60ab0 with the edits committed later with the back end.
@@ -176,3 +178,10 @@ R27 is ``make signoff`` of 8330947 (main's credit room rule), its
 partition stages from a first part at 5458ebe: SIGNOFF FAIL on slack (the
 figures are sign-off's, hold in the shift mode) and on ``clk_core`` port
 skew (101.4 ps), all on transmit framer entries.
+
+R29 and R30 continue R27's partition on the same clone and build with the
+third and fourth ECO rounds (``make final-link views-link``, then the
+partition's run of ``make signoff``). R29's sign-off fails only on
+``clk_core`` port skew (52.4 ps at SS, early side); R30 gives SIGNOFF PASS.
+R30's figures are sign-off's; R29's are its final report's, since R30's
+run replaced its sign-off report in the build folder.

@@ -36,12 +36,13 @@ of commit efb699a with an empty `build/`, run R25 for the partition and
 R26 for the top, in two parts on the same clone, build folder and commit,
 then `signoff run --release` at both levels on the same build, `make
 handoff` and `make picture` (`runs/release_1_1.rst`,
-`runs/signoff_r25.rst`, `runs/table.rst`). `runs/signoff.csv` holds the
-figures that the whole sign-off runs of R25 and R26 wrote. Release 1.0's
-figures (runs R14 and R15, commit 23db078) are in `runs/release_1_0.rst`.
-The design on main has changed since Release 1.1 (see *Since Release 1.1*)
-and is not yet laid out and signed off again, so the table is still
-Release 1.1's and does not describe main's RTL or bumps.
+`runs/signoff_r25.rst`, `runs/table.rst`). Release 1.0's figures (runs
+R14 and R15, commit 23db078) are in `runs/release_1_0.rst`. The design on
+main has changed since Release 1.1 (see *Since Release 1.1*); its
+partition is signed off again (R30) but its top is not laid out, so the
+table is still Release 1.1's and does not describe main's RTL or bumps.
+`runs/signoff.csv` holds the partition's figures of R30's whole sign-off
+run and the top's of R26's.
 
 | target (the specification's) | ldu_link (R25) | duddon_ldu (R26) | run |
 |---|---|---|---|
@@ -105,8 +106,25 @@ Main changes the design in two places, and neither is signed off yet.
   Release 1.1's array): 1.67% on each rail against the top's 1.8% share.
   The sign-off figure comes with run R28.
 
-Runs R27 (partition) and R28 (top) lay out and sign off main's design
-(`runs/signoff_r27.rst`); their state is under *Status*.
+- Supported one-way link delay (documents and the reference model, no
+  RTL change): 11 cycles, not 12. The reference model now has the RTL's
+  split of the link loop (13 cycles from slot 63 at the lane port to the
+  `swaps` count, 5 from a far control word to the start word), and its
+  sweep gives full rate from all 66 start phases up to d = 11 and from 38
+  of 66 at 12; with the former split (14 and 4) it had reached 12
+  (*Duddon-LDU specification*, Link round trip).
+- Partition flow: two more scripted ECO rounds after the second
+  (`flow/ldu_link/eco3.tcl`, `eco4.tcl`, stages `eco3-link` and
+  `eco4-link`). The third takes out round-one clock buffers that put
+  their register far after the mean (the register moves beside an early
+  leaf of its tree) and rebuilds input ports whose paths miss (the hold
+  buffer chain in front of the input buffer comes out, or a delay cell
+  goes beside it). The fourth puts a buffer stage below leaves that drive
+  port registers more than 42 ps before the mean.
+
+Run R27 laid out main's partition and missed; R29 and R30 continue it
+with the third and fourth rounds (`runs/signoff_r27.rst`,
+`runs/signoff_r29.rst`); the state is under *Status*.
 
 ## Release 1.1
 
@@ -167,11 +185,13 @@ of the release build with
 Both levels are **signed off** at Release 1.1 (commit efb699a): SIGNOFF
 PASS in the whole runs of one `make signoff` and in the release runs on
 the same build (runs R25 and R26). Main's design, with the credit room
-rule and the new bump array, is **not signed off**. Its partition (run
-R27, `make signoff` of 8330947) is routed through both ECO rounds and the
-slew passes, but misses on three transmit data ports; its top (R28) has
-not been laid out. What is
-closed and what is open, as of the commit that carries this README:
+rule and the new bump array, is **not signed off** as a whole: its
+partition gives **SIGNOFF PASS** (run R30: R27's layout continued through
+the third and fourth ECO rounds at 4021e00, `runs/signoff_r29.rst`), and
+its top has not yet been laid out on that partition (its flow was started
+beside R30's sign-off and stopped, in its routing, when this README
+landed). What is closed and what is open, as of the commit that carries
+this README:
 
 Closed
 - Specification (`doc/`), with the interface, register map, design review
@@ -224,24 +244,22 @@ Closed
   the manifest gives each reference register and its arrival; `make
   handoff` builds all 42 views of both levels (R25 + R26).
 - `signoff/pending` is empty.
+- Main's partition (R30, 4021e00): SIGNOFF PASS, 28 passed; setup +48.8
+  ps at SS, hold +5.1 ps at FF, `clk_core` port skew 47.1 ps at SS
+  (limit 50), clock-pin slew 50.0 ps, static IR 0.503%, 62.3 mW, 27,896
+  placed cells (`runs/signoff_r29.rst`; `runs/signoff.csv` holds R30's
+  partition rows and R26's top rows).
 
 Open
-- Main's design is not signed off. R27's partition gives SIGNOFF FAIL
-  (26 passed; failed: slack, clocks): setup -7.5 ps at SS
-  (`fab_tx_data[235]` into the transmit framer, function mode), hold
-  -23.0 ps at FF in the shift mode and -5.5 ps in the function mode
-  (`fab_tx_data[247]`), on nets behind the second ECO round's hold
-  buffers that came back from its route with long detours (slews to
-  696 ps, mended by 21 repeaters in the slew passes), and `clk_core` port
-  skew 101.4 ps against 50 (4 transmit framer entries with late clocks).
-  All lie at the transmit framer beside the crowded channel of the known
-  weaknesses. They need a scripted ECO on R27's routed database, not yet
-  written; then the top (R28) on the partition's views, the sign-off at
-  both levels and a release that carries the credit room rule and the
-  bump array. Until then the
-  targets table and the integration notes' figures are Release 1.1's or
-  earlier runs', and the integration notes' clock insertion delays are
-  still those of R10 and R11.
+- Main's top is not laid out on R30's partition, so main's design is not
+  signed off and there is no release that carries the credit room rule
+  and the bump array. Next: the top's flow on R30's views (about three
+  hours at 11 threads), the top's sign-off, flat timing and the release
+  checks. Until then the targets table and the integration notes'
+  figures are Release 1.1's or earlier runs', and the integration notes'
+  clock insertion delays are still those of R10 and R11 (Release 1.1's
+  were not recorded; R30's partition arrivals are in
+  `runs/signoff_r29.rst`).
 - The top's static IR on the single 50 um bump array is estimated at
   1.67% (trial T17), not yet measured by sign-off.
 - Hold padding and cell count, recorded for the next job (area and
@@ -272,6 +290,25 @@ Open
 - The benches test the credits against the far-chip model, which starts
   each frame as soon as it holds a credit, not against a second copy of
   the design. The message model still raises the count at every swap.
+- The partition's `clk_core` port-register window is 2.9 ps inside its
+  50 ps limit on the late side at SS in R30 (`g_entry[6].entry[15]`,
+  +47.1 ps), and no ECO round moves late registers other than those
+  behind round-one clock buffers. A later layout of the partition can
+  cross it. The early side is at 40.5 ps.
+- The partition now needs four ECO rounds after routing; the third and
+  fourth mend what the first two leave (round-one clock buffers that
+  delay their register by a level, hold buffers legalized far from their
+  path, leaves early by a buffer delay). Their rules were written from
+  R27's database (`runs/signoff_r29.rst`): the third round's first form
+  and the fourth round's first selection of hold pins made things worse
+  there and were replaced before sign-off.
+- The flow's own shift-mode hold reading at FF is -5.7 ps on R30 while
+  sign-off's is +5.1 ps; the flow times scan with the enable free and
+  does not match sign-off's shift mode, so it is not used to judge shift.
+- The rows of the reference model's delay sweep past the supported
+  delay (38 of 66 start phases at full rate at d = 12, and below) have
+  not been compared with two chips of the RTL; no bench joins two copies
+  of the design.
 - On a test layout of the top's M8 and M9 straps (1.8 um wide, 0.7 um
   apart) the flow's deck flags its wide-metal spacing rules M8.S.8 and
   M9.S.8 (1.0 um). Sign-off counts those rules as stock markers, which
