@@ -83,7 +83,8 @@ top's own slacks do not rest on them.
 
 ## Since Release 1.1
 
-Main changes the design in two places, and neither is signed off yet.
+Main changes the design in two places. Its partition is signed off again
+(run R30); its top, which carries the new bumps, is not yet laid out.
 
 - Credits (`rtl/ldu_credit.sv`, `ldu_slot_rx.sv`, `ldu_deskew.sv`,
   `ldu_link.sv`): a link returns the credit of a swap only while its
@@ -95,8 +96,8 @@ Main changes the design in two places, and neither is signed off yet.
   behind or another port's stall. Three new top bench runs (`far_behind`,
   `budget`, `port_bursts`) fail on Release 1.1's RTL and pass on main's;
   the pipeline model proves the earliest lane within 55 of 64 words in
-  its worst case; the reference model's round-trip sweep is unchanged
-  (`runs/credit_room.rst`).
+  its worst case; the rule leaves the reference model's round-trip sweep
+  as it was without it (`runs/credit_room.rst`).
 - Supply bumps (`flow/duddon_ldu/bumps.py`, the `[power]` table of
   `signoff/duddon_ldu.toml`): one 50 um array with VDD and VSS
   alternating, 38 + 37 bumps, where Release 1.1 had two interleaved 50 um
