@@ -165,6 +165,15 @@ The top
 
 The top's flow of ``make signoff`` started beside each partition sign-off
 run. Beside R29's it reached placement (floorplan, place 483 s) and was
-stopped, since the partition was to change again. Beside R30's it runs on
-R30's views; its state at the landing of this record is under *Status* in
-the README.
+stopped, since the partition was to change again. Beside R30's it ran on
+R30's views (run R31). Its stages::
+
+    floorplan 123 s, place 533 s, placed_timing 91 s, cts 198 s, cts_timing 303 s,
+    route 3763 s (0 violations, 503,154 um of wire)
+
+After the tree (``timing_cts.txt``) setup is -4.1 ps at SS on 18
+endpoints (TNS -37.1 ps) and hold +11.5 ps at FF, for the ECO rounds that
+follow to repair; the partitions' ``clk_core`` registers sit within 4.9 ps
+of the top's mean at SS. The run was stopped after its routing stage, when
+this record landed; its GDS stage, ECO rounds, final report and sign-off
+have not run.

@@ -55,6 +55,7 @@ T17 49816cc+ duddon_ldu IR estimate      --       --       --         --       -
 R27 8330947  ldu_link   make signoff     -7.5     -12.8    -23.0 (FF) 0        0   4,483             signoff_r27.rst
 R29 7e38dce  ldu_link   ECO 3, sign-off  +40.8    0        +5.1 (FF)  0        0   4,483             signoff_r29.rst
 R30 4021e00  ldu_link   ECO 4, sign-off  +48.8    0        +5.1 (FF)  0        0   4,485             signoff_r29.rst
+R31 4021e00  duddon_ldu routed (stopped) -4.1     -37.1    +11.5 (FF) 0        --  6,996 (tree)      signoff_r29.rst
 === ======== ========== ================ ======== ======== ========== ======== === ================= ====================
 
 P1's flow is that of ef60ab0 with the edits committed later with the back end.
@@ -184,4 +185,7 @@ third and fourth ECO rounds (``make final-link views-link``, then the
 partition's run of ``make signoff``). R29's sign-off fails only on
 ``clk_core`` port skew (52.4 ps at SS, early side); R30 gives SIGNOFF PASS.
 R30's figures are sign-off's; R29's are its final report's, since R30's
-run replaced its sign-off report in the build folder.
+run replaced its sign-off report in the build folder. R31 is the top's
+flow of the same ``make signoff`` on R30's views, stopped after routing;
+its WNS and hold are the flow's after the tree, its overflow column the
+router's violations.

@@ -189,10 +189,11 @@ the same build (runs R25 and R26). Main's design, with the credit room
 rule and the new bump array, is **not signed off** as a whole: its
 partition gives **SIGNOFF PASS** (run R30: R27's layout continued through
 the third and fourth ECO rounds at 4021e00, `runs/signoff_r29.rst`), and
-its top has not yet been laid out on that partition (its flow was started
-beside R30's sign-off and stopped, in its routing, when this README
-landed). What is closed and what is open, as of the commit that carries
-this README:
+its top has not yet been laid out on that partition: its flow (run R31,
+`make signoff` at 4021e00 on R30's views) routed with 0 violations
+(503,154 um of wire) and was stopped after its routing stage, before its
+ECO rounds, when this README landed. What is closed and what is open, as
+of the commit that carries this README:
 
 Closed
 - Specification (`doc/`), with the interface, register map, design review
@@ -254,9 +255,11 @@ Closed
 Open
 - Main's top is not laid out on R30's partition, so main's design is not
   signed off and there is no release that carries the credit room rule
-  and the bump array. Next: the top's flow on R30's views (about three
-  hours at 11 threads), the top's sign-off, flat timing and the release
-  checks. Until then the targets table and the integration notes'
+  and the bump array. Next: the top's ECO rounds and final report on
+  R31's routed database (its stages through routing are kept only in the
+  build folder of the machine that ran them; from a clean build the top
+  takes about three hours at 11 threads), the top's sign-off with the
+  static IR on the new bumps, flat timing and the release checks. Until then the targets table and the integration notes'
   figures are Release 1.1's or earlier runs', and the integration notes'
   clock insertion delays are still those of R10 and R11 (Release 1.1's
   were not recorded; R30's partition arrivals are in
