@@ -9,8 +9,11 @@ south-west corner. These notes give what the chip must provide and what it
 may rely on. The ports and their timing are in *Duddon-LDU interface*, and
 the registers in *Duddon-LDU register map*. Both levels are signed off at
 Release 1.1 (runs R25 and R26). The design described here adds the credit
-room rule and one 50 um bump array to it and is not yet signed off again;
-the open items are listed in *Duddon-LDU*, Status.
+room rule and one 50 um bump array to it. On main both levels give SIGNOFF
+PASS (the partition in run R32 on R30's layout, the top in run R31), but
+the project's flat timing misses by 3.6 ps, so it is not signed off as a
+whole; the open items are listed in *Duddon-LDU*, Status. The figures
+below are those runs' unless a row names another.
 
 Floorplan and abutment
 ----------------------
@@ -22,21 +25,21 @@ or above the partition pin that it serves, on the same M5 track. The band
 north of the partitions holds each link's fabric slices above it, with the
 cycle synchronizer and the MBIST controller between links 3 and 4. The
 column above the keep-out holds the TAP, the top's ring node and the reset
-synchronizers. The figures below are those of the final databases of R10
-and R11, which the floorplan scripts of both levels derive
-from the synthesized netlists.
+synchronizers. The figures below are those of Release 1.2's final
+databases on main (the partition of run R30, the top of run R31), which the
+floorplan scripts of both levels derive from the synthesized netlists.
 
 ==================================== ==========================================
 item                                 value (um)
 ==================================== ==========================================
 die of ``duddon_ldu``                741.744 x 270.000, core inset 1.08
-die of ``ldu_link``                  80.352 x 196.560, core inset 1.08
+die of ``ldu_link``                  80.352 x 198.720, core inset 1.08
 partition origin, link l             x = 64.368 + 84.672 l, y = 4.320, all R0
 channel between partitions           4.320
 keep-out to link 0                   4.368
 link 7 to the east edge              4.320
 band below the partitions            4.320 (lane port buffers only)
-band above the partitions            69.120
+band above the partitions            66.960
 PLL keep-out                         0 to 60 in x and y
 ==================================== ==========================================
 
@@ -58,7 +61,8 @@ north            M5     4,202   fabric and scan ports above their link,
                                 middle of the strip
 west             M4     30      clocks, resets, test, ring and TAP
 east             none
-supply           M9     148     the VDD and VSS straps of the mesh
+supply           M9     295     the mesh's straps, 147 VDD and 148 VSS, each
+                                1.8 um wide over the die's height
 ================ ====== ======= ==============================================
 
 The west pins are 0.384 um apart, from y = 61.980 um upwards, in this order:
@@ -120,11 +124,11 @@ Port timing, count from these arrivals.
 ============ ============ ====== ========= ========= =========
 level        clock        run    SS (ps)   TT (ps)   FF (ps)
 ============ ============ ====== ========= ========= =========
-duddon_ldu   ``clk_core`` R11    776.3     609.3     512.9
-duddon_ldu   ``clk_ring`` R11    396.8     329.5     293.7
-duddon_ldu   ``tck``      R11    121.7     93.5      78.3
-ldu_link     ``clk_core`` R10    314.2     241.1     200.3
-ldu_link     ``clk_ring`` R10    77.5      59.4      49.6
+duddon_ldu   ``clk_core`` R31    810.5     639.4     540.3
+duddon_ldu   ``clk_ring`` R31    393.1     326.8     291.2
+duddon_ldu   ``tck``      R31    110.6     85.1      71.6
+ldu_link     ``clk_core`` R32    320.3     250.9     212.1
+ldu_link     ``clk_ring`` R32    73.9      56.4      46.7
 ============ ============ ====== ========= ========= =========
 
 Resets
@@ -196,14 +200,12 @@ outside this budget.
 ============================================ ================= =====
 figure                                       value             run
 ============================================ ================= =====
-static IR drop in the partition              VDD 0.427%,       R25
-                                             VSS 0.473%
-static IR drop in the top, on Release 1.1's  VDD 1.37%,        R26
-two interleaved bump arrays                  VSS 1.27%
-static IR drop in the top on the single      1.67% on each     T17
-array, estimated on the floorplan            rail (estimate)
-power at TT on the full-rate workload        522.7 mW, of      R26
-                                             which 62.1 mW in
+static IR drop in the partition              VDD 0.427%,       R32
+                                             VSS 0.503%
+static IR drop in the top, on the single     VDD 1.63%,        R31
+50 um bump array                             VSS 1.65%
+power at TT on the full-rate workload        525.1 mW, of      R31
+                                             which 62.3 mW in
                                              each partition
 ============================================ ================= =====
 
@@ -260,8 +262,9 @@ falling edge at the west pins, with 30 fF of load. The next device samples
 on the following rising edge, which at 50 MHz with an even duty cycle comes
 10 ns after the falling one, so a chain that relies on the guaranteed figure
 has no time left for its wire and the next device's setup. Either use the
-measured figure (falling edge at the ``tck`` pin to ``tdo``, 0.42 ns at SS in
-run R11), or run ``tck`` slower. At 40 MHz the low phase is 12.5 ns, which
+measured figure (falling edge at the ``tck`` pin to ``tdo``, 0.42 ns at SS,
+and 0.45 ns to ``tdo_oe``, with 30 fF, on main's final top, run R31),
+or run ``tck`` slower. At 40 MHz the low phase is 12.5 ns, which
 leaves 2.5 ns. ``tms`` and ``tdi`` get 10 ns from the rising edge.
 
 MBIST through the TAP
@@ -312,9 +315,9 @@ sign-off), ``rst_core_n`` high and ``trst_n`` high:
 6. Optionally shift ``2'b10`` into MBIST_CTRL to clear done.
 
 ``make mbist-sim`` runs this procedure on the final netlists of both levels.
-On those of Release 1.1 (R25 and R26) March C- over all 48 macros passed,
-and forced read bits in link 5 macro 4 and link 2 macro 1 set only their
-macros' fail bits (*Release 1.1 (commit efb699a, runs R25 and R26)*, Figures of the release).
+On those of runs R30 and R31 March C- over all 48 macros passed, and
+forced read bits in link 5 macro 4 and link 2 macro 1 set only their
+macros' fail bits (*Runs R31 and R32: the top on R30's partition*).
 
 Scan test
 ---------
@@ -354,7 +357,8 @@ it requests no MBIST while the chains shift.
 own enable register is on a chain. A pattern that loads it with 1 lets the
 scan-loaded MBIST command registers drive the macros during capture, so
 patterns should load it with 0. The scan shift and capture
-simulation ran on the final netlists of Release 1.1 (R25 and R26): every
-bit of all 32 chains as expected at both skews, and 52,539 capture bits
-with none wrong or unknown (*Release 1.1 (commit efb699a, runs R25 and R26)*, Figures of the release).
+simulation ran on the final netlists of runs R30 and R31: every bit of
+all 32 chains as expected at both skews, and 52,371 capture bits compared
+with none wrong; 256 capture bits were unknown and not compared (not yet
+traced) (*Runs R31 and R32: the top on R30's partition*).
 Pattern generation is not covered by this repository.

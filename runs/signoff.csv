@@ -4,19 +4,19 @@ duddon_ldu,bench_cycles,2882
 duddon_ldu,bench_rx_slots_per_66,64
 duddon_ldu,bench_token_to_swap_cycles,3
 duddon_ldu,bench_tx_slots_per_66,64
-duddon_ldu,cell_area_um2,7137.42
+duddon_ldu,cell_area_um2,7302.03
 duddon_ldu,core_area_um2,198090
 duddon_ldu,die_area_um2,200271
 duddon_ldu,excepted_endpoints,1768
 duddon_ldu,exceptions,25
-duddon_ldu,hold_slack_ns,0.007742
+duddon_ldu,hold_slack_ns,0.009212
 duddon_ldu,max_delays_ns,16
 duddon_ldu,period_ns,1
-duddon_ldu,power_mw,522.7
-duddon_ldu,setup_slack_ns,0.003018
+duddon_ldu,power_mw,525.069
+duddon_ldu,setup_slack_ns,0.00574
 duddon_ldu,synth_cells,24500
 duddon_ldu,timed_endpoints,106664
-duddon_ldu,wire_length_um,513699
+duddon_ldu,wire_length_um,519202
 ldu_link,aspect_height_to_width,2.47312
 ldu_link,bench_cycles,4449
 ldu_link,bench_lane_to_bank_cycles,7

@@ -55,7 +55,8 @@ T17 49816cc+ duddon_ldu IR estimate      --       --       --         --       -
 R27 8330947  ldu_link   make signoff     -7.5     -12.8    -23.0 (FF) 0        0   4,483             signoff_r27.rst
 R29 7e38dce  ldu_link   ECO 3, sign-off  +40.8    0        +5.1 (FF)  0        0   4,483             signoff_r29.rst
 R30 4021e00  ldu_link   ECO 4, sign-off  +48.8    0        +5.1 (FF)  0        0   4,485             signoff_r29.rst
-R31 4021e00  duddon_ldu routed (stopped) -4.1     -37.1    +11.5 (FF) 0        --  6,996 (tree)      signoff_r29.rst
+R31 c8f6388  duddon_ldu ECO 1+2 sign-off +5.7     0        +9.2 (FF)  0        0   7,302             signoff_r31.rst
+R32 c8f6388  ldu_link   R30, sign-off    +48.8    0        +5.1 (FF)  0        0   4,485             signoff_r31.rst
 === ======== ========== ================ ======== ======== ========== ======== === ================= ====================
 
 P1's flow is that of ef60ab0 with the edits committed later with the back end.
@@ -189,3 +190,11 @@ run replaced its sign-off report in the build folder. R31 is the top's
 flow of the same ``make signoff`` on R30's views, stopped after routing;
 its WNS and hold are the flow's after the tree, its overflow column the
 router's violations.
+
+R31 is the top's flow of R30's ``make signoff``, begun at 4021e00 and
+continued at c8f6388 (same stage keys) through both ECO rounds: SIGNOFF
+PASS, figures sign-off's; after its tree it had read -4.1 ps at SS
+(TNS -37.1) and +11.5 ps at FF. R32 is the partition's sign-off and
+release run of the same ``make signoff`` on R30's layout: SIGNOFF PASS
+with R30's figures. The project's flat timing fails on R30 + R31 (setup
+-3.6 ps at SS, ``runs/signoff_r31.rst``).

@@ -38,11 +38,12 @@ then `signoff run --release` at both levels on the same build, `make
 handoff` and `make picture` (`runs/release_1_1.rst`,
 `runs/signoff_r25.rst`, `runs/table.rst`). Release 1.0's figures (runs
 R14 and R15, commit 23db078) are in `runs/release_1_0.rst`. The design on
-main has changed since Release 1.1 (see *Since Release 1.1*); its
-partition is signed off again (R30) but its top is not laid out, so the
-table is still Release 1.1's and does not describe main's RTL or bumps.
-`runs/signoff.csv` holds the partition's figures of R30's whole sign-off
-run and the top's of R26's.
+main has changed since Release 1.1 (see *Since Release 1.1*); both its
+levels give SIGNOFF PASS (partition R32 on R30's layout, top R31, at
+c8f6388), but the project's flat timing fails on them, so main is not
+signed off and the table is still Release 1.1's. Main's figures are under
+*Since Release 1.1* and in `runs/signoff_r31.rst`; `runs/signoff.csv`
+holds R32's partition rows and R31's top rows.
 
 | target (the specification's) | ldu_link (R25) | duddon_ldu (R26) | run |
 |---|---|---|---|
@@ -83,8 +84,23 @@ top's own slacks do not rest on them.
 
 ## Since Release 1.1
 
-Main changes the design in two places. Its partition is signed off again
-(run R30); its top, which carries the new bumps, is not yet laid out.
+Main changes the design in two places. One `make signoff` at c8f6388
+(runs R32 for the partition on R30's layout, R31 for the top) gives
+SIGNOFF PASS at both levels, and the partition's release run passes too
+(29 passed, record 20 of 20). The project's flat timing fails on the two
+final netlists (setup -3.6 ps at SS, below), so main is **not signed
+off**, and there is no release after 1.1 (`runs/signoff_r31.rst`).
+
+| figure (sign-off) | ldu_link (R32) | duddon_ldu (R31) |
+|---|---|---|
+| setup at SS, hold at FF, every mode | +48.8 ps, +5.1 ps | +5.7 ps, +9.2 ps |
+| `clk_core` port skew, SS / TT / FF (limit 50 ps) | 47.1 / 44.5 / 42.8 ps | 36.6 / 26.7 / 20.9 ps |
+| clock-pin slew at TT (limit 60 ps) | 50.0 ps | 44.0 ps |
+| data slew, worst at SS (limit 320 ps) | 303.7 ps | 271.6 ps |
+| static IR (limits 0.6% / 1.8%) | VDD 0.427%, VSS 0.503% | VDD 1.63%, VSS 1.65%, on the single 50 um bump array |
+| power at TT, workload | 62.3 mW | 525.1 mW |
+| mutants, coverage lines / branches | 93.3% / 85.0%, 99.66% / 99.62% | 90.0% / 95.0%, 99.78% / 99.53% |
+| flat timing (`make flat-timing`) | | **FAIL**: setup -3.6 ps at SS in func, capture and mbist; hold +10.9 ps at FF; skew across levels 93.6 ps |
 
 - Credits (`rtl/ldu_credit.sv`, `ldu_slot_rx.sv`, `ldu_deskew.sv`,
   `ldu_link.sv`): a link returns the credit of a swap only while its
@@ -105,7 +121,7 @@ Main changes the design in two places. Its partition is signed off again
   static IR on the new array has only been estimated (trial T17, a drop
   analysis of the top's floorplan with the partitions' power, calibrated on
   Release 1.1's array): 1.67% on each rail against the top's 1.8% share.
-  The sign-off figure comes with run R28.
+  Sign-off on main's top (R31) reads VDD 1.63% and VSS 1.65%.
 
 - Supported one-way link delay (documents and the reference model, no
   RTL change): 11 cycles, not 12. The reference model now has the RTL's
@@ -125,7 +141,8 @@ Main changes the design in two places. Its partition is signed off again
 
 Run R27 laid out main's partition and missed; R29 and R30 continue it
 with the third and fourth rounds (`runs/signoff_r27.rst`,
-`runs/signoff_r29.rst`); the state is under *Status*.
+`runs/signoff_r29.rst`), and R31 lays out the top on R30's views
+(`runs/signoff_r31.rst`); the state is under *Status*.
 
 ## Release 1.1
 
@@ -186,14 +203,13 @@ of the release build with
 Both levels are **signed off** at Release 1.1 (commit efb699a): SIGNOFF
 PASS in the whole runs of one `make signoff` and in the release runs on
 the same build (runs R25 and R26). Main's design, with the credit room
-rule and the new bump array, is **not signed off** as a whole: its
-partition gives **SIGNOFF PASS** (run R30: R27's layout continued through
-the third and fourth ECO rounds at 4021e00, `runs/signoff_r29.rst`), and
-its top has not yet been laid out on that partition: its flow (run R31,
-`make signoff` at 4021e00 on R30's views) routed with 0 violations
-(503,154 um of wire) and was stopped after its routing stage, before its
-ECO rounds, when this README landed. What is closed and what is open, as
-of the commit that carries this README:
+rule and the new bump array, is **not signed off** as a whole: one `make
+signoff` at c8f6388 gives **SIGNOFF PASS** at both levels (the partition
+R32 on R30's layout, whole and release runs; the top R31, whole run), but
+the project's flat timing fails on the two final netlists (setup -3.6 ps
+at SS, `signoff/pending`), and the top's release run was not made
+(`runs/signoff_r31.rst`). What is closed and what is open, as of the
+commit that carries this README:
 
 Closed
 - Specification (`doc/`), with the interface, register map, design review
@@ -245,27 +261,35 @@ Closed
   state port budgets as fixed delays, one file per mode and corner, and
   the manifest gives each reference register and its arrival; `make
   handoff` builds all 42 views of both levels (R25 + R26).
-- `signoff/pending` is empty.
-- Main's partition (R30, 4021e00): SIGNOFF PASS, 28 passed; setup +48.8
-  ps at SS, hold +5.1 ps at FF, `clk_core` port skew 47.1 ps at SS
-  (limit 50), clock-pin slew 50.0 ps, static IR 0.503%, 62.3 mW, 27,896
-  placed cells (`runs/signoff_r29.rst`; `runs/signoff.csv` holds R30's
-  partition rows and R26's top rows).
+- Main's partition (R30's layout, 4021e00; signed off again as R32 at
+  c8f6388): SIGNOFF PASS, 28 passed, and its release run 29 passed;
+  setup +48.8 ps at SS, hold +5.1 ps at FF, `clk_core` port skew 47.1 ps
+  at SS (limit 50), clock-pin slew 50.0 ps, static IR 0.503%, 62.3 mW,
+  27,896 placed cells (`runs/signoff_r29.rst`, `runs/signoff_r31.rst`).
+- Main's top (R31, c8f6388): SIGNOFF PASS, 29 passed; setup +5.7 ps at
+  SS, hold +9.2 ps at FF, static IR on the single 50 um bump array VDD
+  1.63% and VSS 1.65% (limit 1.8%), 525.1 mW. Four-state, scan shift,
+  MBIST, SLVT share (7.4%), GDS and floorplan checks pass on R30 + R31
+  (`runs/signoff_r31.rst`; `runs/signoff.csv` holds R32's partition rows
+  and R31's top rows).
 
 Open
-- Main's top is not laid out on R30's partition, so main's design is not
-  signed off and there is no release that carries the credit room rule
-  and the bump array. Next: the top's ECO rounds and final report on
-  R31's routed database (its stages through routing are kept only in the
-  build folder of the machine that ran them; from a clean build the top
-  takes about three hours at 11 threads), the top's sign-off with the
-  static IR on the new bumps, flat timing and the release checks. Until then the targets table and the integration notes'
-  figures are Release 1.1's or earlier runs', and the integration notes'
-  clock insertion delays are still those of R10 and R11 (Release 1.1's
-  were not recorded; R30's partition arrivals are in
-  `runs/signoff_r29.rst`).
-- The top's static IR on the single 50 um bump array is estimated at
-  1.67% (trial T17), not yet measured by sign-off.
+- Flat timing fails on main's final netlists (R30 + R31): setup -3.6 ps
+  at SS in the func, capture and mbist modes, from the top's scan lockup
+  latches `scan_lockup_7_0` and `23_2` into the first scan flop of link 1's
+  and link 5's chain 3, behind three HB4xp67 hold cells in the partition
+  (`27_0` and `31_0` have 0.0 and +0.2 ps). The top's first ECO round
+  clocks such latches earlier until its view reads 25 ps of slack, and the
+  views read these paths about 28 ps better than flat timing (they carry
+  no derate). Next: a scripted ECO on the top's final database that clocks
+  these latches earlier by flat timing's figure, within the 100 ps skew
+  across levels, then the top's sign-off and both release runs. Until
+  then there is no release that carries the credit room rule and the bump
+  array, and the targets table is Release 1.1's.
+- The top's scan capture simulation on R30 + R31 leaves 256 capture bits
+  unknown (not compared); Release 1.1 had none. Not traced yet.
+- The top's release run, `make handoff` and `make picture` were not run
+  on main's layout; the README's pictures are Release 1.1's.
 - Hold padding and cell count, recorded for the next job (area and
   power recovery): the assembled block holds 274,495 standard cells on
   the final databases against the specification's estimate of about
