@@ -25,8 +25,8 @@ or above the partition pin that it serves, on the same M5 track. The band
 north of the partitions holds each link's fabric slices above it, with the
 cycle synchronizer and the MBIST controller between links 3 and 4. The
 column above the keep-out holds the TAP, the top's ring node and the reset
-synchronizers. The figures below are those of Release 1.2's final
-databases on main (the partition of run R30, the top of run R31), which the
+synchronizers. The figures below are those of main's final databases (the
+partition of run R30, the top of run R31), which the
 floorplan scripts of both levels derive from the synthesized netlists.
 
 ==================================== ==========================================

@@ -117,11 +117,9 @@ off**, and there is no release after 1.1 (`runs/signoff_r31.rst`).
 - Supply bumps (`flow/duddon_ldu/bumps.py`, the `[power]` table of
   `signoff/duddon_ldu.toml`): one 50 um array with VDD and VSS
   alternating, 38 + 37 bumps, where Release 1.1 had two interleaved 50 um
-  arrays (75 + 70) with bumps of the two rails 35.4 um apart. The top's
-  static IR on the new array has only been estimated (trial T17, a drop
-  analysis of the top's floorplan with the partitions' power, calibrated on
-  Release 1.1's array): 1.67% on each rail against the top's 1.8% share.
-  Sign-off on main's top (R31) reads VDD 1.63% and VSS 1.65%.
+  arrays (75 + 70) with bumps of the two rails 35.4 um apart. Sign-off
+  on main's top (R31) reads a static IR of VDD 1.63% and VSS 1.65% on the
+  new array, against the top's 1.8% share.
 
 - Supported one-way link delay (documents and the reference model, no
   RTL change): 11 cycles, not 12. The reference model now has the RTL's
