@@ -96,7 +96,7 @@ place-top: floorplan-top
 $(LINK_OUT)/ldu_link.lef: views-link ;
 
 # Clock tree, routing, GDS, ECO and final database of duddon_ldu, each stage keyed on the one before
-.PHONY: cts-top route-top gds-top eco-top eco2-top final-top
+.PHONY: cts-top route-top gds-top eco-top eco2-top eco3-top final-top
 
 TOP_ECO_RESULTS := $(TOP_BUILD)/results/asap7/duddon_ldu/eco
 TOP_LINK_LIB_FF := $(wildcard $(TOP_LINK_VIEWS)/ldu_link_ff.lib)
@@ -193,18 +193,46 @@ TOP_ECO2 = mkdir -p $(TOP_ECO2_RESULTS) && \
 eco2-top: eco-top
 	$(call keyed,$(TOP_STAMPS)/eco2,$(TOP_STAMPS)/eco flow/eco_extract.tcl flow/duddon_ldu/eco.tcl flow/eco_route.tcl flow/read_libs.tcl $(TOP_SDC),$(TOP_ECO2))
 
-TOP_FINAL = cp $(TOP_ECO2_RESULTS)/6_1_fill.sdc $(TOP_ECO2_RESULTS)/6_final.sdc && \
-            $(ORFS_TOP_LATE) FLOW_VARIANT=eco2 do-6_report do-gds && \
-            for kind in odb v spef; do cp $(TOP_ECO2_RESULTS)/6_final.$$kind $(TOP_OUT)/final.$$kind || exit 1; done && \
-            $(call top_gds_merge,$(TOP_ECO2_RESULTS)/6_final.gds,$(TOP_OUT)/final.gds,$(TOP_OUT)/gds_merge_final.txt) && \
+# Third round, on the second round's database: the scan lockup latches into the partitions' scan inputs
+# that flat timing finds short of setup slack take their clock from higher up their tree (flat timing of
+# R31 missed by 3.6 ps on two of them). Three sessions: the netlist and extraction of the second round's
+# database, the selection by flat timing at SS with the partition's final netlist and extraction (OpenSTA,
+# as the project's flat check), and the edit, route and fill, written as the flow variant eco3.
+TOP_ECO3_RESULTS := $(TOP_BUILD)/results/asap7/duddon_ldu/eco3
+TOP_ECO3_SDC = constraints/duddon_ldu/func.sdc $(TOP_SDC)
+TOP_ECO3 = mkdir -p $(TOP_ECO3_RESULTS) && \
+           $(FLOW_ENV_TOP) PHASE=netlist DATABASE=$(TOP_ECO2_RESULTS)/6_1_fill.odb \
+             NETLIST=$(TOP_ECO3_RESULTS)/eco2.v SPEF=$(TOP_ECO3_RESULTS)/eco2.spef \
+             $(OPENROAD) -exit -no_splash -threads $(TOP_CORES) flow/duddon_ldu/eco3.tcl \
+             > $(TOP_OUT)/eco3_netlist.log 2>&1 || { tail -30 $(TOP_OUT)/eco3_netlist.log; exit 1; }; \
+           env PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TOP_NETLIST=$(TOP_ECO3_RESULTS)/eco2.v \
+             TOP_SPEF=$(TOP_ECO3_RESULTS)/eco2.spef LINK_NETLIST=$(LINK_OUT)/final.v LINK_SPEF=$(LINK_OUT)/final.spef \
+             SDC_FILES="$(abspath $(TOP_ECO3_SDC))" SDC_VARS="sdc_mode func core_period 1000 ring_period 5000" \
+             SELECTION=$(TOP_OUT)/eco3_selection.txt sta -no_init -no_splash -exit flow/duddon_ldu/eco3_select.tcl \
+             > $(TOP_OUT)/eco3_select.log 2>&1 || { tail -30 $(TOP_OUT)/eco3_select.log; exit 1; }; \
+           grep -q '^eco3_select: .* to move' $(TOP_OUT)/eco3_select.log || { tail -30 $(TOP_OUT)/eco3_select.log; exit 1; }; \
+           cat $(TOP_OUT)/eco3_selection.txt && \
+           $(FLOW_ENV_TOP) PHASE=edit DATABASE=$(TOP_ECO2_RESULTS)/6_1_fill.odb SELECTION=$(TOP_OUT)/eco3_selection.txt \
+             ECO_OUTPUT=$(TOP_ECO3_RESULTS)/6_1_fill ECO_REPORT=$(TOP_OUT)/eco3.txt \
+             $(OPENROAD) -exit -no_splash -threads $(TOP_CORES) flow/duddon_ldu/eco3.tcl \
+             > $(TOP_OUT)/eco3.log 2>&1 || { tail -30 $(TOP_OUT)/eco3.log; exit 1; }; \
+           cp $(TOP_ECO2_RESULTS)/6_1_fill.sdc $(TOP_ECO3_RESULTS)/6_1_fill.sdc && cat $(TOP_OUT)/eco3.txt
+
+eco3-top: eco2-top
+	$(call keyed,$(TOP_STAMPS)/eco3,$(TOP_STAMPS)/eco2 flow/duddon_ldu/eco3.tcl flow/duddon_ldu/eco3_select.tcl flow/eco_route.tcl flow/read_libs.tcl $(TOP_ECO3_SDC) $(LINK_OUT)/final.v $(LINK_OUT)/final.spef,$(TOP_ECO3))
+
+TOP_FINAL = cp $(TOP_ECO3_RESULTS)/6_1_fill.sdc $(TOP_ECO3_RESULTS)/6_final.sdc && \
+            $(ORFS_TOP_LATE) FLOW_VARIANT=eco3 do-6_report do-gds && \
+            for kind in odb v spef; do cp $(TOP_ECO3_RESULTS)/6_final.$$kind $(TOP_OUT)/final.$$kind || exit 1; done && \
+            $(call top_gds_merge,$(TOP_ECO3_RESULTS)/6_final.gds,$(TOP_OUT)/final.gds,$(TOP_OUT)/gds_merge_final.txt) && \
             $(OPENROAD) -exit -no_splash -python scripts/scan_check.py $(TOP_OUT)/final.odb --chains 32 \
               --partition $(TOP_LINK_SCAN_DB) --json $(TOP_OUT)/chains_final.json \
               > $(TOP_OUT)/chains_final.log 2>&1 || { tail -20 $(TOP_OUT)/chains_final.log; exit 1; }; \
             tail -3 $(TOP_OUT)/chains_final.log && \
             $(call top_tree_timing,$(TOP_OUT)/final.odb,$(TOP_OUT)/final.spef,final)
 
-final-top: eco2-top
-	$(call keyed,$(TOP_STAMPS)/final,$(TOP_STAMPS)/eco2 flow/duddon_ldu/clock_report.tcl flow/placed_timing.tcl $(wildcard constraints/duddon_ldu/*.sdc) scripts/merge_gds.py,$(TOP_FINAL))
+final-top: eco3-top
+	$(call keyed,$(TOP_STAMPS)/final,$(TOP_STAMPS)/eco3 flow/duddon_ldu/clock_report.tcl flow/placed_timing.tcl $(wildcard constraints/duddon_ldu/*.sdc) scripts/merge_gds.py,$(TOP_FINAL))
 
 $(TOP_OUT)/final.odb $(TOP_OUT)/final.gds: final-top ;
 
