@@ -7,13 +7,14 @@ clock, reset, ring, test and TAP pins are on the west edge, just above the
 60 x 60 um keep-out that the chip's link PLL takes at the strip's
 south-west corner. These notes give what the chip must provide and what it
 may rely on. The ports and their timing are in *Duddon-LDU interface*, and
-the registers in *Duddon-LDU register map*. Both levels are signed off at
-Release 1.1 (runs R25 and R26). The design described here adds the credit
-room rule and one 50 um bump array to it. On main both levels give SIGNOFF
-PASS (the partition in run R32 on R30's layout, the top in run R31), but
-the project's flat timing misses by 3.6 ps, so it is not signed off as a
-whole; the open items are listed in *Duddon-LDU*, Status. The figures
-below are those runs' unless a row names another.
+the registers in *Duddon-LDU register map*. These notes describe Release
+1.2, which adds the credit room rule and one 50 um bump array to Release
+1.1. Both its levels give SIGNOFF PASS, in the whole and the release runs
+(the partition's layout of run R30, signed off in runs R32 and R34; the
+top's of run R33), and the project's flat timing, scan, MBIST and
+four-state checks pass on them; the open items are listed in
+*Duddon-LDU*, Status. The figures below are those runs' unless a row
+names another.
 
 Floorplan and abutment
 ----------------------
@@ -25,8 +26,8 @@ or above the partition pin that it serves, on the same M5 track. The band
 north of the partitions holds each link's fabric slices above it, with the
 cycle synchronizer and the MBIST controller between links 3 and 4. The
 column above the keep-out holds the TAP, the top's ring node and the reset
-synchronizers. The figures below are those of main's final databases (the
-partition of run R30, the top of run R31), which the
+synchronizers. The figures below are those of Release 1.2's final databases (the
+partition of run R30, the top of run R33), which the
 floorplan scripts of both levels derive from the synthesized netlists.
 
 ==================================== ==========================================
@@ -124,9 +125,9 @@ Port timing, count from these arrivals.
 ============ ============ ====== ========= ========= =========
 level        clock        run    SS (ps)   TT (ps)   FF (ps)
 ============ ============ ====== ========= ========= =========
-duddon_ldu   ``clk_core`` R31    810.5     639.4     540.3
-duddon_ldu   ``clk_ring`` R31    393.1     326.8     291.2
-duddon_ldu   ``tck``      R31    110.6     85.1      71.6
+duddon_ldu   ``clk_core`` R33    810.4     639.3     540.2
+duddon_ldu   ``clk_ring`` R33    393.1     326.8     291.2
+duddon_ldu   ``tck``      R33    110.4     85.0      71.5
 ldu_link     ``clk_core`` R32    320.3     250.9     212.1
 ldu_link     ``clk_ring`` R32    73.9      56.4      46.7
 ============ ============ ====== ========= ========= =========
@@ -202,9 +203,9 @@ figure                                       value             run
 ============================================ ================= =====
 static IR drop in the partition              VDD 0.427%,       R32
                                              VSS 0.503%
-static IR drop in the top, on the single     VDD 1.63%,        R31
+static IR drop in the top, on the single     VDD 1.63%,        R33
 50 um bump array                             VSS 1.65%
-power at TT on the full-rate workload        525.1 mW, of      R31
+power at TT on the full-rate workload        525.1 mW, of      R33
                                              which 62.3 mW in
                                              each partition
 ============================================ ================= =====
@@ -262,8 +263,8 @@ falling edge at the west pins, with 30 fF of load. The next device samples
 on the following rising edge, which at 50 MHz with an even duty cycle comes
 10 ns after the falling one, so a chain that relies on the guaranteed figure
 has no time left for its wire and the next device's setup. Either use the
-measured figure (falling edge at the ``tck`` pin to ``tdo``, 0.42 ns at SS,
-and 0.45 ns to ``tdo_oe``, with 30 fF, on main's final top, run R31),
+measured figure (falling edge at the ``tck`` pin to ``tdo``, 0.41 ns at SS,
+and 0.45 ns to ``tdo_oe``, with 30 fF, on Release 1.2's top, run R33),
 or run ``tck`` slower. At 40 MHz the low phase is 12.5 ns, which
 leaves 2.5 ns. ``tms`` and ``tdi`` get 10 ns from the rising edge.
 
@@ -315,9 +316,10 @@ sign-off), ``rst_core_n`` high and ``trst_n`` high:
 6. Optionally shift ``2'b10`` into MBIST_CTRL to clear done.
 
 ``make mbist-sim`` runs this procedure on the final netlists of both levels.
-On those of runs R30 and R31 March C- over all 48 macros passed, and
+On those of runs R30 and R33 March C- over all 48 macros passed, and
 forced read bits in link 5 macro 4 and link 2 macro 1 set only their
-macros' fail bits (*Runs R31 and R32: the top on R30's partition*).
+macros' fail bits (*Runs R33 and R34: the top's third ECO round, Release
+1.2*).
 
 Scan test
 ---------
@@ -357,8 +359,12 @@ it requests no MBIST while the chains shift.
 own enable register is on a chain. A pattern that loads it with 1 lets the
 scan-loaded MBIST command registers drive the macros during capture, so
 patterns should load it with 0. The scan shift and capture
-simulation ran on the final netlists of runs R30 and R31: every bit of
+simulation ran on the final netlists of runs R30 and R33: every bit of
 all 32 chains as expected at both skews, and 52,371 capture bits compared
-with none wrong; 256 capture bits were unknown and not compared (not yet
-traced) (*Runs R31 and R32: the top on R30's partition*).
+with none wrong. 256 capture bits were unknown and not compared: those of
+link 2's ``u_slot_rx.fab_rx_data`` registers, whose data input the random
+load set to the frame bank's read data, which the macro's simulation
+model holds unknown until its first read. A pattern that captures through
+a bank read should first read that bank (*Runs R33 and R34: the top's
+third ECO round, Release 1.2*).
 Pattern generation is not covered by this repository.

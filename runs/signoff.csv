@@ -9,14 +9,14 @@ duddon_ldu,core_area_um2,198090
 duddon_ldu,die_area_um2,200271
 duddon_ldu,excepted_endpoints,1768
 duddon_ldu,exceptions,25
-duddon_ldu,hold_slack_ns,0.009212
+duddon_ldu,hold_slack_ns,0.008845
 duddon_ldu,max_delays_ns,16
 duddon_ldu,period_ns,1
-duddon_ldu,power_mw,525.069
-duddon_ldu,setup_slack_ns,0.00574
+duddon_ldu,power_mw,525.071
+duddon_ldu,setup_slack_ns,0.005653
 duddon_ldu,synth_cells,24500
 duddon_ldu,timed_endpoints,106664
-duddon_ldu,wire_length_um,519202
+duddon_ldu,wire_length_um,519208
 ldu_link,aspect_height_to_width,2.47312
 ldu_link,bench_cycles,4449
 ldu_link,bench_lane_to_bank_cycles,7

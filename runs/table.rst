@@ -57,6 +57,8 @@ R29 7e38dce  ldu_link   ECO 3, sign-off  +40.8    0        +5.1 (FF)  0        0
 R30 4021e00  ldu_link   ECO 4, sign-off  +48.8    0        +5.1 (FF)  0        0   4,485             signoff_r29.rst
 R31 c8f6388  duddon_ldu ECO 1+2 sign-off +5.7     0        +9.2 (FF)  0        0   7,302             signoff_r31.rst
 R32 c8f6388  ldu_link   R30, sign-off    +48.8    0        +5.1 (FF)  0        0   4,485             signoff_r31.rst
+R33 5c3a79d  duddon_ldu ECO 3, sign-off  +5.7     0        +8.8 (FF)  0        0   7,302             signoff_r33.rst
+R34 5c3a79d  ldu_link   R30, release     +48.8    0        +5.1 (FF)  0        0   4,485             signoff_r33.rst
 === ======== ========== ================ ======== ======== ========== ======== === ================= ====================
 
 P1's flow is that of ef60ab0 with the edits committed later with the back end.
@@ -198,3 +200,11 @@ PASS, figures sign-off's; after its tree it had read -4.1 ps at SS
 release run of the same ``make signoff`` on R30's layout: SIGNOFF PASS
 with R30's figures. The project's flat timing fails on R30 + R31 (setup
 -3.6 ps at SS, ``runs/signoff_r31.rst``).
+
+R33 continues R31's top with the third ECO round (flat selection, four
+scan lockup latches clocked one buffer earlier, 8 clock nets routed
+again), its final report and its sign-off and release runs; the project's
+checks pass on R30 + R33, flat timing with +9.1 ps across the levels. R34
+is the partition's release run at 5c3a79d on R30's layout: SIGNOFF PASS
+with R30's figures (``runs/signoff_r33.rst``). R30, R32, R33 and R34 make
+Release 1.2.

@@ -11,8 +11,8 @@ and placed eight times, and the top `duddon_ldu`.
 
 ![duddon_ldu routed](doc/img/duddon_ldu.png)
 
-*duddon_ldu after routing and its two ECO rounds (run R26, Release 1.1),
-with the ldu_link GDS of run R25 merged into the eight partitions outlined
+*duddon_ldu after routing and its three ECO rounds (run R33, Release 1.2),
+with the ldu_link GDS of run R30 merged into the eight partitions outlined
 in white. Macros are grey, the PLL keep-out in the south-west corner is red
 and the two placement fences are yellow. Standard-cell rows are slate,
 shaded from blue to cyan by the signal wiring on M2 to M7 in 2 um tiles.
@@ -22,7 +22,7 @@ Written by `make picture-top` (`scripts/layout_picture.py`) from
 
 ![ldu_link routed](doc/img/ldu_link.png)
 
-*ldu_link after routing and its two ECO rounds (run R25, Release 1.1),
+*ldu_link after routing and its four ECO rounds (run R30, Release 1.2),
 turned a quarter turn clockwise so that north is on the right. The four
 elastic buffers stand by the lane pins on the left and the two frame banks
 at the bottom right. Shading is as above, in 1 um tiles, and the magenta
@@ -31,45 +31,41 @@ from `build/ldu_link/out/final.gds`.*
 
 ## Targets and results
 
-Figures come from Release 1.1's run: one `make signoff` on a clean clone
-of commit efb699a with an empty `build/`, run R25 for the partition and
-R26 for the top, in two parts on the same clone, build folder and commit,
-then `signoff run --release` at both levels on the same build, `make
-handoff` and `make picture` (`runs/release_1_1.rst`,
-`runs/signoff_r25.rst`, `runs/table.rst`). Release 1.0's figures (runs
-R14 and R15, commit 23db078) are in `runs/release_1_0.rst`. The design on
-main has changed since Release 1.1 (see *Since Release 1.1*); both its
-levels give SIGNOFF PASS (partition R32 on R30's layout, top R31, at
-c8f6388), but the project's flat timing fails on them, so main is not
-signed off and the table is still Release 1.1's. Main's figures are under
-*Since Release 1.1* and in `runs/signoff_r31.rst`; `runs/signoff.csv`
-holds R32's partition rows and R31's top rows.
+Figures come from Release 1.2's runs: the partition's layout of run R30,
+signed off in R32 (whole run) and R34 (release run), and the top's layout
+of run R33 (whole and release runs), with the project's checks on both
+final databases, all on one build folder (*Release 1.2* says how it was
+built; `runs/signoff_r33.rst`, `runs/signoff_r31.rst`,
+`runs/signoff_r29.rst`, `runs/table.rst`). Release 1.1's figures (runs
+R25 and R26, commit efb699a) are in `runs/release_1_1.rst`, Release
+1.0's (R14 and R15, commit 23db078) in `runs/release_1_0.rst`.
 
-| target (the specification's) | ldu_link (R25) | duddon_ldu (R26) | run |
+| target (the specification's) | ldu_link (R30 layout; R32, R34) | duddon_ldu (R33) | run |
 |---|---|---|---|
-| throughput, slot words per 66 cycles each way, at least 64 | 64 / 64 | 64 / 64 (minimum over 8 links) | sign-off bench, R25, R26 |
-| lane word to its frame bank, at most 8 cycles | 7 cycles (`FIGURE lane_to_bank_cycles`) | | sign-off bench, R25 |
-| last token to the swap in all eight partitions, at most 4 cycles | | 3 cycles (`FIGURE token_to_swap_cycles`, from the ports less two stated latencies) | sign-off bench, R26 |
+| throughput, slot words per 66 cycles each way, at least 64 | 64 / 64 | 64 / 64 (minimum over 8 links) | sign-off bench, R32, R33 |
+| lane word to its frame bank, at most 8 cycles | 7 cycles (`FIGURE lane_to_bank_cycles`) | | sign-off bench, R32 |
+| last token to the swap in all eight partitions, at most 4 cycles | | 3 cycles (`FIGURE token_to_swap_cycles`, from the ports less two stated latencies) | sign-off bench, R33 |
 | supported one-way link delay | 11 cycles: reference model with the RTL's split of the loop, full rate from all 66 start phases up to 11, from 38 of 66 at 12 (*Duddon-LDU specification*, Link round trip) | same | model sweep `python3 model/ldu_system.py --delays 1:41`; bench `+test=workload +delay=12` gives 64.00 from its one start phase and 63.52 at 14 (earlier runs, `runs/verification.rst`; not run again on the RTL, whose loop is unchanged since) |
-| mutants caught, all / control (bars 85% / 70%) | 93.3% / 85.0% (survivors 2, 6, 98, 101, 108) | 90.0% / 95.0% (survivors 7, 16, 31, 102) | sign-off, R25, R26 |
-| coverage, lines / branches (bar 90%) | 99.65% / 99.61% | 99.77% / 99.53% | sign-off, R25, R26 |
-| cells (planned 24,000 / 16,000 of own logic; about 208,000 assembled as placed) | 23,928 synthesized, 22,344 logic cells, 27,641 placed (sign-off, final database) | 24,500 synthesized, 23,293 logic cells, 53,367 placed in the top; 202,045 logic cells over both levels; assembled 274,495 on the final databases (32% over the estimate) and 233,200 at the placement stage (the flow's count, tap cells aside) | sign-off and `make slvt-share`, R25 + R26 |
-| SLVT at most 32% of cells | 9.7% of 27,641 | 2.1% of the top's 53,367; 8.2% of the 274,495 assembled cells | `make slvt-share`, R25 + R26 |
-| outline about 1:2.5 at 53% / about 11:4 | die 80.352 x 196.560 um (2.446:1), 15,794 um2, utilization 56.4% | die 741.744 x 270.000 um (2.747:1), 200,271 um2, utilization 67.5% | sign-off goals, R25, R26 |
-| setup at SS and hold at FF after routing (sign-off, every mode) | setup +27.7 ps, hold +7.4 ps (estimates on paths through the SRAM macros, see below) | setup +3.0 ps (`fab_tx_data[45]` into link 0's transmit slice), hold +7.7 ps | R25, R26 |
-| data slew at most 320 ps | worst 273.9 ps at SS, 0 pins over | worst 269.8 ps at SS, 280.2 at TT, 300.1 at FF (`_33757_/B`), 0 pins over | R25, R26 |
-| port skew at most 50 ps at SS, TT and FF (`clk_core`, function mode) | 31.3 / 25.7 / 23.7 ps | 23.7 / 20.3 / 18.5 ps | R25, R26 |
-| clock-pin slew at most 60 ps at TT | 43.1 ps, 0 of 5,458 pins over | 48.5 ps, 0 of 9,043 pins over | R25, R26 |
-| skew across levels at most 100 ps, flat timing | | between registers 72.7 ps (`clk_core`) and 90.6 ps (`clk_ring`) at SS, 70.3 and 64.5 ps at FF; across the levels setup +2.9 ps at SS and hold +6.2 ps at FF, every mode passes | `make flat-timing`, R25 + R26 |
-| static IR, 0.6% partition / 1.8% top | VDD 0.427%, VSS 0.473% | VDD 1.37%, VSS 1.27% | R25, R26 |
-| DRC, LVS and routing | clean, 0 router violations | clean, 0 router violations in the route and both ECO rounds | R25, R26 |
-| scan shift through every chain and one capture cycle, final netlists | 4 chains, every bit as expected at both skews; capture 5,452 bits, none wrong | 32 chains through the partitions, every bit as expected at both skews; capture 52,539 bits, none wrong, none unknown | `make scan-sim`, R25 + R26 |
-| MBIST March C- through the TAP, final netlists | all 48 macros pass; a forced read bit sets exactly its macro's fail bit (link 5 macro 4, link 2 macro 1) | same run, flat | `make mbist-sim`, R25 + R26 |
-| no control output unknown after reset | RTL and netlists pass | RTL and netlists pass (2,000 samples after reset, 0 unknown) | `make fourstate-sim`, R25 + R26 |
-| floorplan targets (outline, utilization, pins, chains) | pass | pass | `make check-floorplan`, R25, R26 |
-| power, TT workload | 62.1 mW (estimate for the SRAM macros' share) | 522.7 mW (the eight partitions 496.6 mW, with their SRAM macros' share an estimate) | sign-off, R25, R26 |
-| sign-off (`signoff run`, whole) | **SIGNOFF PASS**: 28 passed | **SIGNOFF PASS**: 29 passed | R25, R26 |
-| sign-off (`signoff run --release`) | **SIGNOFF PASS**: 29 passed, record 20 of 20 | **SIGNOFF PASS**: 30 passed, record 20 of 20 | R25, R26 |
+| no overrun with stalls inside the stated bound (bursts of 20 on top of 1 cycle a frame, each port at its own time, skew up to 24 words, far transmitters that fall behind) | | top bench runs `far_behind`, `budget`, `port_bursts` pass (fail on Release 1.1's RTL); elastic high-water mark at most 51 of 64 over seeds 1 to 36 | `runs/credit_room.rst` |
+| mutants caught, all / control (bars 85% / 70%) | 93.3% / 85.0% (survivors 2, 6, 98, 101, 108) | 90.0% / 95.0% (survivors 7, 16, 31, 102) | sign-off, R34, R33 |
+| coverage, lines / branches (bar 90%) | 99.66% / 99.62% | 99.78% / 99.53% | sign-off, R34, R33 |
+| cells (planned 24,000 / 16,000 of own logic; about 208,000 assembled as placed) | 24,015 synthesized, 22,450 logic cells, 27,896 placed (sign-off, final database) | 24,500 synthesized, 23,293 logic cells, 54,749 placed in the top; 202,893 logic cells over both levels; assembled 277,917 on the final databases (34% over the estimate) | sign-off and `make slvt-share`, R30 + R33 |
+| SLVT at most 32% of cells | 8.7% of 27,896 | 1.9% of the top's 54,749; 7.4% of the 277,917 assembled cells | `make slvt-share`, R30 + R33 |
+| outline about 1:2.5 at 53% / about 11:4 | die 80.352 x 198.720 um (2.473:1), 15,968 um2, utilization 56.0% | die 741.744 x 270.000 um (2.747:1), 200,271 um2, utilization 68.3% | sign-off goals, R34, R33 |
+| setup at SS and hold at FF after routing (sign-off, every mode) | setup +48.8 ps (`scan_in[3]` into `g_entry[1].entry[216]`), hold +5.1 ps (estimates on paths through the SRAM macros, see below) | setup +5.7 ps (`fab_tx_data[1857]` into link 7's transmit slice), hold +8.8 ps | R34, R33 |
+| data slew at most 320 ps | worst 303.7 ps at SS, 0 pins over | worst 271.6 ps at SS, 234.5 at TT, 240.1 at FF, 0 pins over | R34, R33 |
+| port skew at most 50 ps at SS, TT and FF (`clk_core`, function mode) | 47.1 / 44.5 / 42.8 ps | 36.5 / 26.6 / 20.8 ps | R34, R33 |
+| clock-pin slew at most 60 ps at TT | 50.0 ps, 0 of 5,469 pins over | 44.0 ps, 0 of 9,043 pins over | R34, R33 |
+| skew across levels at most 100 ps, flat timing | | between registers 95.3 ps (`clk_core`, `scan_lockup_27_0` into link 6) and 85.9 ps (`clk_ring`) at SS, 85.6 and 67.5 ps at FF; across the levels setup +9.1 ps at SS and hold +10.9 ps at FF, every mode passes | `make flat-timing`, R30 + R33 |
+| static IR, 0.6% partition / 1.8% top, bumps at 50 um pitch | VDD 0.427%, VSS 0.503% | VDD 1.63%, VSS 1.65%, on one 50 um array with VDD and VSS alternating | R34, R33 |
+| DRC, LVS and routing | clean, 0 router violations | clean, 0 router violations | R34, R33 |
+| scan shift through every chain and one capture cycle, final netlists | 4 chains, every bit as expected at both skews; capture 5,463 bits, none wrong, none unknown | 32 chains through the partitions, every bit as expected at both skews; capture 52,371 bits compared, none wrong, 256 unknown and not compared (link 2's `fab_rx_data` registers, whose loaded path reads the frame bank macro before its model holds a value; see *Status*) | `make scan-sim`, R30 + R33 |
+| MBIST March C- through the TAP, final netlists | all 48 macros pass; a forced read bit sets exactly its macro's fail bit (link 5 macro 4, link 2 macro 1) | same run, flat | `make mbist-sim`, R30 + R33 |
+| no control output unknown after reset | RTL and netlists pass | RTL and netlists pass (2,000 samples after reset, 0 unknown) | `make fourstate-sim`, R30 + R33 |
+| floorplan targets (outline, utilization, pins, chains) | pass | pass | `make check-floorplan`, R30, R33 |
+| power, TT workload | 62.3 mW (estimate for the SRAM macros' share) | 525.1 mW (the eight partitions with their SRAM macros' share an estimate) | sign-off, R34, R33 |
+| sign-off (`signoff run`, whole) | **SIGNOFF PASS**: 28 passed (R32) | **SIGNOFF PASS**: 29 passed | R32, R33 |
+| sign-off (`signoff run --release`) | **SIGNOFF PASS**: 29 passed, record 20 of 20 (R34) | **SIGNOFF PASS**: 30 passed, record 20 of 20 | R34, R33 |
 
 The SRAM macros (`fakeram7_64x256` for the frame banks, `fakeregfile_64x64`
 for the elastic buffers) have typical Liberty views only. Sign-off and the
@@ -82,25 +78,12 @@ them, so they rest on these views, and so does the power of both levels.
 The partition's ports reach no macro without a register between, so the
 top's own slacks do not rest on them.
 
-## Since Release 1.1
+## Release 1.2
 
-Main changes the design in two places. One `make signoff` at c8f6388
-(runs R32 for the partition on R30's layout, R31 for the top) gives
-SIGNOFF PASS at both levels, and the partition's release run passes too
-(29 passed, record 20 of 20). The project's flat timing fails on the two
-final netlists (setup -3.6 ps at SS, below), so main is **not signed
-off**, and there is no release after 1.1 (`runs/signoff_r31.rst`).
-
-| figure (sign-off) | ldu_link (R32) | duddon_ldu (R31) |
-|---|---|---|
-| setup at SS, hold at FF, every mode | +48.8 ps, +5.1 ps | +5.7 ps, +9.2 ps |
-| `clk_core` port skew, SS / TT / FF (limit 50 ps) | 47.1 / 44.5 / 42.8 ps | 36.6 / 26.7 / 20.9 ps |
-| clock-pin slew at TT (limit 60 ps) | 50.0 ps | 44.0 ps |
-| data slew, worst at SS (limit 320 ps) | 303.7 ps | 271.6 ps |
-| static IR (limits 0.6% / 1.8%) | VDD 0.427%, VSS 0.503% | VDD 1.63%, VSS 1.65%, on the single 50 um bump array |
-| power at TT, workload | 62.3 mW | 525.1 mW |
-| mutants, coverage lines / branches | 93.3% / 85.0%, 99.66% / 99.62% | 90.0% / 95.0%, 99.78% / 99.53% |
-| flat timing (`make flat-timing`) | | **FAIL**: setup -3.6 ps at SS in func, capture and mbist; hold +10.9 ps at FF; skew across levels 93.6 ps |
+Release 1.2 is the commit tagged `release-1.2`. It changes Release 1.1
+as below, and each level was laid out once for it (the partition in run
+R27, continued by ECO rounds in R29 and R30; the top in R31, continued in
+R33):
 
 - Credits (`rtl/ldu_credit.sv`, `ldu_slot_rx.sv`, `ldu_deskew.sv`,
   `ldu_link.sv`): a link returns the credit of a swap only while its
@@ -110,17 +93,16 @@ off**, and there is no release after 1.1 (`runs/signoff_r31.rst`).
   elastic buffers with fabric stalls inside the stated bound when the
   chip-wide swap waited for a slower link, a far transmitter that fell
   behind or another port's stall. Three new top bench runs (`far_behind`,
-  `budget`, `port_bursts`) fail on Release 1.1's RTL and pass on main's;
-  the pipeline model proves the earliest lane within 55 of 64 words in
-  its worst case; the rule leaves the reference model's round-trip sweep
-  as it was without it (`runs/credit_room.rst`).
+  `budget`, `port_bursts`) fail on Release 1.1's RTL and pass on this
+  one's; the pipeline model proves the earliest lane within 55 of 64 words
+  in its worst case; the rule leaves the reference model's round-trip
+  sweep as it was without it (`runs/credit_room.rst`).
 - Supply bumps (`flow/duddon_ldu/bumps.py`, the `[power]` table of
   `signoff/duddon_ldu.toml`): one 50 um array with VDD and VSS
   alternating, 38 + 37 bumps, where Release 1.1 had two interleaved 50 um
   arrays (75 + 70) with bumps of the two rails 35.4 um apart. Sign-off
-  on main's top (R31) reads a static IR of VDD 1.63% and VSS 1.65% on the
+  on the top (R33) reads a static IR of VDD 1.63% and VSS 1.65% on the
   new array, against the top's 1.8% share.
-
 - Supported one-way link delay (documents and the reference model, no
   RTL change): 11 cycles, not 12. The reference model now has the RTL's
   split of the link loop (13 cycles from slot 63 at the lane port to the
@@ -136,11 +118,41 @@ off**, and there is no release after 1.1 (`runs/signoff_r31.rst`).
   buffer chain in front of the input buffer comes out, or a delay cell
   goes beside it). The fourth puts a buffer stage below leaves that drive
   port registers more than 42 ps before the mean.
+- Top flow: a third ECO round (`flow/duddon_ldu/eco3.tcl`,
+  `eco3_select.tcl`, stage `eco3-top`). Flat timing of the second round's
+  top with the partition's netlist and extraction (OpenSTA, as the
+  project's flat check) finds the scan lockup latches into the
+  partitions' scan inputs with less than 10 ps of setup slack, and each
+  takes its clock from a net higher up its tree, as long as its skew
+  across levels stays within 98 ps. The first round judges these latches
+  on the partition's timing view, which carries no derate and read them
+  26 to 31 ps better than flat timing (R31: -3.6 ps); R33's third round
+  moved four latches by 15.9 to 17.7 ps and flat timing passes with
+  +9.1 ps.
 
-Run R27 laid out main's partition and missed; R29 and R30 continue it
-with the third and fourth rounds (`runs/signoff_r27.rst`,
-`runs/signoff_r29.rst`), and R31 lays out the top on R30's views
-(`runs/signoff_r31.rst`); the state is under *Status*.
+How it was built: the partition in runs R27 to R30 and the top in runs
+R31 and R33, in parts on one clone and build folder, each stage redone
+only when the content of its inputs or its command changed. Every stage
+key of both levels on that build folder matches the release commit, whose
+later commits change records and documents only. One `make signoff` from a
+clean checkout with an empty `build/`, as for Release 1.1, was not run for
+this release (the partition's four ECO rounds and the top's three make it
+longer than a working session here). On that build the sign-off command
+gives:
+
+| level | `signoff run` (whole) | `signoff run --release` |
+|---|---|---|
+| `ldu_link` (R30's layout) | R32 (c8f6388, the same inputs to the hash): SIGNOFF PASS: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record | R34 (5c3a79d): SIGNOFF PASS: 29 passed (lock 2 of 2, record 20 of 20); not applicable: frozen, antenna, rebuilt, levels, faults |
+| `duddon_ldu` (R33) | 5c3a79d: SIGNOFF PASS: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record | 5c3a79d: SIGNOFF PASS: 30 passed (lock 2 of 2, levels 1 of 1, goals 5 of 5, record 20 of 20); not applicable: frozen, antenna, rebuilt, faults |
+
+The project's own checks pass on both levels' final netlists and
+databases (R30 + R33), run with `make signoff`'s command beside the top's
+whole run: flat timing in all four modes, scan shift and capture, MBIST
+through the TAP with both forced faults, four-state on the RTL and the
+netlists, SLVT share, floorplan and scan stitching, and one definition of
+each cell in both GDS files. `make handoff` built all 42 hand-off views of both levels with a manifest (1,677 s), and `make
+picture` drew the pictures above from the release build
+(`runs/signoff_r33.rst`).
 
 ## Release 1.1
 
@@ -169,7 +181,7 @@ scan shift and capture, MBIST through the TAP with both forced faults,
 four-state on the RTL and the netlists, SLVT share, floorplan and scan
 stitching, and one definition of each cell in both GDS files. `make
 handoff` built all 42 hand-off views of both levels with a manifest
-(1,236 s).
+(1,236 s). Release 1.1's figures are in `runs/release_1_1.rst`.
 
 ## Release 1.0
 
@@ -177,7 +189,7 @@ Release 1.0 is commit **23db078**. On a clean clone of it with an empty
 `build/`, `make signoff` built both levels and ran every sign-off and
 check (runs R14 and R15), and `signoff run --release` ran at both levels
 on the same build (`runs/release_1_0.rst`), which gives that run's
-figures; the table of targets above is Release 1.1's.
+figures; the table of targets above is Release 1.2's.
 
 | level | `make signoff` (whole) | `signoff run --release` |
 |---|---|---|
@@ -198,107 +210,84 @@ of the release build with
 
 ## Status
 
-Both levels are **signed off** at Release 1.1 (commit efb699a): SIGNOFF
-PASS in the whole runs of one `make signoff` and in the release runs on
-the same build (runs R25 and R26). Main's design, with the credit room
-rule and the new bump array, is **not signed off** as a whole: one `make
-signoff` at c8f6388 gives **SIGNOFF PASS** at both levels (the partition
-R32 on R30's layout, whole and release runs; the top R31, whole run), but
-the project's flat timing fails on the two final netlists (setup -3.6 ps
-at SS, `signoff/pending`), and the top's release run was not made
-(`runs/signoff_r31.rst`). What is closed and what is open, as of the
-commit that carries this README:
+Release 1.2 (tag `release-1.2`) gives **SIGNOFF PASS** at both levels,
+in the whole and the release runs, and every project check passes on its
+final databases (runs R30, R32, R33, R34); `signoff/pending` holds no
+row. It was built in parts on one build folder whose stage keys match
+the release commit, not in one `make signoff` from a clean checkout (see
+*Release 1.2*). Release 1.1 (commit efb699a, runs R25 and R26) was signed
+off in one such run. What is closed and what is open, as of the commit
+that carries this README:
 
 Closed
 - Specification (`doc/`), with the interface, register map, design review
   and integration notes, checked against the frozen RTL and the R5 to R8
-  databases.
+  databases; the credit room rule, the bump array and the supported delay
+  of 11 cycles since.
 - Murphi models of the message protocol and the token-to-swap pipeline
   (`make model`), Python reference model and its two-chip analysis
   (`model/`).
-- RTL of Release 1.1 (last RTL change b416b12). Main's RTL changed after
-  it in ea375cf and 5458ebe (the credit room rule).
+- RTL: last change 5458ebe (the credit room rule), after Release 1.1's
+  b416b12.
 - The credit room rule: the top bench's `far_behind`, `budget` and
-  `port_bursts` runs fail on Release 1.1's RTL and pass on main's, with
-  the elastic high-water mark at most 51 of 64 over seeds 1 to 36; the
-  pipeline model proves 39, 52 and 55 words in its burst cases; the
-  reference model's round-trip sweep (one link and eight) equals the specification's
-  table (`runs/credit_room.rst`).
+  `port_bursts` runs fail on Release 1.1's RTL and pass on Release 1.2's,
+  with the elastic high-water mark at most 51 of 64 over seeds 1 to 36;
+  the pipeline model proves 39, 52 and 55 words in its burst cases; the
+  reference model's round-trip sweep (one link and eight) equals the
+  specification's table (`runs/credit_room.rst`).
 - Benches of both levels pass under the sign-off command, with 64 slot
   words per 66 cycles each way, 7 cycles from a lane word to its frame
   bank and 3 from the last token to the swap; mutants and coverage meet
-  their bars (R25, R26).
-- One `make signoff` of one commit (efb699a) from a clean checkout with
-  an empty `build/` builds both levels and gives SIGNOFF PASS at both
-  (R25, R26), in two parts on the same build folder and commit.
-- The partition (R25): every sign-off check passes, the aspect goal
-  among them (2.446), in its whole run and its release run; the top's
-  levels check passes on it.
-- The partition's data slew: a slew pass after its second ECO round
-  judges the round's own extraction and repairs what is over 304 ps (a
-  16 ps margin under 320 for a later detour) with only the changed nets
-  routed again; worst 273.9 ps at SS (R20's two misses were 376.0 and
-  371.6 ps).
-- The top on this flow's partition views, through both ECO rounds with
-  the router's worker-edge search: 0 router violations in the route and
-  both rounds; setup +3.0 ps at SS and hold +7.7 ps at FF in every mode;
-  port skew 23.7 ps, clock-pin slew 48.5 ps, static IR 1.37%.
-- Flat timing on the final netlists: every mode passes (setup +2.9 ps at
-  SS, hold +6.2 ps at FF across the levels; skew across levels 90.6 ps
-  at most). The flat session counts the top's port budgets from the top's
-  own registers, as the top's sign-off does. With that counting it failed
-  on R24's first-round top netlist (hold -14.9 ps at FF on the
-  partitions' lane inputs, `runs/signoff_r23.rst`).
+  their bars (R33, R34).
+- The partition (R30's layout): SIGNOFF PASS in its whole run (R32, 28
+  passed) and its release run (R34, 29 passed); setup +48.8 ps at SS, hold
+  +5.1 ps at FF, `clk_core` port skew 47.1 ps at SS (limit 50), clock-pin
+  slew 50.0 ps, static IR 0.503%, 62.3 mW, 27,896 placed cells
+  (`runs/signoff_r29.rst`, `runs/signoff_r33.rst`).
+- The top (R33, through three ECO rounds): SIGNOFF PASS in its whole run
+  (29 passed) and its release run (30 passed, record 20 of 20); setup +5.7 ps at SS, hold +8.8 ps at FF,
+  static IR on the single 50 um bump array VDD 1.63% and VSS 1.65% (limit
+  1.8%), port skew 36.5 ps, clock-pin slew 44.0 ps, 525.1 mW
+  (`runs/signoff_r33.rst`; `runs/signoff.csv` holds R32's partition rows
+  and R33's top rows).
+- Flat timing on the final netlists (R30 + R33): every mode passes (setup
+  +9.1 ps at SS and hold +10.9 ps at FF across the levels, skew across
+  levels 95.3 ps at most). R31 missed by 3.6 ps on two scan lockup latches
+  into the partitions; the top's third ECO round mends it.
 - Four-state simulation passes on the RTL and on the final netlists.
 - Scan shift through all 32 chains of the assembled block and one capture
-  cycle (0 wrong, 0 unknown), and MBIST March C- over all 48 macros
-  through the TAP with both forced faults, on the final netlists.
+  cycle with none wrong, and MBIST March C- over all 48 macros through the
+  TAP with both forced faults, on the final netlists (R30 + R33).
 - Hand-off: the top's GDS holds one definition of each cell
   (`scripts/merge_gds.py`; `make gds-check` passes); `flow/read_libs.tcl`
   reads one library of each kind at each corner; the hand-off SDC files
   state port budgets as fixed delays, one file per mode and corner, and
   the manifest gives each reference register and its arrival; `make
-  handoff` builds all 42 views of both levels (R25 + R26).
-- Main's partition (R30's layout, 4021e00; signed off again as R32 at
-  c8f6388): SIGNOFF PASS, 28 passed, and its release run 29 passed;
-  setup +48.8 ps at SS, hold +5.1 ps at FF, `clk_core` port skew 47.1 ps
-  at SS (limit 50), clock-pin slew 50.0 ps, static IR 0.503%, 62.3 mW,
-  27,896 placed cells (`runs/signoff_r29.rst`, `runs/signoff_r31.rst`).
-- Main's top (R31, c8f6388): SIGNOFF PASS, 29 passed; setup +5.7 ps at
-  SS, hold +9.2 ps at FF, static IR on the single 50 um bump array VDD
-  1.63% and VSS 1.65% (limit 1.8%), 525.1 mW. Four-state, scan shift,
-  MBIST, SLVT share (7.4%), GDS and floorplan checks pass on R30 + R31
-  (`runs/signoff_r31.rst`; `runs/signoff.csv` holds R32's partition rows
-  and R31's top rows).
+  handoff` builds all 42 views of both levels (Release 1.2: R30 + R33).
 
 Open
-- Flat timing fails on main's final netlists (R30 + R31): setup -3.6 ps
-  at SS in the func, capture and mbist modes, from the top's scan lockup
-  latches `scan_lockup_7_0` and `23_2` into the first scan flop of link 1's
-  and link 5's chain 3, behind three HB4xp67 hold cells in the partition
-  (`27_0` and `31_0` have 0.0 and +0.2 ps). The top's first ECO round
-  clocks such latches earlier until its view reads 25 ps of slack, and the
-  views read these paths about 28 ps better than flat timing (they carry
-  no derate). Next: a scripted ECO on the top's final database that clocks
-  these latches earlier by flat timing's figure, within the 100 ps skew
-  across levels, then the top's sign-off and both release runs. Until
-  then there is no release that carries the credit room rule and the bump
-  array, and the targets table is Release 1.1's.
-- The top's scan capture simulation on R30 + R31 leaves 256 capture bits
-  unknown (not compared); Release 1.1 had none. Not traced yet.
-- The top's release run, `make handoff` and `make picture` were not run
-  on main's layout; the README's pictures are Release 1.1's.
+- Release 1.2 has not been rebuilt in one `make signoff` from a clean
+  checkout with an empty `build/`; its levels were built in parts on one
+  build folder (*Release 1.2*).
+- The top's scan capture leaves 256 capture bits unknown and not
+  compared: they are the 256 `u_slot_rx.fab_rx_data` registers of link 2
+  (53, 142 and 61 of them in chains 8, 9 and 10, the count by chain equal
+  to those registers'). Their data input takes the frame bank macro's read
+  data, and the macro model (`sim/models/fakeram7_64x256.sv`) holds no
+  value before its first read; the random load puts link 2's receive path
+  on that input. Release 1.1's capture (R26) had none unknown under
+  another load. Not a wrong bit, but 256 flops whose capture path is not
+  compared.
 - Hold padding and cell count, recorded for the next job (area and
-  power recovery): the assembled block holds 274,495 standard cells on
-  the final databases against the specification's estimate of about
-  208,000 as placed (233,200 at the placement stage); the top's final
-  netlist holds 7,808 HB4xp67 delay cells (7,179 routed) and the two ECO
-  rounds placed 3,509 hold cells by hand (R15: 650), each partition 1,447
-  (1,118 routed). Causes are listed under known weaknesses.
-- The top's worst data slew is 300.1 ps at FF against 320
-  (`_33757_/B`), with 19.9 ps left; at SS it is 269.8 ps.
-- The partition views' missing derate is covered by a fixed margin in
-  the top's ECO (known weaknesses), not by views that carry it.
+  power recovery): the assembled block holds 277,917 standard cells on
+  the final databases (R30 + R33) against the specification's estimate
+  of about 208,000 as placed; the top's final netlist holds 9,628 HB4xp67
+  delay cells (9,250 after routing) and its first two ECO rounds placed
+  2,953 hold cells by hand (2,393 and 560 in R31), the partition's 1,311
+  (1,009 after routing). Causes are listed under known weaknesses.
+- The partition views' missing derate is covered by fixed margins in the
+  top's first two ECO rounds and by the third round's flat selection
+  (known weaknesses), not by views that carry it.
 
 ## Known weaknesses
 
@@ -328,6 +317,19 @@ Open
   R27's database (`runs/signoff_r29.rst`): the third round's first form
   and the fourth round's first selection of hold pins made things worse
   there and were replaced before sign-off.
+- The top's scan lockup latches into the partitions' chain 3 sit close
+  to the skew limit across levels: after the third ECO round the worst is
+  95.3 ps against 100 (`scan_lockup_27_0` into link 6, R33), and
+  `scan_lockup_19_0` keeps +9.1 ps of setup, short of the round's 10 ps
+  target, because one buffer up its tree would put it at 103 ps. The
+  cause is inside the partition: its own hold padding puts three HB4xp67
+  cells (about 360 ps at SS) between `scan_in[3]` and the first flop of
+  chain 3, so the half cycle from the latch is nearly spent. A later
+  partition layout that pads that pin less would give the top room.
+- The third ECO round selects by flat timing, but its gains leave out
+  the wire from the new clock net to the latch; on R33 flat timing
+  afterwards read the four moved latches within 1.7 ps of its
+  predictions.
 - The flow's own shift-mode hold reading at FF is -5.7 ps on R30 while
   sign-off's is +5.1 ps; the flow times scan with the enable free and
   does not match sign-off's shift mode, so it is not used to judge shift.
@@ -365,17 +367,16 @@ Open
   judged a top whose flow had failed (R24). It now stops after a failed
   flow of either level.
 
-- The assembled block is 32% over the specification's cell estimate
-  (274,495 standard cells on the final databases against about 208,000
-  as placed). Much of the growth after placement is hold padding: in the
-  top the flow's own repair leaves 7,179 HB4xp67 delay cells at routing
-  and the ECO rounds add 3,509 hold cells by hand: of the 3,316 pins the
-  two rounds listed, 2,538 are the partitions' lane inputs and 750 the
-  top's transmit-slice registers behind the fabric ports
-  (`eco_hold_misses.txt`, `eco2_hold_misses.txt`); in each partition
-  1,447 delay cells. The top's worst data slew, 300.1 ps at FF
-  against 320 (`_33757_/B`), is read higher at FF than at SS (269.8 ps)
-  and was not traced.
+- The assembled block is 34% over the specification's cell estimate
+  (277,917 standard cells on the final databases of R30 + R33 against
+  about 208,000 as placed). Much of the growth after placement is hold
+  padding: in the top the flow's own repair leaves 9,250 HB4xp67 delay
+  cells at routing and the first two ECO rounds add 2,953 hold cells by
+  hand (R31); the partition holds 1,311 HB4xp67 cells. In Release 1.1's
+  top (R26), of the 3,316 pins the two rounds listed, 2,538 were the
+  partitions' lane inputs and 750 the top's transmit-slice registers
+  behind the fabric ports (`eco_hold_misses.txt`,
+  `eco2_hold_misses.txt`); R31's lists were not broken down so.
 
 - A ring read of COUNT or STATUS can return a torn value, since its four
   bytes leave the node in four `clk_ring` cycles while the snapshot reloads
@@ -452,9 +453,9 @@ the placed partition and the synthesized top.
 | `make synth-link`, `floorplan-link`, `place-link` | partition flow, outputs in `build/ldu_link/out/` |
 | `make abstract-link` | abstract and timing views of the placed partition, in `build/ldu_link/abstract/`, for early work on the top |
 | `make cts-link`, `route-link`, `gds-link` | partition clock tree, routing, GDS of the routed database |
-| `make eco-link`, `eco2-link`, `final-link`, `views-link` | the two ECO rounds, final database and GDS, timing views one corner a session |
+| `make eco-link`, `eco2-link`, `eco3-link`, `eco4-link`, `final-link`, `views-link` | the four ECO rounds, final database and GDS, timing views one corner a session |
 | `make synth-top`, `floorplan-top`, `place-top` | top flow, outputs in `build/duddon_ldu/out/` |
-| `make cts-top`, `route-top`, `gds-top`, `eco-top`, `eco2-top`, `final-top` | top clock tree to final database, on the partition's views, with two ECO rounds |
+| `make cts-top`, `route-top`, `gds-top`, `eco-top`, `eco2-top`, `eco3-top`, `final-top` | top clock tree to final database, on the partition's views, with three ECO rounds (the third clocks the scan lockup latches into the partitions earlier where flat timing finds them short) |
 | `make signoff` | every level to GDS, the sign-off command on each (figures recorded in `runs/signoff.csv`), and the floorplan check, four-state simulation, flat timing, SLVT share, scan and MBIST simulations on the final netlists; the top's synthesis runs beside the partition's flow, the partition's sign-off beside the top's flow and the checks beside the top's sign-off, with their logs in `build/logs/` |
 | `make handoff` | GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode and corner (port budgets as fixed delays) for both levels, from the final databases, into `build/handoff/` with `manifest.json` and `manifest.txt` (level, corner or mode, size, sha256, commit); fails when a view is missing or older than its database |
 | `make picture`, `picture-top`, `picture-link` | the layout pictures in `doc/img/`, from each level's final GDS |
