@@ -80,7 +80,7 @@ top's own slacks do not rest on them.
 
 ## Release 1.2
 
-Release 1.2 is the commit tagged `release-1.2`. It changes Release 1.1
+Release 1.2 is commit **c06fa73** (tag `release-1.2`). It changes Release 1.1
 as below, and each level was laid out once for it (the partition in run
 R27, continued by ECO rounds in R29 and R30; the top in R31, continued in
 R33):
@@ -210,7 +210,7 @@ of the release build with
 
 ## Status
 
-Release 1.2 (tag `release-1.2`) gives **SIGNOFF PASS** at both levels,
+Release 1.2 (commit c06fa73, tag `release-1.2`) gives **SIGNOFF PASS** at both levels,
 in the whole and the release runs, and every project check passes on its
 final databases (runs R30, R32, R33, R34); `signoff/pending` holds no
 row. It was built in parts on one build folder whose stage keys match
